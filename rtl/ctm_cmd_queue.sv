@@ -1,0 +1,288 @@
+// ============================================================================
+// ctm_cmd_queue.sv    SDRAM request queue with same-row order check
+// ============================================================================
+
+module ctm_cmd_queue #(
+  parameter int QUEUE_DEPTH = 32
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+
+  input  logic                            enq_valid,
+  output logic                            enq_ready,
+  input  logic                            enq_write,
+  input  logic [1:0]                      enq_bank,
+  input  logic [12:0]                     enq_row,
+  input  logic [9:0]                      enq_col,
+  input  logic [71:0]                     enq_wdata,
+  input  logic [15:0]                     enq_tag,
+
+  input  logic [3:0]                      bank_open,
+  input  logic [3:0][12:0]                open_row,
+
+  input  logic [3:0]                      issue_act,
+  input  logic [3:0]                      issue_pre,
+  input  logic [12:0]                     issue_row,
+
+  input  logic                            pick_data,
+  input  logic [QUEUE_DEPTH-1:0]          pick_onehot,
+
+  output logic [QUEUE_DEPTH-1:0]          entry_valid,
+  output logic [QUEUE_DEPTH-1:0]          entry_hit,
+  output logic [QUEUE_DEPTH-1:0]          entry_write,
+  output logic [QUEUE_DEPTH-1:0][3:0]     entry_bank,
+  output logic [QUEUE_DEPTH-1:0]          age_mask,
+  output logic                            queue_empty,
+
+  output logic [12:0]                     pick_row,
+  output logic [9:0]                      pick_col,
+  output logic [71:0]                     pick_payload
+);
+
+  localparam int N = QUEUE_DEPTH;
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+  // A request waits here while the queue holds a request of the other kind to
+  // the same bank and row. It enters only after all of those have issued, so
+  // the scheduler may reorder the queue freely.
+
+  logic        in_valid;
+  logic        in_write;
+  logic [1:0]  in_bank;
+  logic [12:0] in_row;
+  logic [9:0]  in_col;
+  logic [71:0] in_payload;
+  logic        in_conflict;
+  logic        in_move;
+  logic        accept;
+  logic        tail_free;
+
+  logic [N-1:0] tail_onehot;
+
+  assign tail_free = ~|(entry_valid & tail_onehot);
+  assign in_move   = in_valid & ~in_conflict & tail_free;
+  assign enq_ready = ~in_valid | in_move;
+  assign accept    = enq_valid & enq_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+    end else if (accept) begin
+      in_valid <= 1'b1;
+    end else if (in_move) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  // A read carries its tag in the low payload bits. The bits above are unused
+  // for a read and are not cleared.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_write   <= enq_write;
+      in_bank    <= enq_bank;
+      in_row     <= enq_row;
+      in_col     <= enq_col;
+      in_payload <= {enq_wdata[71:16], enq_write ? enq_wdata[15:0] : enq_tag};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Same-row check
+  // --------------------------------------------------------------------------
+  // Entries that issue in this cycle still count, and the request that moves
+  // in at this edge is compared as well.
+
+  logic        check_write;
+  logic [1:0]  check_bank;
+  logic [3:0]  check_bank_onehot;
+  logic [12:0] check_row;
+  logic [N-1:0] same_row;
+  logic        moving_same_row;
+
+  always_comb begin
+    if (in_valid & ~in_move) begin
+      check_write = in_write;
+      check_bank  = in_bank;
+      check_row   = in_row;
+    end else begin
+      check_write = enq_write;
+      check_bank  = enq_bank;
+      check_row   = enq_row;
+    end
+  end
+
+  logic [N-1:0]       stored_write;
+  logic [N-1:0][3:0]  stored_bank;
+  logic [N-1:0][12:0] stored_row;
+  logic [N-1:0][9:0]  stored_col;
+  logic [N-1:0][71:0] stored_payload;
+  logic [N-1:0]       stored_hit;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      check_bank_onehot[b] = (check_bank == b[1:0]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      same_row[i] = entry_valid[i]
+                  & (stored_write[i] != check_write)
+                  & |(stored_bank[i] & check_bank_onehot)
+                  & (stored_row[i] == check_row);
+    end
+  end
+
+  assign moving_same_row = in_move
+                         & (in_write != check_write)
+                         & (in_bank == check_bank)
+                         & (in_row == check_row);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_conflict <= 1'b0;
+    end else begin
+      in_conflict <= (|same_row) | moving_same_row;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot order
+  // --------------------------------------------------------------------------
+  // Slots are filled in circular order, so the age of an entry is its distance
+  // from the tail. age_mask marks the slots at or above the tail.
+
+  // The last slot is never below the tail, so its mask bit is a constant.
+  logic [N-2:0] below_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_onehot <= {{(N-1){1'b0}}, 1'b1};
+      below_last  <= '1;
+    end else if (in_move) begin
+      tail_onehot <= {tail_onehot[N-2:0], tail_onehot[N-1]};
+      if (tail_onehot[N-1]) begin
+        below_last <= '1;
+      end else begin
+        below_last <= below_last & ~tail_onehot[N-2:0];
+      end
+    end
+  end
+
+  assign age_mask = {1'b1, below_last};
+
+  // --------------------------------------------------------------------------
+  // Row hits
+  // --------------------------------------------------------------------------
+  // The hit bits follow the command issued one cycle earlier. Until they are
+  // written back, entry_hit carries the corrected value.
+
+  logic [3:0]  last_act;
+  logic [3:0]  last_pre;
+  logic [12:0] last_row;
+  logic [3:0]  in_bank_onehot;
+  logic        in_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_act <= 4'd0;
+      last_pre <= 4'd0;
+    end else begin
+      last_act <= issue_act;
+      last_pre <= issue_pre;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= issue_row;
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (|(stored_bank[i] & last_pre)) begin
+        entry_hit[i] = 1'b0;
+      end else if (|(stored_bank[i] & last_act)) begin
+        entry_hit[i] = (stored_row[i] == last_row);
+      end else begin
+        entry_hit[i] = stored_hit[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      in_bank_onehot[b] = (in_bank == b[1:0]);
+    end
+  end
+
+  assign in_hit = bank_open[in_bank] & (open_row[in_bank] == in_row);
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        if (in_move & tail_onehot[i]) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pick_data & pick_onehot[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The free slot at the tail is loaded every cycle, whether or not the input
+  // register moves, so that the wide enables depend on flops only.
+  logic [N-1:0] slot_load;
+
+  assign slot_load = tail_onehot & ~entry_valid;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (slot_load[i]) begin
+        stored_write[i]   <= in_write;
+        stored_bank[i]    <= in_bank_onehot;
+        stored_row[i]     <= in_row;
+        stored_col[i]     <= in_col;
+        stored_payload[i] <= in_payload;
+        stored_hit[i]     <= in_hit;
+      end else begin
+        stored_hit[i]     <= entry_hit[i];
+      end
+    end
+  end
+
+  assign entry_write = stored_write;
+  assign entry_bank  = stored_bank;
+  assign queue_empty = ~in_valid & ~|entry_valid;
+
+  // --------------------------------------------------------------------------
+  // Picked entry
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    pick_row     = 13'd0;
+    pick_col     = 10'd0;
+    pick_payload = 72'd0;
+    for (int i = 0; i < N; i++) begin
+      pick_row     = pick_row     | ({13{pick_onehot[i]}} & stored_row[i]);
+      pick_col     = pick_col     | ({10{pick_onehot[i]}} & stored_col[i]);
+      pick_payload = pick_payload | ({72{pick_onehot[i]}} & stored_payload[i]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Off until the reset is known, since the reset synchronizer starts unknown
+  a_pick_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (pick_onehot & ~entry_valid) == '0);
+
+endmodule
