@@ -1,0 +1,520 @@
+=========================
+Pelister-CTM interface
+=========================
+
+Pelister-CTM has six groups of ports, each named by its prefix and timed on
+one clock: the ingest stream from the digitizer side (``ing_``), the egress
+stream to the azimuth compressor (``egr_``), the DFI port to the chip's memory
+PHY (``dfi_``), the AXI4-Lite register port (``axi_``), the clocks and resets,
+and the scan ports. This document gives what is seen at these ports and in
+the registers. The function behind them is given in the Pelister-CTM
+specification.
+
+1. Ports
+========
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+============  =====  =====  =========  ==================================================
+Name          Dir    Width  Clock      Description
+============  =====  =====  =========  ==================================================
+sys_clk       in     1                 100 MHz main clock
+cfg_clk       in     1                 50 MHz, sys_clk divided by 2, rising edges aligned
+smp_clk_s     in     1                 96 MHz strip-mode sample clock, asynchronous
+smp_clk_w     in     1                 60 MHz wide-swath sample clock, asynchronous
+scan_clk      in     1                 25 MHz shift clock
+rst_sys_n     in     1      async      sys_clk domain reset, active low
+rst_cfg_n     in     1      async      cfg_clk domain reset, active low
+rst_ing_n     in     1      async      ingest domain reset, active low
+scan_mode     in     1      static     1 in shift and scan capture, 0 in function
+scan_en       in     1      scan_clk   shift enable
+scan_in       in     8      scan_clk   scan chain inputs
+scan_out      out    8      scan_clk   scan chain outputs
+============  =====  =====  =========  ==================================================
+
+1.2 Ingest stream
+-----------------
+
+The ingest ports are timed on the selected sample clock (smp_clk_s in
+FUNC_S, smp_clk_w in FUNC_W).
+
+============  =====  =====  =========  ==================================================
+Name          Dir    Width  Clock      Description
+============  =====  =====  =========  ==================================================
+ing_data      in     32     smp_clk_*  sample, I in [15:0], Q in [31:16]
+ing_valid     in     1      smp_clk_*  ing_data holds a sample in this cycle
+ing_line      in     1      smp_clk_*  with ing_valid, the sample is the first of a range line
+ing_frame     in     1      smp_clk_*  with ing_valid and ing_line, the line is the first of a frame
+============  =====  =====  =========  ==================================================
+
+1.3 Egress stream
+-----------------
+
+The egress ports are timed on sys_clk.
+
+============  =====  =====  =========  ==================================================
+Name          Dir    Width  Clock      Description
+============  =====  =====  =========  ==================================================
+egr_data      out    32     sys_clk    sample, I in [15:0], Q in [31:16]
+egr_valid     out    1      sys_clk    egr_data holds a sample
+egr_ready     in     1      sys_clk    the compressor takes the sample in this cycle
+egr_first     out    1      sys_clk    with egr_valid, the first sample of a half aperture
+egr_last      out    1      sys_clk    with egr_valid, the last sample of a half aperture
+============  =====  =====  =========  ==================================================
+
+1.4 DFI port
+------------
+
+The DFI ports are timed on sys_clk. The PHY is a 1:1 SDR interface with one
+command per cycle.
+
+==================  =====  =====  =========  ============================================
+Name                Dir    Width  Clock      Description
+==================  =====  =====  =========  ============================================
+dfi_address         out    13     sys_clk    row, column on [9:0], auto precharge on [10]
+dfi_bank            out    2      sys_clk    bank
+dfi_cs_n            out    1      sys_clk    chip select, active low
+dfi_ras_n           out    1      sys_clk    command, active low
+dfi_cas_n           out    1      sys_clk    command, active low
+dfi_we_n            out    1      sys_clk    command, active low
+dfi_cke             out    1      sys_clk    clock enable
+dfi_wrdata          out    72     sys_clk    write data in [63:0], check bits in [71:64]
+dfi_wrdata_en       out    1      sys_clk    dfi_wrdata is valid
+dfi_rddata_en       out    1      sys_clk    read data expected CL cycles later
+dfi_rddata          in     72     sys_clk    read data, same arrangement as dfi_wrdata
+dfi_rddata_valid    in     1      sys_clk    dfi_rddata holds a read beat
+dfi_init_start      out    1      sys_clk    PHY initialisation request
+dfi_init_complete   in     1      sys_clk    PHY is ready
+==================  =====  =====  =========  ============================================
+
+1.5 AXI4-Lite port
+------------------
+
+The AXI4-Lite ports are timed on cfg_clk. The port has no protection inputs.
+
+============  =====  =====  =========  ==================================================
+Name          Dir    Width  Clock      Description
+============  =====  =====  =========  ==================================================
+axi_awaddr    in     8      cfg_clk    write byte address
+axi_awvalid   in     1      cfg_clk    write address valid
+axi_awready   out    1      cfg_clk    write address taken
+axi_wdata     in     32     cfg_clk    write data
+axi_wstrb     in     4      cfg_clk    byte strobes
+axi_wvalid    in     1      cfg_clk    write data valid
+axi_wready    out    1      cfg_clk    write data taken
+axi_bresp     out    2      cfg_clk    write response, always OKAY (00)
+axi_bvalid    out    1      cfg_clk    write response valid
+axi_bready    in     1      cfg_clk    write response taken
+axi_araddr    in     8      cfg_clk    read byte address
+axi_arvalid   in     1      cfg_clk    read address valid
+axi_arready   out    1      cfg_clk    read address taken
+axi_rdata     out    32     cfg_clk    read data
+axi_rresp     out    2      cfg_clk    read response, always OKAY (00)
+axi_rvalid    out    1      cfg_clk    read data valid
+axi_rready    in     1      cfg_clk    read data taken
+============  =====  =====  =========  ==================================================
+
+2. Timing budgets
+=================
+
+2.1 Functional modes
+--------------------
+
+The budgets below hold in FUNC_S and FUNC_W at every corner. A delay range
+from 0 is counted from the mean clock arrival at the port registers, and the
+block keeps the rest of the period. The ingest delay is a fixed launch offset
+of the digitizer receive block, so it is counted from the sample clock pin and
+its minimum equals its maximum. That is why ing_clk has an insertion delay
+target of 3.0 ns, under the smaller offset.
+
+=========  ==========  ===============  ===============  ============  ========  ======
+Ports      Clock       Input (ns)       Output (ns)      Counted from  Driver    Load
+=========  ==========  ===============  ===============  ============  ========  ======
+dfi\_      sys_clk     0 to 4.0         0 to 4.0         mean arrival  buf_4     20 fF
+egr\_      sys_clk     0 to 5.0         0 to 5.0         mean arrival  buf_4     50 fF
+ing\_      smp_clk_s   3.6                               clock pin     buf_4
+ing\_      smp_clk_w   5.8                               clock pin     buf_4
+axi\_      cfg_clk     0 to 9.0         0 to 9.0         mean arrival  buf_4     50 fF
+clocks                                                                 buf_4
+=========  ==========  ===============  ===============  ============  ========  ======
+
+Every input, the clocks included, is driven by sg13g2_buf_4, the kit's buffer
+of drive 4. It is a typical driver for a neighbour's output register and
+keeps under the drive of 8 allowed at a block pin. Each output load is the
+wire to the receiver plus its input, at about 0.17 fF per um of Metal2 to
+Metal5. The PHY adjoins the south edge, so a DFI pin reaches the PHY's
+register through about 100 um of wire, 20 fF with the pin. The egress
+compressor is across the die and the AXI fabric is distant, and the chip
+repeats such long nets, so these pins see at most about 270 um of wire to the
+first repeater and its input, 50 fF. scan_out is loaded like the distant
+interfaces.
+
+2.2 Shift mode
+--------------
+
+In SHIFT, scan_mode and scan_en are 1 by case analysis, every clock root
+carries scan_clk, and the reset inputs are held inactive (1). The scan data
+ports have the budgets below.
+
+=========  ==========  ===============  ===============  ============  ========  ======
+Ports      Clock       Input (ns)       Output (ns)      Counted from  Driver    Load
+=========  ==========  ===============  ===============  ============  ========  ======
+scan_in    scan_clk    0 to 10.0                         mean arrival  buf_4
+scan_out   scan_clk                     0 to 10.0        mean arrival            50 fF
+=========  ==========  ===============  ===============  ============  ========  ======
+
+A quarter of the 40 ns period is given to the tester path outside the block
+on each side. It covers the chip's test multiplexers and pad delays, and
+leaves half the period for the path from a scan pin to its chain end, which
+crosses at most the width of the block. The minimum of 0 keeps the hold check
+of the first and last chain flops against the mean clock arrival.
+
+2.3 Static and asynchronous inputs
+----------------------------------
+
+scan_mode is static in every mode. scan_en is 0 in FUNC_S and FUNC_W and is
+not timed there. The reset inputs are asynchronous in function. Each must be
+held low for at least four cycles of its domain's clock, which for rst_ing_n
+is four cycles of the slower sample clock with both sample clocks running.
+
+3. Clocks and resets
+====================
+
+cfg_clk is sys_clk divided by two with rising edges aligned, so every cfg_clk
+rising edge is also a sys_clk rising edge and the paths between the two are
+timed at 10 ns. smp_clk_s and smp_clk_w are asynchronous to both and to each
+other. ing_clk is made inside the block from one of the sample clocks, as
+selected by the working copy of MODE.ingest_select, and switches without a
+phase shorter than 5.2 ns. The phase is measured at the ingest port registers.
+
+rst_sys_n and rst_cfg_n are asserted and released on edges of their own
+clocks, through a two-flop synchronizer. Their effect reaches the ports by the
+third rising edge after the pin falls, and ends by the third rising edge after
+it rises. rst_ing_n is asserted at once and released through a synchronizer on
+ing_clk. In scan_mode the synchronizers are bypassed.
+
+The port state during each reset is given below. No port accepts a transfer
+while the logic behind it is in reset.
+
+==============  ===========================================================================
+Reset           Port state while asserted
+==============  ===========================================================================
+rst_sys_n       egr_valid 0, dfi_cs_n 1, dfi_cke 0, dfi_wrdata_en 0, dfi_rddata_en 0,
+                dfi_init_start 0, dfi_rddata_valid ignored, ingest samples ignored
+rst_cfg_n       axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid 0
+rst_ing_n       ingest samples ignored
+==============  ===========================================================================
+
+The AXI ready outputs also stay low in the first cfg_clk cycle after the
+register file leaves reset. What each reset does to the function and to the
+other domains is given in the specification.
+
+4. Protocols
+============
+
+4.1 Ingest stream
+-----------------
+
+A range line is a run of samples that starts with ing_line. Its length is 2N
+samples, N being the page size from GEOMETRY. The stream has no back-pressure
+and samples may have gaps (ing_valid 0) anywhere. ing_line and ing_frame are
+read only with ing_valid, and ing_frame only with ing_line. The port takes
+lines only while the block is running, from the first line with ing_frame
+after a start or after the ingest side leaves reset. Samples before it are
+ignored and not counted.
+
+The port handles lines of the wrong length as follows.
+
+=====================================  ==============================================================
+Case                                   Outcome
+=====================================  ==============================================================
+line longer than 2N                    samples beyond 2N dropped, LINES_CUT incremented
+line shorter than 2N                   padded with zero samples to 2N
+FIFO full at a sample                  that sample and the rest of its line dropped, each dropped
+                                       sample counted in SAMPLES_DROPPED, the line in LINES_DAMAGED,
+                                       the line padded with zeros after the last stored sample
+line descriptor FIFO full at a line    the whole line dropped and counted in LINES_DAMAGED
+=====================================  ==============================================================
+
+At the specified line rate the descriptor FIFO holds at most two lines. A line
+dropped whole moves the later lines of its half aperture up by one, which is
+outside the specification.
+
+4.2 Egress stream
+-----------------
+
+egr_valid and egr_ready follow the usual valid/ready rule. Once egr_valid is
+1 it stays 1, with egr_data, egr_first and egr_last held, until egr_ready is
+1. A half aperture leaves as exactly 2N\ :sup:`2` samples in the order below,
+with egr_first on the first and egr_last on the last.
+
+.. code-block:: text
+
+   for g in 0 .. N/4-1                      word group (8 bins)
+     for t in 0 .. N/256-1                  block of 256 lines (one egress tile)
+       for l in 256t .. 256t+255            line
+         for b in 0 .. 7                    bin
+           sample (line l, bin 8g+b)
+
+The output is therefore eight interleaved azimuth lines, bins 8g to 8g+7, each
+in line order. Lines at or beyond the valid lines of a short half aperture
+come out as zero samples. Half apertures leave in the order in which they
+were ingested, each once.
+
+4.3 DFI port
+------------
+
+The controller drives one command per sys_clk cycle with the encoding below.
+
+====================  =====  =====  =====  =====  ===================================  ====
+Command               cs_n   ras_n  cas_n  we_n   dfi_address                          bank
+====================  =====  =====  =====  =====  ===================================  ====
+deselect              1      x      x      x
+NOP                   0      1      1      1
+ACTIVE                0      0      1      1      row                                  yes
+READ                  0      1      0      1      column [9:0], auto precharge [10]     yes
+WRITE                 0      1      0      0      column [9:0], auto precharge [10]     yes
+PRECHARGE             0      0      1      0      [10] = 1 for all banks               yes
+AUTO REFRESH          0      0      0      1
+LOAD MODE REGISTER    0      0      0      0      mode value                           00
+====================  =====  =====  =====  =====  ===================================  ====
+
+The mode value sets a burst length of 4 (A2:A0 = 010), sequential bursts
+(A3 = 0), the CAS latency CL on A6:A4, and single-location write bursts
+(A9 = 1), with every other bit 0. It is 0x232 for CL 3 and 0x222 for CL 2.
+
+A WRITE carries its data in the same cycle, with dfi_wrdata_en 1. A READ is a
+burst of four words at a column that is a multiple of four. dfi_rddata_en is
+1 for four cycles from CL cycles after the READ. The PHY returns the four
+beats of every READ in issue order on dfi_rddata with dfi_rddata_valid, at a
+latency that the controller does not know, possibly with gaps between beats
+and without back-pressure. A beat that arrives with no read outstanding is
+ignored.
+
+The controller keeps the SDRAM timing of the working copies (TIMING0,
+TIMING1, REFRESH) and the rules below, in cycles.
+
+=====================================  ===================================================
+Between                                Rule
+=====================================  ===================================================
+ACTIVE and READ or WRITE, one bank     at least t_rcd
+ACTIVE and PRECHARGE, one bank         at least t_ras
+ACTIVE and ACTIVE, one bank            at least t_rc
+ACTIVE and ACTIVE, two banks           at least t_rrd
+PRECHARGE and ACTIVE, one bank         at least t_rp
+WRITE and PRECHARGE, one bank          at least t_wr (also before the auto precharge)
+READ and PRECHARGE, one bank           at least 4, so that no burst is cut
+READ and READ                          at least 4, so that no burst is cut
+READ and WRITE                         at least CL + 5, one idle cycle after the last beat
+AUTO REFRESH and any command           at least t_rfc, every bank precharged before it
+LOAD MODE REGISTER and any command     at least 2
+=====================================  ===================================================
+
+One AUTO REFRESH is issued per refresh_interval cycles on average. A refresh
+may be postponed, but the number issued is never more than eight behind the
+number of intervals that have ended.
+
+The SDRAM is initialised at the first apply after rst_sys_n, in this order:
+dfi_init_start is held at 1 until dfi_init_complete is seen, then dfi_cke is
+set to 1. After init_wait cycles of NOP come PRECHARGE ALL, t_rp, AUTO
+REFRESH, t_rfc, AUTO REFRESH, t_rfc and LOAD MODE REGISTER. Two cycles later
+STATUS.sdram_ready is set. Every later apply issues PRECHARGE ALL, waits t_rp,
+loads the mode register and sets sdram_ready two cycles later.
+
+4.4 AXI4-Lite port
+------------------
+
+The port follows AXI4-Lite. The write address and the write data may arrive
+in either order or together. A write takes effect at the clock edge at which
+axi_bvalid rises, so a read whose address is taken after the write response
+returns the new value. One write and one read are in progress at most. Every
+response is OKAY. Only byte addresses that are a multiple of four are mapped.
+A write is applied only to the bytes whose strobe is 1. Writes to read-only
+or unmapped addresses have no effect, and reads of unmapped addresses return
+0.
+
+5. Registers
+============
+
+5.1 Map
+-------
+
+The registers are 32 bits wide at the byte addresses below. Staged registers
+are held in the register file and take effect only when an apply copies them
+into the working copies. Reserved bits read 0.
+
+=======  =================  ======  ==========================================
+Address  Name               Access  Content
+=======  =================  ======  ==========================================
+0x00     ID                 RO      block identifier
+0x04     CTRL               WO      apply, start and stop commands
+0x08     STATUS             RO      configuration and run state
+0x0C     MODE               RW      ingest clock select, staged
+0x10     GEOMETRY           RW      page size, staged
+0x14     TIMING0            RW      SDRAM row timing, staged
+0x18     TIMING1            RW      SDRAM write, refresh and CAS timing, staged
+0x1C     REFRESH            RW      refresh interval, staged
+0x20     INIT_WAIT          RW      initialisation wait, staged
+0x24     ECC_CORRECTED      RO      single-bit errors corrected
+0x28     ECC_UNCORRECTABLE  RO      double-bit errors detected
+0x2C     SAMPLES_DROPPED    RO      samples dropped with the FIFO full
+0x30     LINES_DAMAGED      RO      lines cut short by a full FIFO
+0x34     LINES_CUT          RO      lines longer than 2N
+0x38     FRAMES             RO      frames started at the ingest port
+0x3C     APERTURES_IN       RO      half apertures closed
+0x40     APERTURES_OUT      RO      half apertures fully output
+=======  =================  ======  ==========================================
+
+5.2 ID (0x00)
+-------------
+
+ID holds one constant.
+
+=======  ======  ======  ============  ================================
+Bits     Field   Access  Reset         Description
+=======  ======  ======  ============  ================================
+[31:0]   id      RO      0x43544D01    block identifier
+=======  ======  ======  ============  ================================
+
+5.3 CTRL (0x04)
+---------------
+
+CTRL issues commands and reads 0. Writing 1 to a bit issues the command and
+writing 0 does nothing. A command is taken by the sys_clk domain within one
+cfg_clk cycle, and is taken only in the state given below. A command that is
+not taken is dropped without a flag, except an apply, which sets apply_error.
+
+=====  ======  ======  =====  ==========================================================
+Bit    Field   Access  Reset  Description
+=====  ======  ======  =====  ==========================================================
+[0]    apply   WO      0      copy the staged registers into the working copies, only
+                              while idle, and initialise the SDRAM (Section 4.3)
+[1]    start   WO      0      start the ingest, only with config_valid, sdram_ready and
+                              idle all 1, and not in the cycle of an apply or the two
+                              sys_clk cycles after it
+[2]    stop    WO      0      stop the ingest at the next line boundary and read out
+                              every half aperture not yet output, only while running
+=====  ======  ======  =====  ==========================================================
+
+5.4 STATUS (0x08)
+-----------------
+
+STATUS shows the sys_clk domain's state, read through timed paths. The reset
+values are those after rst_sys_n.
+
+=====  ===============  ======  =====  ===========================================================
+Bit    Field            Access  Reset  Description
+=====  ===============  ======  =====  ===========================================================
+[0]    config_valid     RO      0      an apply has been taken since rst_sys_n
+[1]    sdram_ready      RO      0      the SDRAM is initialised and its mode register loaded
+[2]    running          RO      0      the ingest is started
+[3]    draining         RO      0      a stop has been taken and half apertures are still
+                                       being output
+[4]    idle             RO      1      neither running nor draining
+[5]    apply_error      RO      0      an apply arrived while not idle and was ignored, cleared
+                                       by the next apply that is taken
+[6]    ing_clk_source   RO      0      the sample clock that ing_clk carries, 0 smp_clk_s,
+                                       1 smp_clk_w, as the mux has switched
+[7]    command_pending  RO      0      a CTRL command has not yet been taken by the sys_clk
+                                       domain
+=====  ===============  ======  =====  ===========================================================
+
+5.5 Staged registers (0x0C to 0x20)
+-----------------------------------
+
+The staged registers are listed below. Each is reset by rst_cfg_n alone. Its
+working copy is reset to the same value by rst_sys_n alone and is loaded only
+by an apply that is taken. All timing fields are in sys_clk cycles.
+
+=========  =======  =================  ======  =====  =========================================
+Register   Bits     Field              Access  Reset  Description
+=========  =======  =================  ======  =====  =========================================
+MODE       [0]      ingest_select      RW      0      0 smp_clk_s (strip), 1 smp_clk_w (wide)
+GEOMETRY   [1:0]    page_code          RW      3      page size N = 256 << page_code
+TIMING0    [4:0]    t_rcd              RW      2      ACTIVE to READ or WRITE
+TIMING0    [12:8]   t_rp               RW      2      PRECHARGE to ACTIVE
+TIMING0    [20:16]  t_ras              RW      5      ACTIVE to PRECHARGE
+TIMING0    [28:24]  t_rc               RW      7      ACTIVE to ACTIVE, one bank
+TIMING1    [4:0]    t_wr               RW      2      write data to PRECHARGE
+TIMING1    [12:8]   t_rrd              RW      2      ACTIVE to ACTIVE, two banks
+TIMING1    [20:16]  t_rfc              RW      7      AUTO REFRESH to any command
+TIMING1    [26:24]  cas_latency        RW      3      CL, 2 or 3
+REFRESH    [15:0]   refresh_interval   RW      780    mean cycles between refreshes
+INIT_WAIT  [15:0]   init_wait          RW      20000  cycles from dfi_cke to PRECHARGE ALL
+=========  =======  =================  ======  =====  =========================================
+
+Only CAS latencies of 2 and 3 are supported.
+
+5.6 Counters (0x24 to 0x40)
+---------------------------
+
+The counters are 16 bits wide in bits [15:0], read-only, and wrap. Each is
+reset by the reset of the domain that counts it, never by rst_cfg_n.
+
+==================  =========  =================  ===================================================
+Register            Domain     Reset by           Counts
+==================  =========  =================  ===================================================
+ECC_CORRECTED       sys_clk    rst_sys_n          read words with a single-bit error, corrected
+ECC_UNCORRECTABLE   sys_clk    rst_sys_n          read words with a double-bit error, passed as read
+SAMPLES_DROPPED     ing_clk    rst_ing_n          samples dropped because the FIFO was full
+LINES_DAMAGED       ing_clk    rst_ing_n          lines with a dropped sample, and lines dropped whole
+LINES_CUT           ing_clk    rst_ing_n          lines longer than 2N
+FRAMES              ing_clk    rst_ing_n          frames started at the ingest port
+APERTURES_IN        sys_clk    rst_sys_n          half apertures closed
+APERTURES_OUT       sys_clk    rst_sys_n          half apertures whose last sample has left
+==================  =========  =================  ===================================================
+
+ECC events on beats that are masked because they belong to lines beyond the
+valid lines are not counted. The ingest counters cross into cfg_clk in Gray
+code, so a read returns a value at most three cfg_clk cycles old.
+
+6. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+given below. Where the order is free, the bench must accept either.
+
+===============================================  ==========================================================
+Case                                             Outcome
+===============================================  ==========================================================
+AXI read and write of one register in one cycle  the read returns the value before the write
+AXI read of a counter while it counts            order free, the value before or after the count
+read and write of one SDRAM location             the write of line l of half aperture h is enqueued only
+                                                 after every read of word group floor(l/4) of h-2, and the
+                                                 queue keeps the order of a read and a write to one bank
+                                                 and row, so the read always returns the data of h-2
+two reads or two writes of one SDRAM location    do not occur within one half aperture
+refresh due during a burst                       the burst completes, then every bank is precharged and
+                                                 AUTO REFRESH issued. No queued request is lost or
+                                                 reordered against another to its bank and row
+reads of a tile and egress buffer space          reads are enqueued only into a reserved free tile, so no
+                                                 read waits in the queue for buffer space
+apply while running or draining                  ignored, working copies unchanged, apply_error set
+apply and start in one CTRL write                apply is taken and start is dropped
+start or stop while another command is pending   each command has its own toggle, so both are taken in the
+                                                 cycle the sys_clk domain sees them, each on its own
+                                                 condition. A command is pending for one cfg_clk cycle at
+                                                 most, less than an AXI write takes
+start while the SDRAM is being initialised       dropped, start must be written again once sdram_ready is 1
+command written while rst_sys_n is asserted      dropped, command_pending is 1 until that reset ends
+rst_cfg_n during an AXI transfer                 the transfer is abandoned and the master starts it again
+                                                 after the reset. Staged registers return to their reset
+                                                 values, whether or not the write took effect. The reset
+                                                 issues no command and leaves running traffic untouched
+rst_sys_n during egress and DFI traffic          egr_valid falls without egr_ready, and the half aperture
+                                                 in progress is lost. Issued reads are abandoned and their
+                                                 late beats ignored. The SDRAM is deselected with dfi_cke 0
+                                                 and is initialised again at the next apply
+rst_sys_n during ingest traffic                  the FIFO is cleared on both sides and the ingest waits for
+                                                 a new apply, start and ing_frame
+rst_ing_n during a line                          the line in progress is completed with zeros and the
+                                                 current half aperture is closed with the lines received so
+                                                 far. The FIFO is cleared on both sides and the ingest
+                                                 restarts at the next ing_frame
+transfer in the first cycle after a reset ends   held off by the ready outputs (AXI, egress) or ignored
+                                                 (ingest) until the domain is out of reset and, for the
+                                                 ingest, until the next ing_frame
+===============================================  ==========================================================
