@@ -169,14 +169,13 @@ module ctm_addr_gen (
   // Enqueue arbitration
   // --------------------------------------------------------------------------
 
-  // When a write and a read both wait they take turns, so neither side can
-  // hold the queue for more than one entry at a time.
+  // A waiting write always goes first. The ingest has no back-pressure, while
+  // the egress only loses time when its reads are held back.
   logic load;
   logic pick_write;
-  logic last_was_write;
 
   assign load        = ~enq_valid | enq_ready;
-  assign pick_write  = write_valid & (~read_valid | ~last_was_write);
+  assign pick_write  = write_valid;
   assign write_grant = load & pick_write;
   assign read_grant  = load & read_valid & ~pick_write;
 
@@ -188,7 +187,6 @@ module ctm_addr_gen (
       enq_row        <= 13'd0;
       enq_col        <= 10'd0;
       enq_tag        <= 16'd0;
-      last_was_write <= 1'b0;
     end else if (load) begin
       enq_valid <= write_valid | read_valid;
       if (pick_write) begin
@@ -196,14 +194,12 @@ module ctm_addr_gen (
         enq_bank       <= write_bank;
         enq_row        <= write_row;
         enq_col        <= write_column;
-        last_was_write <= 1'b1;
       end else if (read_valid) begin
         enq_write      <= 1'b0;
         enq_bank       <= read_bank;
         enq_row        <= read_row;
         enq_col        <= read_column;
         enq_tag        <= read_tag;
-        last_was_write <= 1'b0;
       end
     end
   end

@@ -39,7 +39,8 @@ module ctm_cmd_queue #(
   output logic [71:0]                     pick_payload
 );
 
-  localparam int N = QUEUE_DEPTH;
+  localparam int N      = QUEUE_DEPTH;
+  localparam int LEVELS = $clog2(N);
 
   // --------------------------------------------------------------------------
   // Input register
@@ -57,12 +58,12 @@ module ctm_cmd_queue #(
   logic        in_conflict;
   logic        in_move;
   logic        accept;
-  logic        tail_free;
+  logic        slot_free;
 
-  logic [N-1:0] tail_onehot;
+  logic [N-1:0] free_onehot;
 
-  assign tail_free = ~|(entry_valid & tail_onehot);
-  assign in_move   = in_valid & ~in_conflict & tail_free;
+  assign slot_free = |free_onehot;
+  assign in_move   = in_valid & ~in_conflict & slot_free;
   assign enq_ready = ~in_valid | in_move;
   assign accept    = enq_valid & enq_ready;
 
@@ -89,6 +90,31 @@ module ctm_cmd_queue #(
   end
 
   // --------------------------------------------------------------------------
+  // Last row command
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  last_act;
+  logic [3:0]  last_pre;
+  logic [12:0] last_row;
+  logic        act_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_act <= 4'd0;
+      last_pre <= 4'd0;
+    end else begin
+      last_act <= issue_act;
+      last_pre <= issue_pre;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= issue_row;
+  end
+
+  assign act_seen = |last_act;
+
+  // --------------------------------------------------------------------------
   // Same-row check
   // --------------------------------------------------------------------------
   // Entries that issue in this cycle still count, and the request that moves
@@ -98,6 +124,8 @@ module ctm_cmd_queue #(
   logic [1:0]  check_bank;
   logic [3:0]  check_bank_onehot;
   logic [12:0] check_row;
+  logic [12:0] compare_row;
+  logic [N-1:0] row_match;
   logic [N-1:0] same_row;
   logic        moving_same_row;
 
@@ -126,12 +154,18 @@ module ctm_cmd_queue #(
     end
   end
 
+  // The row comparators also serve the hit bits. In the cycle after an ACT
+  // they take the new row, and the check then reports a conflict, which holds
+  // the input register for that cycle.
+  assign compare_row = act_seen ? last_row : check_row;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      same_row[i] = entry_valid[i]
-                  & (stored_write[i] != check_write)
-                  & |(stored_bank[i] & check_bank_onehot)
-                  & (stored_row[i] == check_row);
+      row_match[i] = stored_row[i] == compare_row;
+      same_row[i]  = entry_valid[i]
+                   & (stored_write[i] != check_write)
+                   & |(stored_bank[i] & check_bank_onehot)
+                   & row_match[i];
     end
   end
 
@@ -144,34 +178,60 @@ module ctm_cmd_queue #(
     if (reset) begin
       in_conflict <= 1'b0;
     end else begin
-      in_conflict <= (|same_row) | moving_same_row;
+      in_conflict <= (|same_row) | moving_same_row | act_seen;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Slot order
+  // Free slot
   // --------------------------------------------------------------------------
-  // Slots are filled in circular order, so the age of an entry is its distance
-  // from the tail. age_mask marks the slots at or above the tail.
+  // The request moves into the lowest free slot, which is chosen one cycle
+  // ahead. The slot of the current pick counts as free already, so that it
+  // can be filled from the next cycle.
 
-  // The last slot is never below the tail, so its mask bit is a constant.
-  logic [N-2:0] below_last;
+  logic [N-1:0] open_slots;
+
+  // First set bit from slot 0, with the prefix OR built in log2(N) levels
+  function automatic logic [N-1:0] first_set(input logic [N-1:0] vector);
+    logic [N-1:0] below;
+    below = {vector[N-2:0], 1'b0};
+    for (int level = 0; level < LEVELS; level++) begin
+      below = below | (below << (1 << level));
+    end
+    first_set = vector & ~below;
+  endfunction
+
+  assign open_slots = (~entry_valid | (pick_onehot & {N{pick_data}}))
+                    & ~(free_onehot & {N{in_move}});
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail_onehot <= {{(N-1){1'b0}}, 1'b1};
-      below_last  <= '1;
-    end else if (in_move) begin
-      tail_onehot <= {tail_onehot[N-2:0], tail_onehot[N-1]};
-      if (tail_onehot[N-1]) begin
-        below_last <= '1;
-      end else begin
-        below_last <= below_last & ~tail_onehot[N-2:0];
-      end
+      free_onehot <= {{(N-1){1'b0}}, 1'b1};
+    end else begin
+      free_onehot <= first_set(open_slots);
     end
   end
 
-  assign age_mask = {1'b1, below_last};
+  // --------------------------------------------------------------------------
+  // Age
+  // --------------------------------------------------------------------------
+  // Every entry carries the generation it entered in. When no entry of the
+  // older generation is left, the generation changes, so the entries then
+  // waiting form the next older one. age_mask marks the older generation,
+  // which no new entry can join.
+
+  logic         generation;
+  logic [N-1:0] stored_generation;
+
+  assign age_mask = entry_valid & (stored_generation ^ {N{generation}});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      generation <= 1'b0;
+    end else if (~|age_mask) begin
+      generation <= ~generation;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Row hits
@@ -179,32 +239,15 @@ module ctm_cmd_queue #(
   // The hit bits follow the command issued one cycle earlier. Until they are
   // written back, entry_hit carries the corrected value.
 
-  logic [3:0]  last_act;
-  logic [3:0]  last_pre;
-  logic [12:0] last_row;
   logic [3:0]  in_bank_onehot;
   logic        in_hit;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_act <= 4'd0;
-      last_pre <= 4'd0;
-    end else begin
-      last_act <= issue_act;
-      last_pre <= issue_pre;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    last_row <= issue_row;
-  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       if (|(stored_bank[i] & last_pre)) begin
         entry_hit[i] = 1'b0;
       end else if (|(stored_bank[i] & last_act)) begin
-        entry_hit[i] = (stored_row[i] == last_row);
+        entry_hit[i] = row_match[i];
       end else begin
         entry_hit[i] = stored_hit[i];
       end
@@ -228,7 +271,7 @@ module ctm_cmd_queue #(
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < N; i++) begin
-        if (in_move & tail_onehot[i]) begin
+        if (in_move & free_onehot[i]) begin
           entry_valid[i] <= 1'b1;
         end else if (pick_data & pick_onehot[i]) begin
           entry_valid[i] <= 1'b0;
@@ -237,23 +280,24 @@ module ctm_cmd_queue #(
     end
   end
 
-  // The free slot at the tail is loaded every cycle, whether or not the input
-  // register moves, so that the wide enables depend on flops only.
+  // The free slot is loaded every cycle, whether or not the input register
+  // moves, so that the wide enables depend on flops only.
   logic [N-1:0] slot_load;
 
-  assign slot_load = tail_onehot & ~entry_valid;
+  assign slot_load = free_onehot;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       if (slot_load[i]) begin
-        stored_write[i]   <= in_write;
-        stored_bank[i]    <= in_bank_onehot;
-        stored_row[i]     <= in_row;
-        stored_col[i]     <= in_col;
-        stored_payload[i] <= in_payload;
-        stored_hit[i]     <= in_hit;
+        stored_write[i]      <= in_write;
+        stored_bank[i]       <= in_bank_onehot;
+        stored_row[i]        <= in_row;
+        stored_col[i]        <= in_col;
+        stored_payload[i]    <= in_payload;
+        stored_hit[i]        <= in_hit;
+        stored_generation[i] <= generation;
       end else begin
-        stored_hit[i]     <= entry_hit[i];
+        stored_hit[i]        <= entry_hit[i];
       end
     end
   end
@@ -284,5 +328,11 @@ module ctm_cmd_queue #(
   // Off until the reset is known, since the reset synchronizer starts unknown
   a_pick_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (pick_onehot & ~entry_valid) == '0);
+
+  always @(posedge clk) begin
+    if (reset === 1'b0) begin
+      a_free_slot : assert ((free_onehot & entry_valid) == '0);
+    end
+  end
 
 endmodule

@@ -90,9 +90,19 @@ module ctm_scheduler #(
   // Direction
   // --------------------------------------------------------------------------
   // Data commands keep the direction of the last one while hits of that
-  // direction wait, so that the bus turns around only when one side runs dry.
+  // direction wait, so that the bus turns around rarely. Once hits of the
+  // other direction wait as well, the turn comes after a bounded time. Writes
+  // wait at most WRITE_TURN cycles, because the ingest cannot be held up, and
+  // reads at most READ_TURN cycles.
 
-  logic write_direction;
+  localparam logic [7:0] WRITE_TURN = 8'd48;
+  localparam logic [7:0] READ_TURN  = 8'd192;
+
+  logic       write_direction;
+  logic [7:0] turn_count;
+  logic       turn_due;
+  logic       other_waiting;
+  logic       serve_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,8 +154,34 @@ module ctm_scheduler #(
     end
   end
 
-  assign read_ok  = read_ready_next  & (~write_direction | ~write_hit_waiting);
-  assign write_ok = write_ready_next & ( write_direction | ~read_hit_waiting);
+  // Turn wait
+  assign other_waiting = write_direction ? read_hit_waiting : write_hit_waiting;
+  assign turn_due      = turn_count == (write_direction ? READ_TURN : WRITE_TURN);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn_count <= 8'd0;
+    end else if (~other_waiting
+                 | (issue_read & write_direction)
+                 | (issue_write & ~write_direction)) begin
+      turn_count <= 8'd0;
+    end else if (~turn_due) begin
+      turn_count <= turn_count + 8'd1;
+    end
+  end
+
+  always_comb begin
+    if (~read_hit_waiting) begin
+      serve_write = 1'b1;
+    end else if (~write_hit_waiting) begin
+      serve_write = 1'b0;
+    end else begin
+      serve_write = write_direction ^ turn_due;
+    end
+  end
+
+  assign read_ok  = read_ready_next  & ~serve_write;
+  assign write_ok = write_ready_next &  serve_write;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -182,13 +218,12 @@ module ctm_scheduler #(
     end
   end
 
-  // The vectors are registered in two parts, the slots at or above the tail
-  // and those below it. Slots keep their order when the tail moves, because
-  // the tail only passes a free slot. The last slot is never below the tail.
+  // The vectors are registered in two parts, the entries of the older
+  // generation and the younger ones.
   logic [N-1:0] data_upper;
-  logic [N-2:0] data_lower;
+  logic [N-1:0] data_lower;
   logic [N-1:0] row_upper;
-  logic [N-2:0] row_lower;
+  logic [N-1:0] row_lower;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,9 +233,9 @@ module ctm_scheduler #(
       row_lower  <= '0;
     end else begin
       data_upper <= data_keep &  age_mask;
-      data_lower <= data_keep[N-2:0] & ~age_mask[N-2:0];
+      data_lower <= data_keep & ~age_mask;
       row_upper  <= row_keep  &  age_mask;
-      row_lower  <= row_keep[N-2:0]  & ~age_mask[N-2:0];
+      row_lower  <= row_keep  & ~age_mask;
     end
   end
 
@@ -224,8 +259,8 @@ module ctm_scheduler #(
     first_set = vector & ~below;
   endfunction
 
-  assign data_onehot = (|data_upper) ? first_set(data_upper) : first_set({1'b0, data_lower});
-  assign row_onehot  = (|row_upper)  ? first_set(row_upper)  : first_set({1'b0, row_lower});
+  assign data_onehot = (|data_upper) ? first_set(data_upper) : first_set(data_lower);
+  assign row_onehot  = (|row_upper)  ? first_set(row_upper)  : first_set(row_lower);
   assign pick_data   = (|data_upper) | (|data_lower);
   assign pick_onehot = pick_data ? data_onehot : row_onehot;
 
