@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pelister_ctm #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 37
 ) (
   input  logic        sys_clk,
   input  logic        cfg_clk,
