@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh    Build the testbench and run its runs
+# ============================================================================
+#
+# Usage: tests/run_bench.sh [run ...] [+seed=N]
+# With no run named, every run of the sign-off list is made.
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-$root/build/tb}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+runs=()
+seed=+seed=1
+for word in "$@"; do
+  case "$word" in
+    +seed=*) seed=$word ;;
+    *)       runs+=("$word") ;;
+  esac
+done
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload registers reset_sys reset_cfg reset_ing ecc overflow frames)
+fi
+
+mkdir -p "$build/logs"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+verilator --binary --timing -Wno-fatal --top-module ctm_tb \
+  -Mdir "$build/obj" --build-jobs 4 \
+  "$root"/rtl/*.sv "$root"/tb/*.sv \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  echo "bench: build failed, see $build/build.log"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Runs, one after another as sign-off makes them
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+total=0
+printf "%-12s %-6s %10s %12s  %s\n" "run" "result" "seconds" "cycles" "figure"
+for run in "${runs[@]}"; do
+  log="$build/logs/$run.log"
+  start=$(date +%s.%N)
+  "$build/obj/Vctm_tb" +test="$run" "$seed" +period_ns=10 > "$log" 2>&1
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  # Lines that start with "- " are the simulator's own closing report.
+  last=$(grep -v '^- ' "$log" | grep -v '%Error' | tail -1)
+  cycles=$(sed -n 's/.*: \([0-9]*\) sys_clk cycles.*/\1/p' "$log")
+  figure=$(sed -n 's/^FIGURE cycles_per_sample //p' "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf "%-12s %-6s %10.2f %12s  %s\n" "$run" "$result" "$seconds" "${cycles:--}" "${figure:-}"
+done
+printf "total %0.2f s\n" "$total"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
