@@ -1,0 +1,136 @@
+{
+  "top": "pelister_ctm",
+  "files": [
+    "rtl/ctm_addr_gen.sv",
+    "rtl/ctm_addr_map.sv",
+    "rtl/ctm_bank_timer.sv",
+    "rtl/ctm_clock_gate.sv",
+    "rtl/ctm_clock_mux.sv",
+    "rtl/ctm_clock_or.sv",
+    "rtl/ctm_clock_reset.sv",
+    "rtl/ctm_cmd_queue.sv",
+    "rtl/ctm_control.sv",
+    "rtl/ctm_desc_fifo.sv",
+    "rtl/ctm_dfi_port.sv",
+    "rtl/ctm_ecc_decode.sv",
+    "rtl/ctm_ecc_encode.sv",
+    "rtl/ctm_egress_buffer.sv",
+    "rtl/ctm_egress_stream.sv",
+    "rtl/ctm_event_counter.sv",
+    "rtl/ctm_fifo_clear.sv",
+    "rtl/ctm_glitch_free_mux.sv",
+    "rtl/ctm_gray_counter.sv",
+    "rtl/ctm_gray_decode.sv",
+    "rtl/ctm_ingest_fifo.sv",
+    "rtl/ctm_ingest_port.sv",
+    "rtl/ctm_page_ctrl.sv",
+    "rtl/ctm_read_path.sv",
+    "rtl/ctm_read_seq.sv",
+    "rtl/ctm_refresh.sv",
+    "rtl/ctm_regfile.sv",
+    "rtl/ctm_reset_sync.sv",
+    "rtl/ctm_scheduler.sv",
+    "rtl/ctm_sdram_ctrl.sv",
+    "rtl/ctm_sdram_init.sv",
+    "rtl/ctm_sram_1p_512x64.sv",
+    "rtl/ctm_sram_2p_1024x32.sv",
+    "rtl/ctm_sync.sv",
+    "rtl/ctm_write_seq.sv",
+    "rtl/pelister_ctm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sys_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "smp_clk_s",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    },
+    {
+      "port": "smp_clk_w",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_sys_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ing_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ctm_tb",
+    "files": [
+      "tb/ctm_axi_master.sv",
+      "tb/ctm_egress_sink.sv",
+      "tb/ctm_ingest_driver.sv",
+      "tb/ctm_phy_model.sv",
+      "tb/ctm_scoreboard.sv",
+      "tb/ctm_sdram_model.sv",
+      "tb/ctm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_sys",
+      "+test=reset_cfg",
+      "+test=reset_ing",
+      "+test=ecc",
+      "+test=overflow",
+      "+test=frames"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ctm_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_s.sdc",
+      "constraints/func_w.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Structure and Implementation of the Two-Frame Corner Turn Memory (CTM) in Real Time Imaging of SAR"
+    ]
+  }
+}

@@ -1,0 +1,84 @@
+# ============================================================================
+# pelister_ctm.toml    Sign-off configuration of the block
+# ============================================================================
+
+include  = "signoff/pelister_ctm.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/pelister_ctm.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "FUNC_S"
+sdc  = ["constraints/func_s.sdc"]
+
+[[mode]]
+name = "FUNC_W"
+sdc  = ["constraints/func_w.sdc"]
+
+[[mode]]
+name = "SHIFT"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+# Every input is driven by a neighbour's sg13g2_buf_4. Output loads are the
+# wire to the receiver and its input: about 100 um to the adjoining PHY, up
+# to 270 um to the first repeater of the distant compressor and fabric.
+[[timing.port]]
+name    = ["dfi_*"]
+modes   = ["FUNC_S", "FUNC_W"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name    = ["egr_*", "axi_*"]
+modes   = ["FUNC_S", "FUNC_W"]
+driver  = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["SHIFT"]
+input_ns  = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["SHIFT"]
+output_ns = [0.0, 10.0]
+load_ff   = 50
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 50
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after the first global placement"
