@@ -1,0 +1,188 @@
+# ============================================================================
+# flow.mk    Synthesis to placement, checks and equivalence
+# ============================================================================
+
+FLOW_BUILD    ?= build/flow
+FLOW_THREADS  ?= 4
+FLOW_TOP      := pelister_ctm
+FLOW_PNR      ?= laypnr
+FLOW_VIEWER   ?= openroad
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The file list is design.json's once it exists, else every file in rtl/.
+FLOW_DESIGN_KEY = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1) 2>/dev/null)
+
+ifneq ($(wildcard design.json),)
+FLOW_RTL      := $(call FLOW_DESIGN_KEY,files)
+FLOW_INCLUDE  := $(call FLOW_DESIGN_KEY,inc)
+else
+FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
+FLOW_INCLUDE  :=
+endif
+
+FLOW_SDC      := $(sort $(wildcard constraints/*.sdc))
+FLOW_SCRIPTS  := flow/setup.tcl
+FLOW_MODES    := func_s func_w shift
+
+# ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+
+# A stage depends on a signature of its inputs, which is rewritten only when
+# their content changes, so that a touched but unchanged file redoes nothing.
+define flow_signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+
+.PHONY: flow-force
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+
+$(FLOW_BUILD)/synth/inputs.sig: flow-force
+	$(call flow_signature,$(FLOW_RTL) tools/synthesize.tcl $(FLOW_SDC),$(FLOW_RTL) | $(FLOW_INCLUDE))
+
+$(FLOW_NETLIST): $(FLOW_BUILD)/synth/inputs.sig
+	@mkdir -p $(@D)
+	printf '%s\n' $(FLOW_RTL) > $(@D)/files.f
+	printf '%s\n' $(FLOW_INCLUDE) > $(@D)/include.f
+	gatesyn tools/synthesize.tcl $(@D) $(@D)/files.f $(@D)/include.f constraints/func_s.sdc $(FLOW_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/cells.txt
+
+.PHONY: flow-synth
+flow-synth: $(FLOW_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan, supply grid and placement
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/floorplan.sig: $(FLOW_NETLIST) flow-force
+	$(call flow_signature,$(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.sig
+	$(FLOW_ENV) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_START= \
+	  $(FLOW_PNR) -exit flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1; }
+
+$(FLOW_BUILD)/power.sig: $(FLOW_BUILD)/1_floorplan.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/1_floorplan.odb $(FLOW_SCRIPTS) flow/power.tcl,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/power.sig
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/1_floorplan.odb \
+	  $(FLOW_PNR) -exit flow/power.tcl > $(FLOW_BUILD)/2_power.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/2_power.log; exit 1; }
+
+$(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/2_power.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/3_2_detail_place.odb: $(FLOW_BUILD)/place.sig
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/2_power.odb \
+	  $(FLOW_PNR) -exit flow/place.tcl > $(FLOW_BUILD)/3_place.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/3_place.log; exit 1; }
+
+.PHONY: flow-floorplan flow-power flow-place
+flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
+flow-power: $(FLOW_BUILD)/2_power.odb
+flow-place: $(FLOW_BUILD)/3_2_detail_place.odb
+
+# ----------------------------------------------------------------------------
+# Gates: constraints, macros and supplies, in every mode
+# ----------------------------------------------------------------------------
+
+FLOW_PLACED := $(FLOW_BUILD)/3_2_detail_place.odb
+
+$(FLOW_BUILD)/gate_%.txt: $(FLOW_PLACED) flow/gate.tcl $(FLOW_SDC)
+	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=constraints/$*.sdc \
+	  $(FLOW_PNR) -exit flow/gate.tcl > $(FLOW_BUILD)/gate_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/gate_$*.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_BUILD)/gate_$*.log; then \
+	  echo "FAIL $*: a constraint matches nothing"; exit 1; fi
+	@cat $@
+
+$(FLOW_BUILD)/timing_%.rpt: $(FLOW_PLACED) flow/timing.tcl $(FLOW_SDC)
+	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=constraints/$*.sdc \
+	  $(FLOW_PNR) -exit flow/timing.tcl > $(FLOW_BUILD)/timing_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/timing_$*.log; exit 1; }
+	@cat $(FLOW_BUILD)/wns_$*.rpt
+
+.PHONY: flow-gates flow-timing
+flow-gates: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/gate_$(mode).txt)
+flow-timing: $(FLOW_BUILD)/timing_func_s.rpt $(FLOW_BUILD)/timing_func_w.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow
+
+.PHONY: flow-check flow-check-fault
+flow-check: $(FLOW_PLACED)
+	$(FLOW_CHECK_ENV) $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
+	  | tee $(FLOW_BUILD)/check_floorplan.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_floorplan.txt
+
+# The same check on a copy with a FIFO macro moved into the notch must fail.
+flow-check-fault: $(FLOW_PLACED)
+	$(FLOW_CHECK_ENV) CHECK_MOVE="macro_in_notch" $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_fault.txt
+	@grep -q '^FAIL keep-out' $(FLOW_BUILD)/check_fault.txt
+	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_fault.txt
+	@echo "floorplan check failed on the moved macro, as it must"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -exit flow/image.tcl > $(@:.png=_image.log) 2>&1
+
+.PHONY: flow-images
+flow-images: $(FLOW_BUILD)/3_2_detail_place.png $(FLOW_BUILD)/2_power.png
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level down.
+FLOW_EQUIV      = $(realpath $(FLOW_BUILD))/equiv
+FLOW_SRAM_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_CELL_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: flow-equiv
+flow-equiv: $(FLOW_BUILD)/3_2_detail_place.v
+	rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)/in
+	gatesyn ref --top $(FLOW_TOP) --lib $(FLOW_CELL_LIB) $(addprefix --lib ,$(FLOW_SRAM_LIBS)) \
+	  $(addprefix -I ,$(FLOW_INCLUDE)) -o $(FLOW_EQUIV)/in/reference.v --findings $(FLOW_EQUIV)/in/findings.txt \
+	  $(FLOW_RTL) > $(FLOW_EQUIV)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIV)/reference.log; exit 1; }
+	cp $< $(FLOW_EQUIV)/in/netlist.v
+	cp -r $(FLOW_BUILD)/synth/hints $(FLOW_EQUIV)/in/hints
+	libraries=$$(printf "'%s', " $(FLOW_CELL_LIB) $(FLOW_SRAM_LIBS)); \
+	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equivalence.yaml > $(FLOW_EQUIV)/job.yaml
+	cd $(FLOW_EQUIV) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+$(FLOW_BUILD)/3_2_detail_place.v: $(FLOW_PLACED)
+	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) $(FLOW_PNR) -exit flow/netlist.tcl > $(FLOW_BUILD)/netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-ci
+flow-ci: flow-gates flow-timing flow-check flow-check-fault flow-equiv
