@@ -1,0 +1,395 @@
+# ============================================================================
+# check_floorplan.tcl    Placed design against the floorplan and scan plan
+# ============================================================================
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (the placed DEF)
+# and CHECK_FLOW (the flow's folder) set. CHECK_MOVE=macro_in_notch first
+# moves a FIFO macro into the notch, to show that the check catches it.
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir $::env(CHECK_FLOW)
+
+set fifo_macro   RM_IHPSG13_2P_1024x32_c2_bm_bist
+set egress_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set utilisation_target    52.0
+set utilisation_below      8.0
+set utilisation_above      2.0
+set channel_least        100.0
+set channel_most         140.0
+set corner_reach         300.0
+set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer     TopMetal1
+set chip_layer           TopMetal2
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro [list $fifo_macro $egress_macro] {
+  set view $platform/lef/$macro.lef
+  if {![file exists $view]} { set view $kit/sg13g2_sram/lef/$macro.lef }
+  read_lef $view
+}
+read_def $::env(CHECK_DEF)
+
+set block  [ord::get_db_block]
+set to_um  [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set die    [$block getDieArea]
+
+# The L is read from the DEF's DIEAREA, since this reader hands the polygon
+# over as an opaque vector.
+set channel [open $::env(CHECK_DEF)]
+set outline {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
+    foreach {x y} [regsub -all {[()]} $points " "] { lappend outline [list $x $y] }
+    break
+  }
+}
+close $channel
+
+set counts [dict create PASS 0 FAIL 0 SKIP 0]
+proc verdict {kind name detail} {
+  global counts
+  dict incr counts $kind
+  puts "$kind $name: $detail"
+}
+
+proc point_inside {x y} {
+  global outline
+  set crossings 0
+  set count [llength $outline]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $outline $i] x1 y1
+    lassign [lindex $outline [expr {($i + 1) % $count}]] x2 y2
+    if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} { return true }
+    if {$x1 == $x2 && $x < $x1 && $y >= min($y1, $y2) && $y < max($y1, $y2)} { incr crossings }
+  }
+  expr {$crossings % 2 == 1}
+}
+
+# A box lies within the L if its corners do and no corner of the L lies
+# strictly inside it.
+proc box_inside {x1 y1 x2 y2} {
+  global outline
+  foreach {x y} [list $x1 $y1 $x2 $y1 $x1 $y2 $x2 $y2] {
+    if {![point_inside $x $y]} { return false }
+  }
+  foreach point $outline {
+    lassign $point x y
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return false }
+  }
+  return true
+}
+
+proc polygon_area {points} {
+  set sum 0.0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    set sum [expr {$sum + double($x1) * $y2 - double($x2) * $y1}]
+  }
+  expr {abs($sum) / 2}
+}
+
+# The inner corner of the notch is the one vertex of the L off its bounding box.
+foreach point $outline {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+if {![info exists notch_x]} {
+  verdict FAIL outline "the die is not an L"
+  set notch_x [$die xMax]
+  set notch_y [$die yMax]
+}
+
+set fifo_rams   [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $fifo_macro ? $inst : [continue]} }]]
+set egress_rams [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $egress_macro ? $inst : [continue]} }]]
+
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "macro_in_notch"} {
+  set moved [lindex $fifo_rams end]
+  $moved setPlacementStatus PLACED
+  $moved setLocation [expr {$notch_x + 50000}] [expr {$notch_y + 50000}]
+  puts "moved [$moved getName] into the notch"
+}
+
+# ----------------------------------------------------------------------------
+# Utilisation on the L-shaped core
+# ----------------------------------------------------------------------------
+
+# The core is the die's L drawn in by the margins that the rows keep.
+set rows [$block getRows]
+set core_x1 [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] xMin }]]
+set core_y1 [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+set core_x2 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]]
+set core_y2 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
+set notch_area [expr {(double([$die xMax]) - [$die xMin]) * ([$die yMax] - [$die yMin]) - [polygon_area $outline]}]
+set core_area  [expr {(double($core_x2) - $core_x1) * ($core_y2 - $core_y1) - $notch_area}]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set detail [format "%.1f%% of %.3f mm2 (cells %.3f mm2, macros %.3f mm2), target %.0f%%" $utilisation \
+  [expr {$core_area * $to_um * $to_um / 1e6}] [expr {$cell_area * $to_um * $to_um / 1e6}] \
+  [expr {$macro_area * $to_um * $to_um / 1e6}] $utilisation_target]
+if {$utilisation >= $utilisation_target - $utilisation_below && $utilisation <= $utilisation_target + $utilisation_above} {
+  verdict PASS utilisation $detail
+} else {
+  verdict FAIL utilisation $detail
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![box_inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend intruders "instance [$inst getName]" }
+}
+foreach row $rows {
+  set box [$row getBBox]
+  if {![box_inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend intruders "row [$row getName]" }
+}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {![box_inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend intruders "pin [$port getName]" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![box_inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend intruders "[$net getName] shape on [expr {[$box isVia] ? "a via" : [[$box getTechLayer] getName]}]"
+      }
+    }
+  }
+}
+if {[llength $intruders]} {
+  verdict FAIL keep-out "[llength $intruders] objects leave the L, such as [lrange $intruders 0 2]"
+} else {
+  verdict PASS keep-out "no instance, row, pin or grid shape in the notch"
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+proc pin_side {port} {
+  global die notch_x notch_y
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  if {$box eq ""} { return unplaced }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} { return notch }
+  if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} { return notch }
+  return inside
+}
+
+set sides {
+  dfi_*       south
+  egr_*       west
+  ing_*       notch
+  smp_clk_*   notch
+  axi_*       north
+  sys_clk     north
+  cfg_clk     north
+  scan_clk    north
+  rst_*       north
+  scan_*      north
+}
+set misplaced {}
+set far {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set name [$port getName]
+  set side [pin_side $port]
+  foreach {pattern wanted} $sides {
+    if {![string match $pattern $name]} continue
+    if {$side ne $wanted} { lappend misplaced "$name on $side" }
+    if {$wanted eq "notch"} {
+      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+      set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $notch_x) + abs(([$box yMin] + [$box yMax]) / 2 - $notch_y)) * $to_um}]
+      if {$reach > $corner_reach} { lappend far "$name [format %.0f $reach] um" }
+    }
+    break
+  }
+}
+if {[llength $misplaced]} {
+  verdict FAIL pin-sides "[llength $misplaced] ports off their side, such as [lrange $misplaced 0 2]"
+} else {
+  verdict PASS pin-sides "DFI south, egress west, ingest and sample clocks on the notch faces, the rest north"
+}
+if {[llength $far]} {
+  verdict FAIL notch-corner "[llength $far] notch ports beyond $corner_reach um of the inner corner, such as [lrange $far 0 2]"
+} else {
+  verdict PASS notch-corner "every notch port within $corner_reach um of the inner corner"
+}
+
+# ----------------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------------
+
+# The side on which a macro's signal pins lie after its orientation.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$term getBBox]
+    set sum_x [expr {$sum_x + (([$pin xMin] + [$pin xMax]) / 2.0 - [$box xMin]) / ([$box xMax] - [$box xMin])}]
+    set sum_y [expr {$sum_y + (([$pin yMin] + [$pin yMax]) / 2.0 - [$box yMin]) / ([$box yMax] - [$box yMin])}]
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  if {$y < 0.1} { return south }
+  if {$y > 0.9} { return north }
+  if {$x < 0.1} { return west }
+  return east
+}
+
+# Each macro's pins face a partner's across a channel of the planned width.
+set unfaced {}
+foreach inst [concat $fifo_rams $egress_rams] {
+  set edge [pin_edge $inst]
+  set box [$inst getBBox]
+  set partner ""
+  foreach other [concat $fifo_rams $egress_rams] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    set overlap [expr {min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin])}]
+    if {$overlap < ([$box xMax] - [$box xMin]) / 2} continue
+    if {$edge eq "north" && [pin_edge $other] eq "south"} {
+      set channel [expr {([$other_box yMin] - [$box yMax]) * $to_um}]
+    } elseif {$edge eq "south" && [pin_edge $other] eq "north"} {
+      set channel [expr {([$box yMin] - [$other_box yMax]) * $to_um}]
+    } else {
+      continue
+    }
+    if {$channel >= $channel_least && $channel <= $channel_most} { set partner [$other getName] }
+  }
+  if {$partner eq ""} { lappend unfaced "[$inst getName] ([$inst getOrient], pins $edge)" }
+}
+if {[llength $unfaced]} {
+  verdict FAIL macro-orientation "[llength $unfaced] macros face no partner across a channel, such as [lrange $unfaced 0 1]"
+} else {
+  verdict PASS macro-orientation "every macro's pins face a partner's across a channel of $channel_least to $channel_most um"
+}
+
+# The FIFO block lies under the notch and the egress macros on the west edge.
+set misplaced {}
+foreach inst $fifo_rams {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $notch_x || [$box yMax] > $notch_y} { lappend misplaced [$inst getName] }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap inst $egress_rams { [$inst getBBox] xMin }]]
+foreach inst $egress_rams {
+  if {[[$inst getBBox] xMin] != $west_edge || [[$inst getBBox] xMax] >= $notch_x} { lappend misplaced [$inst getName] }
+}
+if {[llength $misplaced]} {
+  verdict FAIL macro-regions "off their region: $misplaced"
+} else {
+  verdict PASS macro-regions "FIFO macros under the notch, egress macros in one column on the west"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set settings [open $flow_dir/floorplan.tcl]
+set text [read $settings]
+close $settings
+if {[regexp {set_routing_layers\s+-signal\s+Metal1-Metal5\M} $text]} {
+  verdict PASS routing-setting "the flow routes signals on Metal1 to Metal5"
+} else {
+  verdict FAIL routing-setting "the flow's set_routing_layers does not give Metal1 to Metal5"
+}
+
+set wrong {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$port getSigType] in {POWER GROUND}} {
+        if {$layer ne $supply_pin_layer} { lappend wrong "[$port getName] on $layer" }
+      } elseif {$layer ni $signal_layers} {
+        lappend wrong "[$port getName] on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $chip_layer} { lappend wrong "[$net getName] strap on $chip_layer" }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} { lappend wrong "[$net getName] wire above Metal5" }
+    }
+  }
+}
+if {[llength $wrong]} {
+  verdict FAIL layers "[llength $wrong] shapes on the wrong layer, such as [lrange $wrong 0 2]"
+} else {
+  verdict PASS layers "signal pins on Metal1 to Metal5, supply pins on $supply_pin_layer, nothing on $chip_layer"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are stitched after placement. Until then every scan_out is tied, and
+# the chain check is a listed skip.
+set tied 0
+set scan_outputs [lmap port [$block getBTerms] { expr {[string match scan_out* [$port getName]] ? $port : [continue]} }]
+foreach port $scan_outputs {
+  set net [$port getNet]
+  set driver ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} { incr tied }
+}
+if {$tied == [llength $scan_outputs]} {
+  verdict SKIP scan-chains "not stitched yet: all [llength $scan_outputs] scan_out ports are tied"
+} else {
+  verdict FAIL scan-chains "[expr {[llength $scan_outputs] - $tied}] of [llength $scan_outputs] chains are driven, and this check does not trace chains yet"
+}
+
+puts "floorplan: [dict get $counts PASS] passed, [dict get $counts FAIL] failed, [dict get $counts SKIP] skipped"
+if {[dict get $counts FAIL]} { exit 1 }
