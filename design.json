@@ -118,9 +118,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func_s.sdc",
-      "constraints/func_w.sdc",
-      "constraints/shift.sdc"
+      "constraints/func_s.sdc"
     ]
   },
   "goal": {

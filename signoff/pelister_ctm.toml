@@ -6,6 +6,9 @@ include  = "signoff/pelister_ctm.limits.toml"
 design   = "design.json"
 patience = 3
 
+# cfg_clk is sys_clk divided by two in the chip, with rising edges aligned.
+related_clocks = [["sys_clk", "cfg_clk"]]
+
 [files]
 synth = "build/flow/synth/pelister_ctm.v"
 def   = "build/flow/6_final.def"
@@ -43,35 +46,29 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Every input is driven by a neighbour's sg13g2_buf_4. Output loads are the
 # wire to the receiver and its input: about 100 um to the adjoining PHY, up
-# to 270 um to the first repeater of the distant compressor and fabric.
+# to 270 um to the first repeater of the distant compressor, fabric and
+# tester.
 [[timing.port]]
 name    = ["dfi_*"]
-modes   = ["FUNC_S", "FUNC_W"]
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name    = ["egr_*", "axi_*"]
-modes   = ["FUNC_S", "FUNC_W"]
+name    = ["egr_*", "axi_*", "scan_out*"]
 driver  = "sg13g2_buf_4"
 load_ff = 50
 
+# In SHIFT the tester drives and strobes every port on the scan_clk time
+# base, scan_in and scan_out included.
 [[timing.port]]
-name      = ["scan_in*"]
+name      = ["*"]
 modes     = ["SHIFT"]
 input_ns  = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["SHIFT"]
 output_ns = [0.0, 10.0]
-load_ff   = 50
 
 [[timing.port]]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
-load_ff = 50
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile    Build, test and sign-off of pelister_ctm
+# ============================================================================
+
+SHELL          := /bin/bash
+TOP            := pelister_ctm
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := build/signoff
+
+# build/ is a link to a cache folder on a work machine and a plain folder in
+# a fresh clone.
+$(shell mkdir -p build)
+
+include tools/flow.mk
+
+.PHONY: all ci bench early model mux signoff clean
+
+all: flow-place
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench flow-ci early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+early: $(FLOW_BUILD)/3_2_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Models and project tests
+# ----------------------------------------------------------------------------
+
+model:
+	model/run.sh
+
+mux:
+	tests/mux/run.sh
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf build/flow build/signoff
