@@ -45,3 +45,11 @@ mux:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# The README's picture is generated from the placed layout and reduced.
+doc/images/placed.png: $(FLOW_BUILD)/3_2_detail_place.png
+	convert $< -resize 700x -colors 64 $@
