@@ -31,8 +31,8 @@ The findings of the first review are listed below.
      - The egress starts a page once its last write is enqueued, and the
        ingest trails the reads by at least one word group. The lead is
        derived in the specification.
-     - reference model lead check (make model), long N = 2048 test,
-       egress_stall
+     - reference model lead check (make model), frames (in-place rewrite
+       with the egress paced at the input rate)
    * - R2
      - A frame ends with h = 2 and 3 unread and the next frame starts
        100 us later. Writing it without reads overwrites h = 2.
@@ -47,9 +47,9 @@ The findings of the first review are listed below.
      - serious
      - The entry picked in the previous cycle is masked and its bank counts
        as busy.
-     - scheduler Murphi model and its variant without the mask, workload
-       and backpressure (the bench's SDRAM model fails on an illegal
-       command)
+     - scheduler Murphi model and its variant without the mask, every
+       bench run (the SDRAM model fails on an illegal command or timing),
+       pick assertions in the queue and scheduler
    * - R4
      - Switch from wide to strip with the select changing at 20 ns. ing_clk
        is high from 41.67 to 51.67 ns, then low for 0.42 ns.
@@ -79,7 +79,7 @@ The findings of the first review are listed below.
      - serious
      - Working copies loaded by apply at a frame boundary with the ingest
        stopped, not reset by rst_cfg_n.
-     - reset_cfg
+     - reset_cfg (FUNC_W, during an egress stall)
    * - R8
      - Each half aperture is read once, where the reference paper reads
        both pages in every state.
@@ -130,8 +130,8 @@ The findings of the first review are listed below.
 2. Second review
 ================
 
-The fixes of the first review were reviewed again and four more cases were
-found. They are listed below.
+The plan was reviewed a second time after the fixes above, in the same
+way. The four findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -143,35 +143,41 @@ found. They are listed below.
      - Fix
      - Covered by
    * - S1
-     - egr_ready held low with both egress tiles full. Reads of the next
-       tile fill every queue entry while they wait for buffer space, no
-       ingest write can be queued, and the FIFO overflows.
+     - egr_ready held low in mid-traffic with both egress tiles full. The
+       reads of the next tile, waiting for buffer space, fill the queue
+       that the ingest writes share, no write can be queued and the FIFO
+       overflows.
      - serious
-     - A free egress tile is reserved before any of its reads is queued, so
-       no read waits in the queue for buffer space.
-     - message Murphi model (liveness), egress_stall, backpressure
+     - The reads of an egress tile are queued only after a completely free
+       tile has been reserved for them, so no read waits in the queue for
+       buffer space.
+     - reset_cfg (a long egress stall in mid-traffic), workload
    * - S2
-     - rst_ing_n or a stop at line 100 of N = 256. The egress waits for
-       lines that never come, or outputs 156 lines left from the page's
-       previous use.
+     - rst_ing_n or a stop at line 100 of N = 256. The half aperture is
+       never completed, so the egress waits for lines that never come, or
+       the next frame's lines fill it out of place.
      - serious
-     - The half aperture is closed with valid_lines = 100 and read out
-       whole, with zero samples for the lines beyond.
-     - reset_ing, stop_restart, short_lines
+     - The half aperture is closed with its valid line count, and the egress
+       outputs zero lines for the rest of it. The next frame starts at line
+       0 of a new half aperture.
+     - reset_ing, registers (stop in mid half aperture)
    * - S3
-     - rst_sys_n asserted asynchronously while the controller drives a
-       command. The DFI and egress outputs change within the cycle, and the
-       PHY or the compressor captures half of a command.
+     - rst_sys_n asserted asynchronously between clock edges. Flops of the
+       sys_clk and cfg_clk domains change away from their edges while their
+       clocks run on, so paths into flops that are not reset, and the PHY
+       and compressor registers at the ports, see setup and hold broken.
      - serious
-     - rst_sys_n and rst_cfg_n are asserted and released through
-       synchronizers of their domains, and those domains use synchronous
-       resets.
-     - reset_sys, reset_cfg
+     - rst_sys_n and rst_cfg_n are synchronized on assertion and release,
+       and those domains use synchronous resets.
+     - bench check that sys_clk and cfg_clk domain outputs change only at
+       their clock edges during a reset, sign-off timing of every reset path
    * - S4
-     - Working copies in several domains. rst_sys_n alone resets N in the
-       sys_clk domain while the ingest keeps the old N, so lines are cut at
-       the wrong length.
+     - Working copies in each domain that uses them. After rst_sys_n alone
+       the sys_clk domain holds the reset N while the ingest keeps the old
+       N, so lines are cut at the wrong length.
      - serious
-     - One set of working copies in the sys_clk domain, reset by rst_sys_n
-       with config_valid = 0. Nothing is accepted until a new apply.
-     - reset_sys, reset_cfg, registers
+     - One set of working copies, in the sys_clk domain, read as static
+       values by the ingest side. rst_sys_n resets them with config_valid =
+       0, and nothing is accepted until a new apply. rst_ing_n does not
+       touch them.
+     - reset_sys and reset_ing, each with a geometry other than the default

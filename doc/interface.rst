@@ -74,7 +74,7 @@ command per cycle.
 ==================  =====  =====  =========  ============================================
 Name                Dir    Width  Clock      Description
 ==================  =====  =====  =========  ============================================
-dfi_address         out    13     sys_clk    row, column on [9:0], auto precharge on [10]
+dfi_address         out    13     sys_clk    row, or column on [9:0], or all banks on [10]
 dfi_bank            out    2      sys_clk    bank
 dfi_cs_n            out    1      sys_clk    chip select, active low
 dfi_ras_n           out    1      sys_clk    command, active low
@@ -179,6 +179,7 @@ scan_mode is static in every mode. scan_en is 0 in FUNC_S and FUNC_W and is
 not timed there. The reset inputs are asynchronous in function. Each must be
 held low for at least four cycles of its domain's clock, which for rst_ing_n
 is four cycles of the slower sample clock with both sample clocks running.
+All three must be asserted together at power-up.
 
 3. Clocks and resets
 ====================
@@ -208,9 +209,9 @@ rst_cfg_n       axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid 
 rst_ing_n       ingest samples ignored
 ==============  ===========================================================================
 
-The AXI ready outputs also stay low in the first cfg_clk cycle after the
-register file leaves reset. What each reset does to the function and to the
-other domains is given in the specification.
+egr_data, egr_first and egr_last are also 0 during rst_sys_n. What each
+reset does to the function and to the other domains is given in the
+specification.
 
 4. Protocols
 ============
@@ -236,12 +237,20 @@ line shorter than 2N                   padded with zero samples to 2N
 FIFO full at a sample                  that sample and the rest of its line dropped, each dropped
                                        sample counted in SAMPLES_DROPPED, the line in LINES_DAMAGED,
                                        the line padded with zeros after the last stored sample
-line descriptor FIFO full at a line    the whole line dropped and counted in LINES_DAMAGED
+line descriptor FIFO full at a line    the whole line dropped, counted in LINES_DAMAGED, and each of
+                                       its samples counted in SAMPLES_DROPPED
+FIFO full at the first sample          the line leaves as 2N zero samples
+stop during a line                     the line closed at once as a short line, a sample in the
+                                       cycle of the stop dropped and not counted
 =====================================  ==============================================================
 
-At the specified line rate the descriptor FIFO holds at most two lines. A line
-dropped whole moves the later lines of its half aperture up by one, which is
-outside the specification.
+The data FIFO counts as full at 4,095 samples and the descriptor FIFO at 6
+lines. At the specified line rate the descriptor FIFO holds at most two
+lines. A line dropped whole moves the later lines of its half aperture up by
+one, which is outside the specification. If that line carried the frame
+mark, the mark moves to the next line that is taken. A line longer than 2N
+is counted once in LINES_CUT, and its extra samples are not counted in
+SAMPLES_DROPPED.
 
 4.2 Egress stream
 -----------------
@@ -275,8 +284,8 @@ Command               cs_n   ras_n  cas_n  we_n   dfi_address                   
 deselect              1      x      x      x
 NOP                   0      1      1      1
 ACTIVE                0      0      1      1      row                                  yes
-READ                  0      1      0      1      column [9:0], auto precharge [10]     yes
-WRITE                 0      1      0      0      column [9:0], auto precharge [10]     yes
+READ                  0      1      0      1      column [9:0], [10] = 0                yes
+WRITE                 0      1      0      0      column [9:0], [10] = 0                yes
 PRECHARGE             0      0      1      0      [10] = 1 for all banks               yes
 AUTO REFRESH          0      0      0      1
 LOAD MODE REGISTER    0      0      0      0      mode value                           00
@@ -285,17 +294,39 @@ LOAD MODE REGISTER    0      0      0      0      mode value                    
 The mode value sets a burst length of 4 (A2:A0 = 010), sequential bursts
 (A3 = 0), the CAS latency CL on A6:A4, and single-location write bursts
 (A9 = 1), with every other bit 0. It is 0x232 for CL 3 and 0x222 for CL 2.
+The controller never uses auto precharge and closes rows with PRECHARGE.
 
-A WRITE carries its data in the same cycle, with dfi_wrdata_en 1. A READ is a
-burst of four words at a column that is a multiple of four. dfi_rddata_en is
-1 for four cycles from CL cycles after the READ. The PHY returns the four
-beats of every READ in issue order on dfi_rddata with dfi_rddata_valid, at a
-latency that the controller does not know, possibly with gaps between beats
-and without back-pressure. A beat that arrives with no read outstanding is
-ignored.
+A WRITE carries its data in the same cycle, with dfi_wrdata_en 1, and
+dfi_wrdata is valid only then. A READ is a burst of four words at a column
+that is a multiple of four. dfi_rddata_en is 1 for four cycles from CL
+cycles after the READ. The PHY returns the four beats of every READ in issue
+order on dfi_rddata with dfi_rddata_valid, at a latency that the controller
+does not know, possibly with gaps between beats and without back-pressure.
+The last beat of a READ must be on the pins within 60 cycles of the READ
+command. READs are at least four cycles apart, so at most 16 are then
+outstanding, which is the depth of the controller's tag FIFO.
+
+The PHY must return exactly four beats per READ and must drop the beats in
+flight when rst_sys_n is asserted, since it shares that reset. A beat with
+no read outstanding is not ignored. It is written into the egress buffer at
+the address of a stale tag and upsets the tag count, and a simulation
+assertion reports it.
+
+Every word carries Hsiao (72,64) check bits in [71:64]. Data bit i has a
+column of eight bits, and check bit j is the XOR of the data bits whose
+column has bit j set. Columns 0 to 55 are the 56 bytes of weight 3 in
+ascending order (0x07, 0x0B, 0x0D, ...), and columns 56 to 63 are 0x1F,
+0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7 and 0x8F, so every check bit covers 26
+data bits. A syndrome equal to a column, or with exactly one bit set, is a
+single error and is corrected. Any other nonzero syndrome is uncorrectable,
+and the data is passed unchanged. The counters change one cycle after the
+corrected word is registered.
 
 The controller keeps the SDRAM timing of the working copies (TIMING0,
-TIMING1, REFRESH) and the rules below, in cycles.
+TIMING1, REFRESH) and the rules below, in cycles, each counted from the
+first command. A timing field of 0 or 1 is kept as 1. A cas_latency of 2
+gives CL 2, and any other value is timed as CL 3 but written to the mode
+register as it stands, so only 2 and 3 may be used.
 
 =====================================  ===================================================
 Between                                Rule
@@ -305,7 +336,7 @@ ACTIVE and PRECHARGE, one bank         at least t_ras
 ACTIVE and ACTIVE, one bank            at least t_rc
 ACTIVE and ACTIVE, two banks           at least t_rrd
 PRECHARGE and ACTIVE, one bank         at least t_rp
-WRITE and PRECHARGE, one bank          at least t_wr (also before the auto precharge)
+WRITE and PRECHARGE, one bank          at least t_wr
 READ and PRECHARGE, one bank           at least 4, so that no burst is cut
 READ and READ                          at least 4, so that no burst is cut
 READ and WRITE                         at least CL + 5, one idle cycle after the last beat
@@ -317,24 +348,30 @@ One AUTO REFRESH is issued per refresh_interval cycles on average. A refresh
 may be postponed, but the number issued is never more than eight behind the
 number of intervals that have ended.
 
-The SDRAM is initialised at the first apply after rst_sys_n, in this order:
-dfi_init_start is held at 1 until dfi_init_complete is seen, then dfi_cke is
-set to 1. After init_wait cycles of NOP come PRECHARGE ALL, t_rp, AUTO
-REFRESH, t_rfc, AUTO REFRESH, t_rfc and LOAD MODE REGISTER. Two cycles later
-STATUS.sdram_ready is set. Every later apply issues PRECHARGE ALL, waits t_rp,
-loads the mode register and sets sdram_ready two cycles later.
+The SDRAM is initialised at the first apply after rst_sys_n, in this order.
+dfi_init_start is set to 1. dfi_cke rises in the cycle after
+dfi_init_complete is seen, and dfi_init_start falls one cycle later, because
+dfi_init_complete is registered. init_wait cycles after dfi_cke rises come
+PRECHARGE ALL, t_rp, AUTO REFRESH, t_rfc, AUTO REFRESH, t_rfc and LOAD MODE
+REGISTER. Two cycles later STATUS.sdram_ready is set. Every later apply
+issues PRECHARGE ALL, waits t_rp, loads the mode register and sets
+sdram_ready two cycles later.
 
 4.4 AXI4-Lite port
 ------------------
 
-The port follows AXI4-Lite. The write address and the write data may arrive
-in either order or together. A write takes effect at the clock edge at which
-axi_bvalid rises, so a read whose address is taken after the write response
-returns the new value. One write and one read are in progress at most. Every
-response is OKAY. Only byte addresses that are a multiple of four are mapped.
-A write is applied only to the bytes whose strobe is 1. Writes to read-only
-or unmapped addresses have no effect, and reads of unmapped addresses return
-0.
+The port follows AXI4-Lite. The write address and the write data are taken
+independently, in either order or together, and held. Once both are held
+the register is written and axi_bvalid rises at the same clock edge, so a
+read whose address is taken after the write response returns the new
+value. A new write is written only after the previous response has been
+taken. A read returns its data in the cycle after its address is taken, and
+one read is in progress at most. Every response is OKAY. Only byte
+addresses that are a multiple of four are mapped. A write is applied only
+to the bytes whose strobe is 1, and bits of axi_wdata outside every field
+are not used. Writes to read-only or unmapped addresses have no effect, and
+reads of unmapped addresses return 0. The ready outputs are low during
+rst_cfg_n and in the first cfg_clk cycle after it.
 
 5. Registers
 ============
@@ -403,7 +440,7 @@ Bit    Field   Access  Reset  Description
 -----------------
 
 STATUS shows the sys_clk domain's state, read through timed paths. The reset
-values are those after rst_sys_n.
+values are those after rst_sys_n, so STATUS reads 0x10 after reset.
 
 =====  ===============  ======  =====  ===========================================================
 Bit    Field            Access  Reset  Description
@@ -413,7 +450,8 @@ Bit    Field            Access  Reset  Description
 [2]    running          RO      0      the ingest is started
 [3]    draining         RO      0      a stop has been taken and half apertures are still
                                        being output
-[4]    idle             RO      1      neither running nor draining
+[4]    idle             RO      1      neither running nor draining. It can rise while the
+                                       last two samples still wait for egr_ready
 [5]    apply_error      RO      0      an apply arrived while not idle and was ignored, cleared
                                        by the next apply that is taken
 [6]    ing_clk_source   RO      0      the sample clock that ing_clk carries, 0 smp_clk_s,
@@ -459,17 +497,18 @@ Register            Domain     Reset by           Counts
 ==================  =========  =================  ===================================================
 ECC_CORRECTED       sys_clk    rst_sys_n          read words with a single-bit error, corrected
 ECC_UNCORRECTABLE   sys_clk    rst_sys_n          read words with a double-bit error, passed as read
-SAMPLES_DROPPED     ing_clk    rst_ing_n          samples dropped because the FIFO was full
+SAMPLES_DROPPED     ing_clk    rst_ing_n          samples dropped for a full FIFO or descriptor FIFO
 LINES_DAMAGED       ing_clk    rst_ing_n          lines with a dropped sample, and lines dropped whole
 LINES_CUT           ing_clk    rst_ing_n          lines longer than 2N
-FRAMES              ing_clk    rst_ing_n          frames started at the ingest port
+FRAMES              ing_clk    rst_ing_n          frame marks at line starts, dropped lines included
 APERTURES_IN        sys_clk    rst_sys_n          half apertures closed
-APERTURES_OUT       sys_clk    rst_sys_n          half apertures whose last sample has left
+APERTURES_OUT       sys_clk    rst_sys_n          egr_last samples taken by egr_ready
 ==================  =========  =================  ===================================================
 
 ECC events on beats that are masked because they belong to lines beyond the
 valid lines are not counted. The ingest counters cross into cfg_clk in Gray
-code, so a read returns a value at most three cfg_clk cycles old.
+code, so a read returns a value at most three cfg_clk cycles old. A read
+that meets rst_ing_n may return any value.
 
 6. Requests that meet
 =====================
@@ -483,9 +522,13 @@ Case                                             Outcome
 AXI read and write of one register in one cycle  the read returns the value before the write
 AXI read of a counter while it counts            order free, the value before or after the count
 read and write of one SDRAM location             the write of line l of half aperture h is enqueued only
-                                                 after every read of word group floor(l/4) of h-2, and the
-                                                 queue keeps the order of a read and a write to one bank
-                                                 and row, so the read always returns the data of h-2
+                                                 after every read of word group floor(l/4) of h-2. A
+                                                 request waits to enter the queue while it holds one of
+                                                 the other kind to its bank and row, so the read always
+                                                 returns the data of h-2
+ingest write and egress read ready in one cycle  the write is enqueued first
+read hits and write hits waiting together        the bus keeps its direction, and write hits get it after
+                                                 48 cycles of waiting, read hits after 192
 two reads or two writes of one SDRAM location    do not occur within one half aperture
 refresh due during a burst                       the burst completes, then every bank is precharged and
                                                  AUTO REFRESH issued. No queued request is lost or
@@ -505,15 +548,17 @@ rst_cfg_n during an AXI transfer                 the transfer is abandoned and t
                                                  values, whether or not the write took effect. The reset
                                                  issues no command and leaves running traffic untouched
 rst_sys_n during egress and DFI traffic          egr_valid falls without egr_ready, and the half aperture
-                                                 in progress is lost. Issued reads are abandoned and their
-                                                 late beats ignored. The SDRAM is deselected with dfi_cke 0
-                                                 and is initialised again at the next apply
+                                                 in progress is lost. Issued reads are abandoned and the
+                                                 PHY drops their beats. The SDRAM is deselected with
+                                                 dfi_cke 0 and is initialised again at the next apply
 rst_sys_n during ingest traffic                  the FIFO is cleared on both sides and the ingest waits for
                                                  a new apply, start and ing_frame
 rst_ing_n during a line                          the line in progress is completed with zeros and the
                                                  current half aperture is closed with the lines received so
-                                                 far. The FIFO is cleared on both sides and the ingest
-                                                 restarts at the next ing_frame
+                                                 far. Lines still in the FIFO are discarded, the FIFO is
+                                                 cleared on both sides, and the ingest restarts at the next
+                                                 ing_frame. A frame line that starts in the first cycle
+                                                 after the release is ignored whole
 transfer in the first cycle after a reset ends   held off by the ready outputs (AXI, egress) or ignored
                                                  (ingest) until the domain is out of reset and, for the
                                                  ingest, until the next ing_frame

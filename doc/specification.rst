@@ -41,9 +41,18 @@ control                 sys_clk    working copies, apply, start and stop
 clock and reset unit    all        glitch-free ing_clk mux, shift-mode muxes, reset synchronizers
 ======================  =========  ================================================================
 
-QUEUE_DEPTH is 32 as planned and is set within 16 to 48 at trial synthesis to
-come nearest 31,000 cells. The throughput figure is measured at the chosen
-depth.
+QUEUE_DEPTH is 37. It was set within the accepted range of 16 to 48 to come
+nearest 31,000 cells at trial synthesis, from the logic cell counts below.
+The throughput figure is measured at this depth.
+
+===========  ===========
+QUEUE_DEPTH  Logic cells
+===========  ===========
+32           28,798
+36           30,699
+37           31,124
+40           32,434
+===========  ===========
 
 2. Transpose scheme
 ===================
@@ -106,7 +115,13 @@ sample first, which gives the output order of the interface document
 order. The address generator and the egress buffer both start at tile 0
 after reset and after a drain, so they agree on the tile without passing
 it. A read is queued only after its whole tile has been reserved, so no read
-waits in the queue for buffer space.
+waits in the queue for buffer space. A tile turns FREE as soon as the
+address of its last read from the buffer has been issued. Writes from the
+read path go to a reserved tile and reads to the streaming tile, so the two
+never meet on one macro. A skid buffer of five words behind the macros
+keeps one word per cycle flowing while egr_ready is low. A half aperture
+holds N\ :sup:`2`/1,024 tiles, always an even number, so both sides are
+back at tile 0 after a drain.
 
 2.4 Page sequence
 -----------------
@@ -125,6 +140,27 @@ line l of h (h >= 2) only once every read of word group floor(l/4) of h-2 has
 been queued. This is the interlock. Half apertures 0 and 1 are written
 without reads. The sequence, the page parity and the layouts run on across
 frames, so ing_frame only marks the output and the counters.
+
+In detail, line l of a page may be written when the page holds no unread
+half aperture, or when the egress is reading that page at a word group
+above floor(l/4). A read counts as queued once it is in the address
+generator's output register, which passes requests to the queue in order.
+An egress that waits for the ingest's own half aperture counts as past
+h-2. A half aperture closes only once its last write has left the write
+stage and the previous half aperture of its page has been read in full.
+This costs nothing, because the next line would wait for the same reads.
+The reads of a half aperture start in the cycle after it closes.
+
+The address generator has one output register towards the queue. A waiting
+write always goes first, because the ingest has no back-pressure and the
+egress only loses time when its reads wait. The request in the register
+does not change until the queue takes it. The write side takes at most one
+word per cycle from the FIFO, and a word reaches the queue at the earliest
+two cycles after it is taken. A tile is reserved by a one-cycle pulse, and
+every read of one tile is queued before the next tile is reserved. In layout
+R the bursts of a tile go to columns 0, 4, ..., 1,020 of one row. In layout
+A they go in order of line quad and then word. Beats that will be masked are
+still read.
 
 2.5 Egress lead
 ---------------
@@ -169,12 +205,35 @@ out whole, and lines at or beyond valid_lines leave as zero samples. Their
 beats are masked by zero_mask in the read path, and ECC events on masked
 beats are not counted. A half aperture with no lines is never created.
 
-The stop command stops the ingest at the next line boundary (a line in
-progress is closed as a short line), closes the current half aperture and
-reads out every half aperture not yet output. When the address generator
-reports drained (the ingest idle, every half aperture closed and read, the
-egress buffer empty), control clears draining and sets idle. The page state
-is then empty, and the next start begins at h = 0 in layout R from tile 0.
+A half aperture is closed by a full page, by a line with the frame mark
+while 0 < k < N lines are open, by a fifo_clear once the line before it has
+been placed, and by a stop. A fifo_clear with no line open creates nothing.
+
+The stop command closes a line in progress at once as a short line. A
+sample that arrives in the cycle of the stop is dropped and not counted.
+The current half aperture closes once running is low, the ingest is idle,
+the write stage is empty and the position is at a line boundary. Every half
+aperture not yet output is then read out. The ingest is idle when the port
+has stopped and has passed on the descriptor of every line it accepted,
+both FIFOs are empty and no line is in progress on the read side. When the
+address generator reports drained (the ingest idle, every half aperture
+closed and read, the egress buffer empty), control clears draining and sets
+idle. The page state is then empty, and the next start begins at h = 0 in
+layout R from tile 0. The egress buffer counts as empty before the last
+word has left the stream's output register, so idle can rise while the last
+two samples still wait for egr_ready.
+
+2.7 Ingest FIFO
+---------------
+
+The data FIFO reports full at 4,095 samples, because one push is already on
+its way from the port when the port looks at full. The descriptor FIFO holds
+8 lines and reports full at 6, which leaves room for two pushes in flight
+and the line starting now. The read side handles one sample per sys_clk
+cycle, so one word every two cycles with padding included. It spends one
+cycle per line taking the descriptor and passes words to the address
+generator through a buffer of four words. A line damaged at its first
+sample gets a descriptor with a count of 0 and leaves as zeros.
 
 3. Throughput
 =============
@@ -188,6 +247,12 @@ The largest geometry at 10,000 lines per second offers 4,096 samples every
 A refresh costs at most a PRECHARGE ALL, t_rp, the AUTO REFRESH and t_rfc,
 10 cycles without data at the default timing. One refresh every 780 cycles
 takes 1.3% of the cycles.
+
+The SDRAM controller was measured on its own bench at 0.25 write and 0.25
+read words per cycle in both pairs of layouts, refresh included, at every
+depth from 16 to 48. The longest waits seen were 724 cycles for a write and
+754 for a read. Each was a miss to a bank whose row was held open by a run
+of hits.
 
 Row changes follow from the address map. The reference model counted them
 for one pass, in which one half aperture is written and the previous one is
@@ -223,9 +288,12 @@ ingest figure is the number of sys_clk cycles from the first sample of half
 aperture 2 to the last sample of half aperture 5 taken at the ingest,
 divided by the samples in them. The egress figure is the number of cycles
 from the first to the last output sample of half apertures 1 to 4, divided
-by the samples in them. The bench prints ``FIGURE cycles_per_sample X`` with
-X the larger of the two, to three decimals, and fails on any lost,
-duplicated or wrong sample. The limit is 2.0.
+by the samples in them. Each figure is taken from the difference of the two
+sample times. The run ends after the output of half aperture 4. The bench
+prints ``FIGURE cycles_per_sample X`` with X the larger of the two, to three
+decimals, and fails on any lost, duplicated or wrong sample. The limit is
+2.0, and the workload run measured 2.000 at QUEUE_DEPTH = 37. Where a run
+paces the egress at the input rate, egr_ready is 1 on every other cycle.
 
 4. Clocks, modes and resets
 ===========================
@@ -274,8 +342,25 @@ handshake, the running flag into ing_clk, port_stopped into sys_clk, the
 ingest select into each sample clock, the ingest counters in Gray code into
 cfg_clk and the configuration into ing_clk. The configuration is static
 while the ingest is stopped. Every crossing uses the two-flop synchronizer
-ctm_sync. The sys_clk and cfg_clk paths are synchronous and timed, and CTRL
-commands cross them as toggles.
+ctm_sync, and each has a maximum-delay constraint of 10 ns, below the
+shortest source period (smp_clk_s, 10.416 ns). The sys_clk and cfg_clk paths
+are synchronous and timed, and CTRL commands cross them as toggles.
+
+The ingest counters (SAMPLES_DROPPED and the others) are read by cfg_clk as
+registered Gray words. Each counter changes in one bit per ing_clk edge, and
+the bits of the word arrive within one source period of each other, so the
+sampled word is always one of the counter's values. A sample may miss an
+intermediate value, which is harmless for a counter. Only rst_ing_n clears a
+counter in several bits at once, so a read that meets that reset may return
+any value.
+
+The sys_clk domain passes a new ingest_select to the mux only after the
+previous switch has settled on both sides, since a select that turns back
+within the synchronizer delay could enable both sides. ing_clk_source is
+the wide side's enable flop synchronized into sys_clk. Two cases are not
+covered. If rst_sys_n is asserted within about 30 ns of the release of
+rst_ing_n while a switch is in progress, both sides can be enabled briefly.
+If a sample clock stops, a switch never completes and the select stays.
 
 4.2 Resets
 ----------
@@ -285,28 +370,48 @@ asynchronous clear, so both assertion and release fall on edges of their
 own clock, and their domains use synchronous resets. rst_ing_n is asserted
 at once and released through a synchronizer on ing_clk, because ing_clk can
 stop while the mux switches. In scan_mode the synchronizers are bypassed and
-the reset pins drive the flops directly. What each reset alone does is given
-below.
+the reset pins drive the flops directly. All three resets must overlap at
+power-up. What each reset alone does is given below.
 
 ==========  ===========================================================================================
 Reset       Effect
 ==========  ===========================================================================================
 rst_sys_n   Resets all sys_clk logic. The working copies return to their reset values with
-            config_valid = 0, the page state is empty, the queue is flushed, the DFI is deselected with
-            dfi_cke = 0 and egr_valid is 0. The FIFO is cleared on both sides by handshake, the write
-            side released last, and the ingest waits for a new apply and start. Nothing is accepted or
-            issued until an apply, which then runs the whole SDRAM initialisation. ECC and aperture
-            counters return to 0.
-rst_cfg_n   Resets the register file alone. Staged registers return to their reset values and AXI is
-            idle and accepts nothing. The command toggles take the sys_clk domain's copies, so the reset
+            config_valid = 0, so ing_clk returns to smp_clk_s once any switch in progress has
+            settled. The page state is empty, the queue is flushed, the DFI is deselected with
+            dfi_cke = 0 and egr_valid is 0. The FIFO read side zeroes its pointers and holds the
+            write side through the clear handshake, with no fifo_clear pulse. ECC and aperture
+            counters return to 0. Nothing is accepted or issued until an apply, which then runs the
+            whole SDRAM initialisation, and the ingest waits for that apply and a start. A command
+            that reaches the sys_clk domain during its reset or in the first cycle after it is
+            dropped.
+rst_cfg_n   Resets the register file alone. Staged registers return to their reset values and AXI
+            accepts nothing. The command toggles take the sys_clk domain's copies, so the reset
             issues no command. Working copies, the other domains' counters and all traffic are
             untouched.
-rst_ing_n   Resets the ingest port and the FIFO write side, and the FIFO is cleared on both sides by
-            handshake, the write side released last. The read side completes the line in progress
-            with zeros and then signals fifo_clear, which closes the current half aperture with the
-            lines received so far. The ingest counters return to 0, and the ingest restarts at the
-            next ing_frame if the block is still running.
+rst_ing_n   Resets the ingest port and the FIFO write side. ing_clk stops while the reset is
+            asserted, because it also resets the mux, and the ingest logic leaves reset two ing_clk
+            edges after the clock restarts. Lines still queued in the FIFO are discarded. The read
+            side completes the line in progress with zeros, signals fifo_clear once the last word of
+            that line has been taken, and then clears the FIFO by handshake. fifo_clear closes the
+            current half aperture with the lines placed so far. The ingest counters return to 0, and
+            the ingest restarts at the next ing_frame after the handshake if the block is still
+            running. Working copies are not touched.
 ==========  ===========================================================================================
+
+The FIFO pointers have no reset. rst_ing_n freezes the write pointers
+rather than clearing them, because a pointer cleared in one step would
+change its Gray value in several bits at once. The read side raises a hold,
+which crosses to the write side, and zeroes its own pointers. The write
+side zeroes its pointers only under that hold. The read side then drops the
+hold, and the write side leaves its clear state after it sees the hold
+drop. The write-side states are coded so that they change in one bit per
+step (RUN 00, CLEAR 10, ZEROED 11, LEAVE 01) and are synchronized into
+sys_clk. The read side moves through RUN, FLUSH (the line in progress is
+completed), REQUEST (hold raised, pointers zeroed) and RELEASE (hold
+dropped), and returns to RUN when it sees the write side in RUN. A port
+stop is passed to sys_clk one ing_clk cycle after the last descriptor
+pointer, so that the read side always sees that pointer first.
 
 4.3 Configuration, apply, start and stop
 ----------------------------------------
@@ -319,50 +424,94 @@ and sets apply_error. Start is taken only with config_valid, sdram_ready and
 idle, and not in the cycle of an apply or the two cycles after it, because
 sdram_ready still shows the state before the apply. Stop is taken only while
 running. A command that is not taken is dropped. A command written while the
-sys_clk domain is in reset is dropped when that reset ends.
+sys_clk domain is in reset is dropped when that reset ends, and
+command_pending can read 1 meanwhile. Software must wait for sdram_ready
+before it writes start.
 
 4.4 SDRAM initialisation and refresh
 ------------------------------------
 
-After the first apply following rst_sys_n, dfi_init_start is held at 1 until
-dfi_init_complete is seen, dfi_cke is set to 1, and after init_wait cycles
-the controller issues PRECHARGE ALL, waits t_rp, issues two AUTO REFRESH
-commands each followed by t_rfc, loads the mode register and sets
-sdram_ready two cycles later. Every later apply issues PRECHARGE ALL, waits
-t_rp, loads the mode register and sets sdram_ready two cycles later. The
-mode register value is given in the interface document (Section 4.3).
+The initialisation sequence and the refresh rate seen at the DFI are given
+in the interface document (Section 4.3). An apply during the first
+initialisation gives a short initialisation after it, and a short one waits
+for a refresh already under way. Requests are taken into the queue before
+sdram_ready is set and are held until it is.
 
-One AUTO REFRESH is issued per refresh_interval cycles on average, with every
-bank precharged first. A refresh may be postponed by up to eight intervals.
+The refresh interval is counted from the end of initialisation. Every
+interval that ends adds one to a refresh debt of 0 to 8, and every AUTO
+REFRESH takes one off. A refresh starts when the debt is at least 1 and the
+queue and its input register are empty, or when the debt reaches 4. It is
+always a PRECHARGE ALL, once every bank may be precharged, and then the AUTO
+REFRESH, once every bank may be activated. The scheduler's vectors are empty
+from the cycle in which a refresh starts until the cycle after its AUTO
+REFRESH, and the bank timers then hold every bank for t_rfc. An assertion
+checks that the debt never passes 8.
 
-4.5 Scheduler
--------------
+4.5 SDRAM controller
+--------------------
 
-The queue holds QUEUE_DEPTH reads and writes. The scheduler picks one command
-per cycle from all entries by bank state, row hit and age, and opens the next
-bank during the current burst. The pick is split over two cycles. The
-row-hit, bank-ready and order vectors are registered from the state at the
-start of a cycle, and the pick and the entry multiplexer use them in the
-next. The entry picked in the previous cycle is masked and its bank counts
-as busy. A write never issues before an older read to the same bank and row,
-and a read never before an older write to them. A read is issued only into a
-reserved egress tile, so the PHY's read beats, which have no back-pressure,
-always have a place. Read data from the dfi_rddata pins is written into the
-egress buffer within four cycles (port register, syndrome and correction,
-corrected register, SRAM write).
+A request from the address generator enters an input register and moves
+from there into the lowest free slot of the queue. The slot is chosen one
+cycle ahead, and the slot of the entry being picked counts as free, so a
+slot freed by a pick is filled from the next cycle. The input register is
+held while any entry, the one issuing included, has the same bank and row
+and the other kind. A read and a write to one row therefore never share the
+queue, which keeps every same-address order while the scheduler reorders
+freely. One row comparator per entry serves both this check and the hit
+update. In the cycle after an ACTIVE it compares the new row, and the input
+register is held for that cycle, so one enqueue cycle is lost per ACTIVE.
 
-The Murphi models (Section 7) fixed four details that the pick must follow:
+Age is kept in two generations. Each entry records the generation it
+entered in. When no entry of the older generation is left, the generation
+changes and the entries then waiting become the older one. No new entry can
+join the older generation, so a younger entry never overtakes it within a
+class of commands. Within a generation the lowest slot goes first.
 
-- bank-ready means ready in the next cycle, that is, its timer is at most 1
-  when registered.
-- The conditions shared by all banks, t_rrd and the read-to-write gap of the
-  data bus, are taken from their counters in the pick cycle, not registered
-  with the vectors.
-- From the cycle in which a refresh is pending until t_rfc after its AUTO
-  REFRESH, no entry is picked, and the refresh sequence uses the current bank
-  state.
-- A new entry can be picked two cycles after it is queued at the earliest,
-  and a slot freed by a pick is filled from the next cycle.
+The pick is split over two cycles. In stage V (cycle k) two candidate
+vectors are built and registered:
+
+- data candidates: valid entries that hit the open row of a bank that is
+  ready for a READ or WRITE in cycle k+1 (its timer at most 1), with the data
+  bus ready, of the direction being served.
+- row candidates: valid entries that miss, whose bank is either open,
+  ready to precharge and hit by no entry, or closed, ready to activate and
+  clear of t_rrd.
+
+Before they are registered, every entry of the bank picked in cycle k is
+dropped, all data candidates are dropped if that pick was a READ, and all
+row candidates if it was an ACTIVE. Both vectors are empty during
+initialisation and refresh and in the cycle after each of their commands.
+In stage P (cycle k+1) the scheduler takes the oldest data candidate, or
+else the oldest row candidate, multiplexes the entry and loads the DFI
+registers, and the command is on the pins in cycle k+2. A row candidate gets
+an ACTIVE when its bank is closed and a PRECHARGE when it is open. The hit
+bits are corrected in the cycle after an ACTIVE, PRECHARGE or PRECHARGE ALL,
+so they always follow the bank state. t_rrd and the read-to-write gap are
+taken from their counters, as ready in the next cycle, and the drop of all
+candidates of the kind just picked covers the cycle in between.
+
+It follows that no command goes to a bank in the cycle after a pick for it,
+so commands to one bank are at least two cycles apart. The shortest path
+from the enqueue handshake to the pins is four cycles, and a new entry can
+be picked two cycles after it enters the queue.
+
+Precharge is explicit, and READ and WRITE never use auto precharge. A row is
+closed only when a queued entry needs another row of its bank and no entry
+hits the open row. Data commands go before row commands. The bus keeps its
+direction while hits of that direction wait, but a turn counter bounds the
+wait of the other direction: write hits get the bus after 48 cycles of
+waiting and read hits after 192. Writes get the shorter bound because the
+ingest cannot be held up. A READ may follow a WRITE in the next cycle. The
+other spacings of READ and WRITE commands are those of the interface
+document (Section 4.3).
+
+A read is issued only into a reserved egress tile, so the PHY's read beats,
+which have no back-pressure, always have a place. Read data from the
+dfi_rddata pins is written into the egress buffer at the third edge after
+the pins (port register, syndrome and correction, corrected register, SRAM
+write). The tags of issued reads wait in a FIFO of 16, which sets the
+largest read latency of the PHY given in the interface document
+(Section 4.3).
 
 4.6 ECC
 -------
@@ -371,7 +520,7 @@ Every word is written with Hsiao (72,64) SEC-DED check bits in
 dfi_wrdata[71:64]. The decoder corrects a single-bit error in data or check
 bits and counts it in ECC_CORRECTED. A double-bit error is counted in
 ECC_UNCORRECTABLE and the data is passed as read. Masked beats are not
-counted.
+counted. The matrix is given in the interface document (Section 4.3).
 
 5. Memories
 ===========
@@ -491,7 +640,7 @@ its own description, for N = 256, 512, 1024 and 2048 over eight half
 apertures (four per page, R, A, R, A). It checks that every location is read
 before it is rewritten and that every read returns the sample written there
 in the output order, and it derives the lead of Section 2.5 and the bus use
-of Section 3. It runs all four sizes in full, without sampling, in about 35
+of Section 3. It runs all four sizes in full, without sampling, in about 30
 seconds. Its output-order function gives the bench the expected order of a
 half aperture, short half apertures included. A wrong layout formula or an
 interlock one word group short makes it fail.
@@ -504,61 +653,111 @@ smallest size at which requests collide: two pages of two lines of two
 words, a word group of one word, two banks with the page as the row, two
 queue entries and two egress tiles. A line then rewrites exactly one word
 group, a read and a write can wait together for one row, and two rows meet
-in one bank.
+in one bank. Both models follow the queue as built. The address generator's
+output register and the queue's input register are one register in the
+models, because both pass requests on in order.
 
-The message model has the address generator, queue, scheduler, bank table,
-refresh, SDRAM, PHY return and egress buffer as agents, with any
-interleaving. A command that a bank's state does not expect, a beat for a
-tile that is not reserved, or a second beat for one buffer word is an error.
-The pipeline model runs the scheduler cycle by cycle with the registered
-vectors, the mask of the previous pick, bank timers, t_rrd, the data-bus
-gap and refresh. Both check ownership (no rewrite before the read, no read
-of an unwritten location), data (every read returns the half aperture that
-the egress expects), order (no access passes an older access of the other
-kind to its bank and row) and deadlock. The results are given below.
+The message model has the address generator, the input register, the
+queue, the scheduler's bank table, refresh, the SDRAM, the PHY return and
+the egress buffer as agents, with any interleaving. The input register is
+held while the queue has an entry of the other kind to its bank and row.
+The scheduler may pick any entry that can move, which covers every
+priority, so the two-generation age and the turn counter are within it. An
+open row is closed only when no entry hits it, and a refresh is a PRECHARGE
+ALL and an AUTO REFRESH with nothing picked in between. A command that a
+bank's state does not expect, a beat for a tile that is not reserved, or a
+second beat for one buffer word is an error.
 
-==================================  =========  ========  =====================================
-Model                               States     Time (s)  Result
-==================================  =========  ========  =====================================
-messages                            1,506,673  14        no error, liveness proved
-messages, no order rule             273        0         order error
-scheduler                           3,694,264  55        no error
-scheduler, no R3 mask               41         0         an entry picked again after it issued
-scheduler, no order rule            906        0         order error
-scheduler, global terms registered  26         0         ACTIVE before t_rrd
-scheduler, data-bus gap registered  1,564      0         WRITE cuts a read burst
-==================================  =========  ========  =====================================
+The pipeline model runs the controller cycle by cycle: the input register
+with its registered same-row check and the hold in the cycle after an
+ACTIVE, the lowest free slot chosen one cycle ahead, the two generations,
+stage V with both candidate vectors and their three drops, stage P with its
+priority, the direction and its turn counter, bank timers, t_rrd, the
+read-to-write gap and the refresh sequence with its block. The hit bits are
+taken from the bank state at the start of each cycle, which is what the hit
+correction after a row command delivers.
 
-The models found the following, and their cases are tests of the bench.
+Both models check ownership (no rewrite before the read, no read of an
+unwritten location), data (every read returns the half aperture that the
+egress expects), order (no access passes an older access of the other kind
+to its bank and row, in the message model, where the queue keeps its age
+order) and deadlock. The pipeline model checks deadlock as a settled
+queue, with every timer run out and no refresh under way, from which stage
+V would register no candidate. The message model proves that the egress
+keeps completing half apertures and that refresh is always issued again.
+Each model also runs with one rule taken out and must then fail. The
+results of ``make model`` are given below.
 
-- The interlock must count the egress as past h-2 when it is reading h-1 or
-  waiting for h itself. The first message model counted the second case as
-  behind and deadlocked with the ingest waiting for reads that had already
-  been queued.
-- The order rule also makes the egress start safe. Without it, the read of
-  h passes the last write of h to the same row and reads a location not yet
-  written.
-- Both halves of the R3 fix are needed. Without the entry mask an entry
-  issues twice. Without the bank mask a stale row hit issues a READ or WRITE
-  to a bank that the previous cycle precharged.
-- t_rrd and the data-bus gap must be read in the pick cycle. Registered with
-  the vectors, an ACTIVE to a second bank follows an ACTIVE in the next cycle,
-  and a WRITE follows a READ to another bank and cuts its burst.
+=================================  =========  ========  ==================================================
+Model                              States     Time (s)  Result
+=================================  =========  ========  ==================================================
+messages                           3,009,082  35        no error, liveness proved
+messages, no same-row hold         1,575      0         order error
+scheduler                          5,966,218  98        no error
+scheduler, no drop of picked bank  128        0         an entry picked again after it issued
+scheduler, no same-row hold        548,054    7         a read of a location before its write
+scheduler, no drop of kind picked  46         0         ACTIVE before t_rrd
+=================================  =========  ========  ==================================================
 
-The writer decided that a refresh stops the pick from the cycle in which it
-falls due until t_rfc after its AUTO REFRESH, and that the refresh sequence
-reads the current bank state, so that no vector registered before its
-PRECHARGE ALL can drive a pick. With that rule the models found no error.
-The variant with only the data-bus gap registered was run once by hand and
-is not part of the regular run.
+The failing runs stop at their first error, and with four threads their
+state counts vary from run to run. The whole run, the reference model
+included, took 3 minutes 18 seconds.
+
+The models found the cases below, and each is covered by a bench run.
+
+=====================================================  ==========================================
+Case found                                             Covered by
+=====================================================  ==========================================
+An egress waiting for the ingest's own half aperture   workload, frames
+must count as past h-2. Counted as behind, the first
+message model deadlocked with the ingest waiting for
+reads that had already been queued.
+Without the same-row hold, the first read of h passes  workload, frames (the scoreboard fails on
+the last write of h to its location and reads it       a wrong or stale sample)
+before it is written.
+Without the drop of the picked bank, an entry is       every run (the SDRAM model fails on an
+picked again in the cycle after it issued.             illegal command), queue pick assertion
+Without the drop of the kind just picked, an ACTIVE    every run (the SDRAM model fails on a
+to a second bank follows an ACTIVE in the next cycle,  timing violation)
+and a WRITE can cut the data of a READ.
+=====================================================  ==========================================
+
+The earlier tail-ordered queue with a hold per entry found the same cases.
+In the queue as built the models found no further error.
 
 The models leave out the real sizes and timing (a burst of one beat, all
-timers at 2, a read-to-write gap of 4 for CL + 5), the data path latency (a
-beat returns in any later cycle), the refresh interval (a refresh may fall
-due in any cycle), the pick priority (any entry that can move may be picked,
-which covers every priority), and short half apertures, stop, resets and
-ECC. The pipeline model checks deadlock as a settled stall, a queue with
-entries, every timer run out and nothing to pick. Its liveness (the egress
-can always stream another tile) was proved once in 290 s and is left out of
-the regular run, where the message model's liveness covers the whole
-sequence.
+bank timers at 2, a read-to-write gap of 4 for CL + 5, turn bounds of 1 and
+2 cycles for 48 and 192), the data path latency (a beat returns in any
+later cycle), the refresh interval and debt (a refresh may start in any
+cycle, which covers both start rules), initialisation, short half
+apertures, stop, resets and ECC. The pipeline model lets the ingest and the
+egress offer requests in any cycle, which covers the address generator's
+writes-first rule. Its liveness (the egress can always stream another tile)
+is not part of the run, because the message model's liveness covers the
+whole sequence and the run must stay under five minutes.
+
+7.3 Bench runs
+--------------
+
+The self-checking testbench contains its own PHY and SDRAM model, which
+fails a run on any illegal command or timing, and a scoreboard that fails it
+on a lost, duplicated, stale or wrong sample. Its runs are listed below.
+
+============  ===================================================================
+Run           Content
+============  ===================================================================
+workload      throughput figure of Section 3, and the activity for power
+registers     register access, STATUS, commands, a stop in mid half aperture with
+              a short line open and a restart in FUNC_W
+reset_sys     rst_sys_n alone in mid-traffic, an access in the first cycle after
+reset_cfg     rst_cfg_n alone in FUNC_W during an egress stall of about 50 lines
+reset_ing     rst_ing_n alone in mid-traffic, an access in the first cycle after
+ecc           single and double errors injected in the SDRAM model
+overflow      N = 512 with slow SDRAM timing, FIFO and descriptor FIFO overflow
+frames        N = 256 with short, exact and long lines, a frame ending in mid half
+              aperture, frames back to back, the in-place rewrite with the egress
+              paced at the input rate, and random egress back-pressure
+============  ===================================================================
+
+During each reset the bench also checks that the sys_clk and cfg_clk domain
+outputs change only at rising edges of their clocks.

@@ -4,7 +4,9 @@
 
 -- The page is cut down to two lines of two words and a word group to one
 -- word, so a line rewrites exactly one group. Layout R puts word (l, w) in
--- bank w, column l; layout A in bank l, column w. The row is the page.
+-- bank w, column l; layout A in bank l, column w. The row is the page. The
+-- address generator's output register and the queue's input register are
+-- one register here, since both pass requests on in order.
 
 const
   QUEUE_DEPTH:    2;
@@ -24,7 +26,7 @@ type
   location_t: 0..7;
 
   kind_t:    enum { READ, WRITE };
-  command_t: enum { NONE, ACTIVE, READ_CMD, WRITE_CMD, PRECHARGE, REFRESH };
+  command_t: enum { NONE, ACTIVE, READ_CMD, WRITE_CMD, PRECHARGE, PRECHARGE_ALL, REFRESH };
   tile_state_t: enum { FREE, RESERVED, FULL };
 
   entry_t: record
@@ -77,9 +79,11 @@ var
   egress_reserved: boolean;
   next_tile:       tile_t;
 
-  -- queue, oldest first
-  queue:       array [0..QUEUE_DEPTH-1] of entry_t;
-  queue_count: count_t;
+  -- input register and queue, oldest first
+  incoming:       entry_t;
+  incoming_valid: boolean;
+  queue:          array [0..QUEUE_DEPTH-1] of entry_t;
+  queue_count:    count_t;
 
   -- scheduler's bank table and refresh
   table:           array [bank_t] of bank_state_t;
@@ -138,20 +142,20 @@ end;
 
 procedure push(kind: kind_t; h: half_t; line: 0..1; word: 0..1; tile: tile_t);
 begin
-  queue[queue_count].kind    := kind;
-  queue[queue_count].bank    := bank_of(h, line, word);
-  queue[queue_count].row     := page_of(h);
-  queue[queue_count].column  := column_of(h, line, word);
+  incoming.kind    := kind;
+  incoming.bank    := bank_of(h, line, word);
+  incoming.row     := page_of(h);
+  incoming.column  := column_of(h, line, word);
   if kind = WRITE then
-    queue[queue_count].version := layout_of(h);
-    undefine queue[queue_count].tile;
-    undefine queue[queue_count].slot;
+    incoming.version := layout_of(h);
+    undefine incoming.tile;
+    undefine incoming.slot;
   else
-    undefine queue[queue_count].version;
-    queue[queue_count].tile    := tile;
-    queue[queue_count].slot    := line;
+    undefine incoming.version;
+    incoming.tile    := tile;
+    incoming.slot    := line;
   endif;
-  queue_count := queue_count + 1;
+  incoming_valid := true;
 end;
 
 procedure remove(index: 0..QUEUE_DEPTH-1);
@@ -163,15 +167,28 @@ begin
   queue_count := queue_count - 1;
 end;
 
--- An older entry of the other kind to the same bank and row holds this one.
-function held_by_order(index: 0..QUEUE_DEPTH-1): boolean;
+-- The input register is held while the queue has an entry of the other
+-- kind to its bank and row, so that such a pair never shares the queue.
+function same_row_conflict(): boolean;
 begin
   if !SAME_ROW_ORDER then return false; endif;
   for j := 0 to QUEUE_DEPTH - 1 do
-    if j < index
-       & queue[j].kind != queue[index].kind
-       & queue[j].bank = queue[index].bank
-       & queue[j].row = queue[index].row then
+    if j < queue_count
+       & queue[j].kind != incoming.kind
+       & queue[j].bank = incoming.bank
+       & queue[j].row = incoming.row then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A queued entry hits the open row of bank b.
+function row_hit_waiting(b: bank_t): boolean;
+begin
+  for j := 0 to QUEUE_DEPTH - 1 do
+    if j < queue_count & queue[j].bank = b
+       & table[b].open & queue[j].row = table[b].row then
       return true;
     endif;
   endfor;
@@ -207,6 +224,8 @@ begin
   egress_reserved := false;
   next_tile := 0;
 
+  undefine incoming;
+  incoming_valid := false;
   undefine queue;
   queue_count := 0;
 
@@ -250,7 +269,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "ingest write"
-  queue_count < QUEUE_DEPTH
+  !incoming_valid
   & (!page_filled[page_of(ingest_half)] | group_freed(ingest_position / 2))
 ==>
 begin
@@ -277,7 +296,7 @@ begin
 end;
 
 rule "egress read"
-  egress_reserved & queue_count < QUEUE_DEPTH
+  egress_reserved & !incoming_valid
 ==>
 begin
   push(READ, egress_half, egress_line, egress_group, next_tile);
@@ -297,20 +316,33 @@ begin
 end;
 
 
+rule "enqueue"
+  incoming_valid & queue_count < QUEUE_DEPTH & !same_row_conflict()
+==>
+begin
+  queue[queue_count] := incoming;
+  queue_count := queue_count + 1;
+  undefine incoming;
+  incoming_valid := false;
+end;
+
+
 -- ----------------------------------------------------------------------------
 -- Scheduler
 -- ----------------------------------------------------------------------------
 
 -- The pick may take any entry that can move, which covers every priority
 -- among them. An entry needs ACTIVE, PRECHARGE or its own READ or WRITE.
+-- An open row is closed only when no queued entry hits it, and nothing is
+-- picked while a refresh is pending.
 function can_move(i: 0..QUEUE_DEPTH-1): boolean;
 var bank: bank_t;
 begin
-  if i >= queue_count then return false; endif;
+  if i >= queue_count | refresh_pending then return false; endif;
   bank := queue[i].bank;
-  if !table[bank].open then return !refresh_pending; endif;
-  if table[bank].row != queue[i].row then return true; endif;
-  return !held_by_order(i);
+  if !table[bank].open then return true; endif;
+  if table[bank].row != queue[i].row then return !row_hit_waiting(bank); endif;
+  return true;
 end;
 
 ruleset i: 0..QUEUE_DEPTH-1 do
@@ -363,16 +395,15 @@ begin
   refresh_pending := true;
 end;
 
-ruleset b: bank_t do
-  rule "refresh precharge"
-    refresh_pending & table[b].open & bus.command = NONE
-  ==>
-  begin
-    bus.command := PRECHARGE;
-    bus.bank := b;
+rule "refresh precharge all"
+  refresh_pending & bus.command = NONE & (table[0].open | table[1].open)
+==>
+begin
+  bus.command := PRECHARGE_ALL;
+  for b: bank_t do
     table[b].open := false;
     undefine table[b].row;
-  end;
+  endfor;
 end;
 
 rule "refresh"
@@ -402,6 +433,11 @@ begin
     if !device[bus.bank].open then error "PRECHARGE to an idle bank"; endif;
     device[bus.bank].open := false;
     undefine device[bus.bank].row;
+  case PRECHARGE_ALL:
+    for b: bank_t do
+      device[b].open := false;
+      undefine device[b].row;
+    endfor;
   case REFRESH:
     for b: bank_t do
       if device[b].open then error "REFRESH with a bank open"; endif;

@@ -2,67 +2,58 @@
 -- ctm_scheduler.m    Scheduler pipeline of the corner turn, cycle by cycle
 -- ============================================================================
 
--- One rule firing is one sys_clk cycle. The row-hit, bank-ready and order
--- vectors are registered in one cycle from the state at its start and used
--- by the pick in the next. The geometry is that of the message model: two lines
--- of two words per page, a word group of one word, layout R in bank w and
--- column l, layout A in bank l and column w, and the page as the row.
---
--- Timing in cycles: t_rcd = t_ras = t_rp = t_rrd = t_rfc = 2, a burst of one
--- beat, CL = 2, so a WRITE follows a READ by at least 4 (CL, the beat, one
--- idle cycle).
+-- One rule firing is one sys_clk cycle. The geometry is that of the message
+-- model: two lines of two words per page, a word group of one word, layout R
+-- in bank w and column l, layout A in bank l and column w, and the page as
+-- the row. A burst is one beat, all bank timings are 2 cycles and a WRITE
+-- follows a READ by at least 4 (CL 2, the beat, one idle cycle). The turn
+-- bounds stand for 48 and 192 cycles.
 
 const
-  QUEUE_DEPTH:       2;
-  PHY_DEPTH:         4;
-  R3_MASK:           true;
-  SAME_ROW_ORDER:    true;
-  GLOBAL_REGISTERED: false;
-  SYSTEM_LIVENESS:   false;
+  QUEUE_DEPTH:    2;
+  PHY_DEPTH:      4;
+  R3_MASK:        true;
+  SAME_ROW_ORDER: true;
+  KIND_MASK:      true;
 
-  T_RCD:       2;
-  T_RP:        2;
-  T_RRD:       2;
-  T_RFC:       2;
-  READ_WRITE:  4;
+  T_RCD:      2;
+  T_RP:       2;
+  T_RRD:      2;
+  T_RFC:      2;
+  READ_WRITE: 4;
+  WRITE_TURN: 1;
+  READ_TURN:  2;
 
 type
-  bank_t:     0..1;
-  row_t:      0..1;
-  column_t:   0..1;
-  half_t:     0..3;
-  position_t: 0..3;
-  tile_t:     0..1;
-  slot_t:     0..1;
-  index_t:    0..QUEUE_DEPTH-1;
-  choice_t:   0..QUEUE_DEPTH;
-  count_t:    0..QUEUE_DEPTH;
+  bank_t:      0..1;
+  row_t:       0..1;
+  column_t:    0..1;
+  half_t:      0..3;
+  position_t:  0..3;
+  tile_t:      0..1;
+  slot_t:      0..1;
+  index_t:     0..QUEUE_DEPTH-1;
+  choice_t:    0..QUEUE_DEPTH;
+  count_t:     0..QUEUE_DEPTH;
   phy_count_t: 0..PHY_DEPTH;
-  location_t: 0..7;
-  wait_t:     0..3;
+  location_t:  0..7;
+  wait_t:      0..3;
+  turn_t:      0..READ_TURN;
 
   kind_t:       enum { READ, WRITE };
-  action_t:     enum { ACTIVATE, PRECHARGE, ACCESS };
-  refresh_t:    enum { REFRESH_IDLE, REFRESH_PENDING, REFRESH_WAIT };
+  refresh_t:    enum { REFRESH_IDLE, REFRESH_PRECHARGE, REFRESH_REFRESH };
   tile_state_t: enum { FREE, RESERVED, FULL };
 
-  entry_t: record
-    valid:   boolean;
-    kind:    kind_t;
-    bank:    bank_t;
-    row:     row_t;
-    column:  column_t;
-    age:     index_t;
-    version: 0..1;
-    tile:    tile_t;
-    slot:    slot_t;
-  end;
-
-  vector_t: record
-    valid:  boolean;
-    action: action_t;
-    ready:  boolean;
-    held:   boolean;
+  request_t: record
+    valid:      boolean;
+    kind:       kind_t;
+    bank:       bank_t;
+    row:        row_t;
+    column:     column_t;
+    version:    0..1;
+    tile:       tile_t;
+    slot:       slot_t;
+    generation: 0..1;
   end;
 
   bank_state_t: record
@@ -94,22 +85,26 @@ var
   egress_reserved: boolean;
   next_tile:       tile_t;
 
-  -- queue slots and the vectors registered from them
-  queue:       array [index_t] of entry_t;
-  queue_count: count_t;
-  vectors:     array [index_t] of vector_t;
-  act_ok:      boolean;
-  write_ok:    boolean;
-  last_valid:  boolean;
-  last_slot:   index_t;
-  last_bank:   bank_t;
+  -- input register, slots and the vectors registered from them
+  incoming:    request_t;
+  conflict:    boolean;
+  free_slot:   choice_t;
+  generation:  0..1;
+  queue:       array [index_t] of request_t;
+  data_vector: array [index_t] of boolean;
+  row_vector:  array [index_t] of boolean;
+  older:       array [index_t] of boolean;
+  act_seen:    boolean;
+
+  -- bus direction
+  write_direction: boolean;
+  turn_count:      turn_t;
 
   -- SDRAM and its timers
   banks:         array [bank_t] of bank_state_t;
   act_gap:       wait_t;
   write_gap:     wait_t;
   refresh_state: refresh_t;
-  refresh_wait:  wait_t;
   unread:        array [location_t] of boolean;
   stored:        array [location_t] of 0..1;
 
@@ -167,8 +162,7 @@ end;
 
 function can_write(): boolean;
 begin
-  return queue_count < QUEUE_DEPTH
-         & (!page_filled[page_of(ingest_half)] | group_freed(ingest_position / 2));
+  return !page_filled[page_of(ingest_half)] | group_freed(ingest_position / 2);
 end;
 
 function can_reserve(): boolean;
@@ -176,113 +170,149 @@ begin
   return !egress_reserved & ingest_half != egress_half & tiles[next_tile].state = FREE;
 end;
 
-function can_read(): boolean;
+
+-- ----------------------------------------------------------------------------
+-- Queue state as seen by stage V
+-- ----------------------------------------------------------------------------
+
+-- The hit bits are corrected in the cycle after an ACT or PRECHARGE, so
+-- they always follow the bank state at the start of the cycle.
+function hit(i: index_t): boolean;
 begin
-  return egress_reserved & queue_count < QUEUE_DEPTH;
+  return queue[i].valid
+         & banks[queue[i].bank].open
+         & banks[queue[i].bank].row = queue[i].row;
 end;
 
-
--- ----------------------------------------------------------------------------
--- Vectors and pick
--- ----------------------------------------------------------------------------
-
-function older_opposite(i: index_t): boolean;
+function bank_has_hit(b: bank_t): boolean;
 begin
-  for j: index_t do
-    if j != i & queue[j].valid
-       & queue[j].age < queue[i].age
-       & queue[j].kind != queue[i].kind
-       & queue[j].bank = queue[i].bank
-       & queue[j].row = queue[i].row then
+  for i: index_t do
+    if hit(i) & queue[i].bank = b then return true; endif;
+  endfor;
+  return false;
+end;
+
+function hit_waiting(kind: kind_t): boolean;
+begin
+  for i: index_t do
+    if hit(i) & queue[i].kind = kind then return true; endif;
+  endfor;
+  return false;
+end;
+
+function turn_due(): boolean;
+begin
+  if write_direction then
+    return turn_count = READ_TURN;
+  else
+    return turn_count = WRITE_TURN;
+  endif;
+end;
+
+function serve_write(): boolean;
+begin
+  if !hit_waiting(READ) then return true; endif;
+  if !hit_waiting(WRITE) then return false; endif;
+  return write_direction != turn_due();
+end;
+
+function data_candidate(i: index_t): boolean;
+begin
+  if !hit(i) | banks[queue[i].bank].wait > 1 then return false; endif;
+  if queue[i].kind = WRITE then
+    return serve_write() & write_gap <= 1;
+  else
+    return !serve_write();
+  endif;
+end;
+
+function row_candidate(i: index_t): boolean;
+var b: bank_t;
+begin
+  if !queue[i].valid | hit(i) then return false; endif;
+  b := queue[i].bank;
+  if banks[b].wait > 1 then return false; endif;
+  if banks[b].open then
+    return !bank_has_hit(b);
+  else
+    return act_gap <= 1;
+  endif;
+end;
+
+function older_generation(i: index_t): boolean;
+begin
+  return queue[i].valid & queue[i].generation != generation;
+end;
+
+function any_older(): boolean;
+begin
+  for i: index_t do
+    if older_generation(i) then return true; endif;
+  endfor;
+  return false;
+end;
+
+-- Stage P: data before row, the older generation first, then the lowest slot.
+function pick_of(data: boolean; upper: boolean): choice_t;
+begin
+  for i: index_t do
+    if older[i] = upper then
+      if data & data_vector[i] then return i; endif;
+      if !data & row_vector[i] then return i; endif;
+    endif;
+  endfor;
+  return QUEUE_DEPTH;
+end;
+
+function pick_slot(): choice_t;
+var choice: choice_t;
+begin
+  choice := pick_of(true, true);
+  if choice = QUEUE_DEPTH then choice := pick_of(true, false); endif;
+  if choice = QUEUE_DEPTH then choice := pick_of(false, true); endif;
+  if choice = QUEUE_DEPTH then choice := pick_of(false, false); endif;
+  return choice;
+end;
+
+function any_data_vector(): boolean;
+begin
+  for i: index_t do
+    if data_vector[i] then return true; endif;
+  endfor;
+  return false;
+end;
+
+-- A request of the other kind to the same bank and row in the queue
+function same_row(kind: kind_t; bank: bank_t; row: row_t): boolean;
+begin
+  for i: index_t do
+    if queue[i].valid & queue[i].kind != kind
+       & queue[i].bank = bank & queue[i].row = row then
       return true;
     endif;
   endfor;
   return false;
 end;
 
-function vector_of(i: index_t): vector_t;
-var vector: vector_t;
-    bank: bank_t;
-begin
-  if !queue[i].valid then
-    vector.valid := false;
-    undefine vector.action;
-    undefine vector.ready;
-    undefine vector.held;
-    return vector;
-  endif;
-  bank := queue[i].bank;
-  vector.valid := true;
-  if !banks[bank].open then
-    vector.action := ACTIVATE;
-  elsif banks[bank].row != queue[i].row then
-    vector.action := PRECHARGE;
-  else
-    vector.action := ACCESS;
-  endif;
-  vector.ready := banks[bank].wait <= 1;
-  vector.held := SAME_ROW_ORDER & vector.action = ACCESS & older_opposite(i);
-  return vector;
-end;
-
--- Global conditions: one counter each, read in the pick cycle unless
--- GLOBAL_REGISTERED puts them beside the vectors.
-function activate_allowed(): boolean;
-begin
-  if GLOBAL_REGISTERED then return act_ok; else return act_gap = 0; endif;
-end;
-
-function write_allowed(): boolean;
-begin
-  if GLOBAL_REGISTERED then return write_ok; else return write_gap = 0; endif;
-end;
-
-function eligible(i: index_t): boolean;
-begin
-  if refresh_state != REFRESH_IDLE then return false; endif;
-  if !vectors[i].valid then return false; endif;
-  if !vectors[i].ready | vectors[i].held then return false; endif;
-  if R3_MASK & last_valid then
-    if i = last_slot then return false; endif;
-    if queue[i].valid & queue[i].bank = last_bank then return false; endif;
-  endif;
-  if !queue[i].valid then return true; endif;
-  if vectors[i].action = ACTIVATE & !activate_allowed() then return false; endif;
-  if vectors[i].action = ACCESS & queue[i].kind = WRITE & !write_allowed() then return false; endif;
-  return true;
-end;
-
-function any_eligible(): boolean;
+function lowest_free(taken: choice_t; picked: choice_t): choice_t;
 begin
   for i: index_t do
-    if eligible(i) then return true; endif;
+    if (!queue[i].valid | i = picked) & i != taken then return i; endif;
   endfor;
-  return false;
+  return QUEUE_DEPTH;
 end;
 
-function vectors_current(): boolean;
-var vector: vector_t;
+function enqueue_ready(): boolean;
 begin
-  for i: index_t do
-    vector := vector_of(i);
-    if vector.valid != vectors[i].valid then return false; endif;
-    if vector.valid then
-      if vector.action != vectors[i].action
-         | vector.ready != vectors[i].ready
-         | vector.held != vectors[i].held then
-        return false;
-      endif;
-    endif;
+  return !incoming.valid | (!conflict & free_slot < QUEUE_DEPTH);
+end;
+
+function all_banks_idle(): boolean;
+begin
+  for b: bank_t do
+    if banks[b].wait > 0 then return false; endif;
   endfor;
   return true;
-end;
-
-function free_slot(): index_t;
-begin
-  for i: index_t do
-    if !queue[i].valid then return i; endif;
-  endfor;
-  error "no free slot";
 end;
 
 
@@ -301,23 +331,22 @@ begin
   egress_reserved := false;
   next_tile := 0;
 
+  undefine incoming;
+  incoming.valid := false;
+  conflict := false;
+  free_slot := 0;
+  generation := 0;
   for i: index_t do
     undefine queue[i];
     queue[i].valid := false;
-    undefine vectors[i];
-    vectors[i].valid := false;
+    data_vector[i] := false;
+    row_vector[i] := false;
+    older[i] := false;
   endfor;
-  queue_count := 0;
-  if GLOBAL_REGISTERED then
-    act_ok := true;
-    write_ok := true;
-  else
-    undefine act_ok;
-    undefine write_ok;
-  endif;
-  last_valid := false;
-  undefine last_slot;
-  undefine last_bank;
+  act_seen := false;
+
+  write_direction := false;
+  turn_count := 0;
 
   for b: bank_t do
     banks[b].open := false;
@@ -327,7 +356,6 @@ begin
   act_gap := 0;
   write_gap := 0;
   refresh_state := REFRESH_IDLE;
-  refresh_wait := 0;
   for l: location_t do
     unread[l] := false;
     undefine stored[l];
@@ -350,96 +378,178 @@ end;
 -- One cycle
 -- ----------------------------------------------------------------------------
 
--- pick: a queue slot, or QUEUE_DEPTH for none (only when nothing can move)
 -- feed: 0 idle, 1 ingest write, 2 tile reservation, 3 egress read
-ruleset pick: choice_t; feed: 0..3; beat: boolean; stream: boolean; due: boolean do
+-- due: a refresh starts (it may fall due in any cycle)
+ruleset feed: 0..3; beat: boolean; stream: boolean; due: boolean do
   rule "cycle"
-    (pick < QUEUE_DEPTH -> eligible(pick))
-    & (pick = QUEUE_DEPTH -> !any_eligible())
-    & (feed = 1 -> can_write())
+    (feed = 1 -> can_write())
     & (feed = 2 -> can_reserve())
-    & (feed = 3 -> can_read())
+    & (feed = 3 -> egress_reserved)
+    & ((feed = 1 | feed = 3) -> enqueue_ready())
     & (beat -> phy_count > 0)
     & (stream -> tiles[stream_tile].state = FULL)
     & (due -> refresh_state = REFRESH_IDLE)
   ==>
-  var next_vectors: array [index_t] of vector_t;
-      next_act_ok:    boolean;
-      next_write_ok:  boolean;
+  var pick:           choice_t;
+      pick_data:      boolean;
+      picked_bank:    bank_t;
+      issue_act:      boolean;
+      issue_read:     boolean;
+      issue_write:    boolean;
+      refresh_cmd:    boolean;
+      refresh_next:   refresh_t;
+      block:          boolean;
+      moving:         boolean;
+      taken:          choice_t;
+      accept:         boolean;
+      request:        request_t;
+      check:          request_t;
+      next_conflict:  boolean;
+      next_data:      array [index_t] of boolean;
+      next_row:       array [index_t] of boolean;
+      next_older:     array [index_t] of boolean;
+      flip:           boolean;
+      other_waiting:  boolean;
       set_wait:       array [bank_t] of boolean;
       set_act:        boolean;
       set_write:      boolean;
-      set_refresh:    boolean;
-      issued:         boolean;
-      issued_bank:    bank_t;
       bank:           bank_t;
       location:       location_t;
-      slot:           index_t;
-      removed_age:    index_t;
-      all_closed:     boolean;
-      done:           boolean;
       head:           beat_t;
-      start_slot:     index_t;
   begin
-    if queue_count < QUEUE_DEPTH then
-      start_slot := free_slot();
-    else
-      undefine start_slot;
+    -- Stage P: pick from the vectors registered in the previous cycle
+    pick := pick_slot();
+    pick_data := any_data_vector();
+    issue_act := false;
+    issue_read := false;
+    issue_write := false;
+    undefine picked_bank;
+    if pick < QUEUE_DEPTH & !queue[pick].valid then
+      error "R3: an entry was picked again after it had issued";
+    endif;
+    if pick < QUEUE_DEPTH then
+      picked_bank := queue[pick].bank;
+      if !pick_data then
+        issue_act := !banks[picked_bank].open;
+      elsif queue[pick].kind = READ then
+        issue_read := true;
+      else
+        issue_write := true;
+      endif;
     endif;
 
-    -- Vectors from the state at the start of the cycle
-    for i: index_t do
-      next_vectors[i] := vector_of(i);
-    endfor;
-    next_act_ok := act_gap <= 1;
-    next_write_ok := write_gap <= 1;
-
-    for b: bank_t do set_wait[b] := false; endfor;
-    set_act := false;
-    set_write := false;
-    set_refresh := false;
-    issued := false;
-    undefine issued_bank;
-
-    -- Entry command
-    if pick < QUEUE_DEPTH then
-      if !queue[pick].valid then
-        error "R3: an entry was picked again after it had issued";
+    -- Refresh sequence, started in any cycle and then blocking stage V
+    refresh_cmd := false;
+    refresh_next := refresh_state;
+    switch refresh_state
+    case REFRESH_IDLE:
+      if due then refresh_next := REFRESH_PRECHARGE; endif;
+    case REFRESH_PRECHARGE:
+      if forall b: bank_t do !banks[b].open | banks[b].wait = 0 end then
+        refresh_cmd := true;
+        refresh_next := REFRESH_REFRESH;
       endif;
-      bank := queue[pick].bank;
-      issued := true;
-      issued_bank := bank;
+    case REFRESH_REFRESH:
+      if all_banks_idle() then
+        refresh_cmd := true;
+        refresh_next := REFRESH_IDLE;
+      endif;
+    endswitch;
+    block := refresh_next != REFRESH_IDLE | refresh_cmd;
+    if refresh_cmd & pick < QUEUE_DEPTH then
+      error "two commands in one cycle";
+    endif;
 
-      switch vectors[pick].action
-      case ACTIVATE:
-        if banks[bank].open then error "ACTIVE to a bank that is open"; endif;
-        if banks[bank].wait > 0 then error "ACTIVE before t_rp"; endif;
-        if act_gap > 0 then error "ACTIVE before t_rrd"; endif;
-        banks[bank].open := true;
-        banks[bank].row := queue[pick].row;
-        banks[bank].wait := T_RCD - 1;
-        set_wait[bank] := true;
-        act_gap := T_RRD - 1;
-        set_act := true;
+    -- Stage V: vectors from the state at the start of the cycle
+    for i: index_t do
+      next_data[i] := !block & data_candidate(i);
+      next_row[i] := !block & row_candidate(i);
+      if R3_MASK & pick < QUEUE_DEPTH then
+        if queue[i].valid & queue[i].bank = picked_bank then
+          next_data[i] := false;
+          next_row[i] := false;
+        endif;
+      endif;
+      if KIND_MASK & issue_read then next_data[i] := false; endif;
+      if KIND_MASK & issue_act then next_row[i] := false; endif;
+      next_older[i] := (next_data[i] | next_row[i]) & older_generation(i);
+    endfor;
+    flip := !any_older();
 
-      case PRECHARGE:
-        if !banks[bank].open then error "PRECHARGE to an idle bank"; endif;
-        if banks[bank].wait > 0 then error "PRECHARGE before t_ras or t_wr"; endif;
-        banks[bank].open := false;
-        undefine banks[bank].row;
-        banks[bank].wait := T_RP - 1;
-        set_wait[bank] := true;
+    -- Turn counter
+    if write_direction then
+      other_waiting := hit_waiting(READ);
+    else
+      other_waiting := hit_waiting(WRITE);
+    endif;
+    if !other_waiting | (issue_read & write_direction) | (issue_write & !write_direction) then
+      turn_count := 0;
+    elsif !turn_due() then
+      turn_count := turn_count + 1;
+    endif;
+    if issue_write then write_direction := true; endif;
+    if issue_read then write_direction := false; endif;
 
-      case ACCESS:
+    -- Input register and the same-row check
+    moving := incoming.valid & !conflict & free_slot < QUEUE_DEPTH;
+    accept := feed = 1 | feed = 3;
+    undefine request;
+    request.valid := false;
+    if feed = 1 then
+      request.valid := true;
+      request.kind := WRITE;
+      request.bank := bank_of(ingest_half, ingest_position / 2, ingest_position % 2);
+      request.row := page_of(ingest_half);
+      request.column := column_of(ingest_half, ingest_position / 2, ingest_position % 2);
+      request.version := layout_of(ingest_half);
+    elsif feed = 3 then
+      request.valid := true;
+      request.kind := READ;
+      request.bank := bank_of(egress_half, egress_line, egress_group);
+      request.row := page_of(egress_half);
+      request.column := column_of(egress_half, egress_line, egress_group);
+      request.tile := next_tile;
+      request.slot := egress_line;
+    endif;
+
+    if incoming.valid & !moving then
+      check := incoming;
+    else
+      check := request;
+    endif;
+    next_conflict := false;
+    if check.valid & SAME_ROW_ORDER then
+      next_conflict := act_seen | same_row(check.kind, check.bank, check.row);
+      if moving & incoming.kind != check.kind
+         & incoming.bank = check.bank & incoming.row = check.row then
+        next_conflict := true;
+      endif;
+    endif;
+
+    -- Entry command on the SDRAM
+    if pick < QUEUE_DEPTH then
+      bank := picked_bank;
+      if !pick_data then
+        if issue_act then
+          if banks[bank].wait > 0 then error "ACTIVE before t_rp or t_rfc"; endif;
+          if act_gap > 0 then error "ACTIVE before t_rrd"; endif;
+          banks[bank].open := true;
+          banks[bank].row := queue[pick].row;
+          banks[bank].wait := T_RCD - 1;
+          act_gap := T_RRD - 1;
+        else
+          if banks[bank].wait > 0 then error "PRECHARGE before t_ras"; endif;
+          banks[bank].open := false;
+          undefine banks[bank].row;
+          banks[bank].wait := T_RP - 1;
+        endif;
+      else
         if !banks[bank].open | banks[bank].row != queue[pick].row then
           error "READ or WRITE to a row that is not open";
         endif;
         if banks[bank].wait > 0 then error "READ or WRITE before t_rcd"; endif;
-        if older_opposite(pick) then
-          error "order: an access passed an older one of the other kind to its bank and row";
-        endif;
         location := location_of(bank, queue[pick].row, queue[pick].column);
-        if queue[pick].kind = READ then
+        if issue_read then
           if !unread[location] then error "ownership: read of a location not written since its last read"; endif;
           if phy_count = PHY_DEPTH then error "PHY return queue overflow"; endif;
           phy[phy_count].tile := queue[pick].tile;
@@ -449,104 +559,104 @@ ruleset pick: choice_t; feed: 0..3; beat: boolean; stream: boolean; due: boolean
           unread[location] := false;
           undefine stored[location];
           write_gap := READ_WRITE - 1;
-          set_write := true;
         else
           if write_gap > 0 then error "WRITE cuts a read burst"; endif;
           if unread[location] then error "ownership: rewrite before read"; endif;
           unread[location] := true;
           stored[location] := queue[pick].version;
         endif;
-
-        removed_age := queue[pick].age;
-        undefine queue[pick];
-        queue[pick].valid := false;
-        queue_count := queue_count - 1;
-        for i: index_t do
-          if queue[i].valid & queue[i].age > removed_age then
-            queue[i].age := queue[i].age - 1;
-          endif;
-        endfor;
-      endswitch;
-
-    -- Refresh commands, from the state of this cycle
-    elsif refresh_state = REFRESH_PENDING then
-      done := false;
-      for b: bank_t do
-        if !done & banks[b].open & banks[b].wait = 0 then
-          banks[b].open := false;
-          undefine banks[b].row;
-          banks[b].wait := T_RP - 1;
-          set_wait[b] := true;
-          done := true;
-        endif;
-      endfor;
-      all_closed := true;
-      for b: bank_t do
-        if banks[b].open | banks[b].wait > 0 then all_closed := false; endif;
-      endfor;
-      if !done & all_closed then
-        refresh_state := REFRESH_WAIT;
-        refresh_wait := T_RFC - 1;
-        set_refresh := true;
       endif;
     endif;
 
+    -- Refresh commands
+    if refresh_cmd then
+      for b: bank_t do
+        if refresh_state = REFRESH_PRECHARGE then
+          banks[b].open := false;
+          undefine banks[b].row;
+          banks[b].wait := T_RP - 1;
+        else
+          if banks[b].open then error "REFRESH with a bank open"; endif;
+          banks[b].wait := T_RFC - 1;
+        endif;
+      endfor;
+    endif;
+    refresh_state := refresh_next;
+
     -- Timers
+    for b: bank_t do set_wait[b] := false; endfor;
+    if pick < QUEUE_DEPTH & !pick_data then set_wait[picked_bank] := true; endif;
+    if refresh_cmd then
+      for b: bank_t do set_wait[b] := true; endfor;
+    endif;
+    set_act := issue_act;
+    set_write := issue_read;
     for b: bank_t do
       if !set_wait[b] & banks[b].wait > 0 then banks[b].wait := banks[b].wait - 1; endif;
     endfor;
     if !set_act & act_gap > 0 then act_gap := act_gap - 1; endif;
     if !set_write & write_gap > 0 then write_gap := write_gap - 1; endif;
-    if refresh_state = REFRESH_WAIT & !set_refresh then
-      refresh_wait := refresh_wait - 1;
-      if refresh_wait = 0 then refresh_state := REFRESH_IDLE; endif;
-    endif;
-    if due then refresh_state := REFRESH_PENDING; endif;
 
-    -- Address generator, into a slot free at the start of the cycle
-    if feed = 1 | feed = 3 then
-      slot := start_slot;
-      queue[slot].valid := true;
-      queue[slot].age := queue_count;
-      queue_count := queue_count + 1;
-      if feed = 1 then
-        queue[slot].kind := WRITE;
-        queue[slot].bank := bank_of(ingest_half, ingest_position / 2, ingest_position % 2);
-        queue[slot].row := page_of(ingest_half);
-        queue[slot].column := column_of(ingest_half, ingest_position / 2, ingest_position % 2);
-        queue[slot].version := layout_of(ingest_half);
-        if ingest_position = 3 then
-          page_filled[page_of(ingest_half)] := true;
-          ingest_half := (ingest_half + 1) % 4;
-          ingest_position := 0;
-        else
-          ingest_position := ingest_position + 1;
-        endif;
+    -- Slots: the pick leaves, the input register moves into the free slot
+    taken := QUEUE_DEPTH;
+    if moving then taken := free_slot; endif;
+    if pick_data & pick < QUEUE_DEPTH then
+      free_slot := lowest_free(taken, pick);
+      undefine queue[pick];
+      queue[pick].valid := false;
+    else
+      free_slot := lowest_free(taken, QUEUE_DEPTH);
+    endif;
+    if moving then
+      queue[taken] := incoming;
+      queue[taken].generation := generation;
+    endif;
+    if flip then generation := 1 - generation; endif;
+
+    if accept then
+      incoming := request;
+    elsif moving then
+      undefine incoming;
+      incoming.valid := false;
+    endif;
+    if incoming.valid then
+      conflict := next_conflict;
+    else
+      conflict := false;
+    endif;
+    act_seen := issue_act;
+
+    data_vector := next_data;
+    row_vector := next_row;
+    older := next_older;
+
+    -- Address generator
+    if feed = 1 then
+      if ingest_position = 3 then
+        page_filled[page_of(ingest_half)] := true;
+        ingest_half := (ingest_half + 1) % 4;
+        ingest_position := 0;
       else
-        queue[slot].kind := READ;
-        queue[slot].bank := bank_of(egress_half, egress_line, egress_group);
-        queue[slot].row := page_of(egress_half);
-        queue[slot].column := column_of(egress_half, egress_line, egress_group);
-        queue[slot].tile := next_tile;
-        queue[slot].slot := egress_line;
-        if egress_line = 1 then
-          egress_line := 0;
-          egress_reserved := false;
-          next_tile := 1 - next_tile;
-          if egress_group = 1 then
-            egress_group := 0;
-            egress_half := (egress_half + 1) % 4;
-          else
-            egress_group := 1;
-          endif;
-        else
-          egress_line := 1;
-        endif;
+        ingest_position := ingest_position + 1;
       endif;
     elsif feed = 2 then
       tiles[next_tile].state := RESERVED;
       tiles[next_tile].version := layout_of(egress_half);
       egress_reserved := true;
+    elsif feed = 3 then
+      if egress_line = 1 then
+        egress_line := 0;
+        egress_reserved := false;
+        next_tile := 1 - next_tile;
+        if egress_group = 1 then
+          egress_group := 0;
+          egress_half := (egress_half + 1) % 4;
+        else
+          egress_group := 1;
+        endif;
+      else
+        egress_line := 1;
+      endif;
     endif;
 
     -- Read beat from the PHY, oldest first
@@ -579,21 +689,6 @@ ruleset pick: choice_t; feed: 0..3; beat: boolean; stream: boolean; due: boolean
         stream_group := 1;
       endif;
     endif;
-
-    -- Registers of the pipeline
-    vectors := next_vectors;
-    if GLOBAL_REGISTERED then
-      act_ok := next_act_ok;
-      write_ok := next_write_ok;
-    endif;
-    last_valid := issued;
-    if issued then
-      last_slot := pick;
-      last_bank := issued_bank;
-    else
-      undefine last_slot;
-      undefine last_bank;
-    endif;
   end;
 end;
 
@@ -602,22 +697,11 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
--- A settled queue always has an entry that can move: no refresh under
--- way, every timer run out, the vectors current and no pick to mask.
+-- A settled queue always has an entry that can move: no refresh under way,
+-- every timer run out, and stage V would register a candidate.
 invariant "deadlock: a settled queue with nothing to pick"
-  (queue_count > 0
+  ((exists i: index_t do queue[i].valid end)
    & refresh_state = REFRESH_IDLE
-   & !last_valid
    & act_gap = 0 & write_gap = 0
-   & (forall b: bank_t do banks[b].wait = 0 end)
-   & vectors_current())
-  -> any_eligible();
-
--- Every state can reach both halves of the tile cycle, so the egress can
--- always stream another tile. This takes about five minutes and is left
--- out of the regular run.
-liveness "the egress can stream an even tile"
-  !SYSTEM_LIVENESS | stream_group = 0;
-
-liveness "the egress can stream an odd tile"
-  !SYSTEM_LIVENESS | stream_group = 1;
+   & (forall b: bank_t do banks[b].wait = 0 end))
+  -> (exists i: index_t do data_candidate(i) | row_candidate(i) end);

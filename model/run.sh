@@ -77,14 +77,14 @@ check scheduler "$scheduler" pass
 variant "$messages" 'SAME_ROW_ORDER: true;' 'SAME_ROW_ORDER: false;' messages_no_order.m
 check messages_no_order messages_no_order.m "order:"
 
-variant "$scheduler" 'R3_MASK:           true;' 'R3_MASK:           false;' scheduler_no_mask.m
+variant "$scheduler" 'R3_MASK:        true;' 'R3_MASK:        false;' scheduler_no_mask.m
 check scheduler_no_mask scheduler_no_mask.m "R3:"
 
-variant "$scheduler" 'SAME_ROW_ORDER:    true;' 'SAME_ROW_ORDER:    false;' scheduler_no_order.m
-check scheduler_no_order scheduler_no_order.m "order:"
+variant "$scheduler" 'SAME_ROW_ORDER: true;' 'SAME_ROW_ORDER: false;' scheduler_no_order.m
+check scheduler_no_order scheduler_no_order.m "ownership:"
 
-variant "$scheduler" 'GLOBAL_REGISTERED: false;' 'GLOBAL_REGISTERED: true;' scheduler_late_global.m
-check scheduler_late_global scheduler_late_global.m "t_rrd"
+variant "$scheduler" 'KIND_MASK:      true;' 'KIND_MASK:      false;' scheduler_no_kind_mask.m
+check scheduler_no_kind_mask scheduler_no_kind_mask.m "t_rrd"
 
 # ----------------------------------------------------------------------------
 # Python reference model
