@@ -13,7 +13,7 @@ $(shell mkdir -p build)
 
 include tools/flow.mk
 
-.PHONY: all ci bench early model mux signoff clean
+.PHONY: all ci bench early model mux xreset long signoff clean
 
 all: flow-place
 
@@ -38,6 +38,12 @@ model:
 
 mux:
 	tests/mux/run.sh
+
+xreset:
+	tools/fourstate.sh
+
+long:
+	tests/long/run.sh
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -59,6 +59,8 @@ module ctm_phy_model (
   int        run_cycles     = 0;
   bit        init_done      = 1'b0;
   bit        cke_last       = 1'b0;
+  bit        init_requested = 1'b0;
+  bit        init_start_last = 1'b0;
   longint    beats_returned = 0;
   bit [31:0] random_state   = 32'h5bd1e995;
 
@@ -148,9 +150,17 @@ module ctm_phy_model (
       end else begin
         complete_count = 0;
       end
+      // Initialisation is requested once after each system reset
+      if (dfi_init_start === 1'b1 && !init_start_last && init_requested)
+        error("dfi_init_start raised again without a system reset");
     end
 
     cke_last = dfi_cke;
+    if (!rst_n)
+      init_requested = 1'b0;
+    else if (dfi_init_start === 1'b1)
+      init_requested = 1'b1;
+    init_start_last = dfi_init_start === 1'b1;
 
     if (rst_n && dfi_init_start && !init_done) begin
       init_count++;

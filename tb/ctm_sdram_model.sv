@@ -111,6 +111,43 @@ module ctm_sdram_model;
 
   bit [31:0] random_state = 32'h2545f491;
 
+  // --------------------------------------------------------------------------
+  // Near misses of the scheduler hazards
+  // --------------------------------------------------------------------------
+  // Each counter counts the legal command pair closest to one hazard that the
+  // scheduler models found. A run names the pairs it must reach in
+  // cover_required, and summary() fails the run on any that stayed at zero.
+
+  localparam int COVER_ACT_COLUMN   = 0;
+  localparam int COVER_PRE_ACT      = 1;
+  localparam int COVER_READ_WRITE   = 2;
+  localparam int COVER_ACT_ACT      = 3;
+  localparam int COVER_REFRESH_HITS = 4;
+  localparam int COVER_WRITE_READ   = 5;
+  localparam int COVER_COUNT        = 6;
+
+  // A READ counts as a read-out starting right behind its writes when its row
+  // was written in the same activation no more than this many cycles before.
+  localparam int WRITE_READ_WINDOW  = 256;
+
+  longint cover_hits     [COVER_COUNT];
+  bit     cover_required [COVER_COUNT];
+  string  cover_name     [COVER_COUNT] = '{
+    "ACTIVE then READ or WRITE to its bank at t_rcd",
+    "PRECHARGE then ACTIVE of its bank at t_rp",
+    "READ then WRITE to another bank at CL + 5",
+    "ACTIVE then ACTIVE to another bank at t_rrd",
+    "refresh with rows open, the same row opened after it",
+    "WRITE then READ of its open row within 256 cycles"
+  };
+
+  longint last_act_bank    = 0;
+  longint last_read_bank   = 0;
+  longint pre_at           [4];
+  bit     refresh_reopen   [4];
+  int     refresh_row      [4];
+  longint last_prea        = NEVER;
+
   initial begin
     for (int b = 0; b < 4; b++) begin
       bank_active[b]   = 1'b0;
@@ -120,6 +157,12 @@ module ctm_sdram_model;
       auto_pre_at[b]   = NEVER;
       last_write_at[b] = NEVER;
       last_read_at[b]  = NEVER;
+      pre_at[b]         = NEVER;
+      refresh_reopen[b] = 1'b0;
+    end
+    for (int i = 0; i < COVER_COUNT; i++) begin
+      cover_hits[i]     = 0;
+      cover_required[i] = 1'b0;
     end
   end
 
@@ -239,6 +282,17 @@ module ctm_sdram_model;
                       cycle - last_refresh, rfc()));
     if (cycle - last_mode < 2)
       error("ACTIVATE within 2 cycles of the mode register write");
+
+    // Near misses
+    if (cycle - pre_at[bank] == rp())
+      cover_hits[COVER_PRE_ACT]++;
+    if (last_act != NEVER && last_act_bank != bank && cycle - last_act == rrd())
+      cover_hits[COVER_ACT_ACT]++;
+    if (refresh_reopen[bank] && last_refresh > last_prea && row == refresh_row[bank])
+      cover_hits[COVER_REFRESH_HITS]++;
+    refresh_reopen[bank] = 1'b0;
+    last_act_bank        = bank;
+
     bank_active[bank]   = 1'b1;
     bank_row[bank]      = row;
     act_at[bank]        = cycle;
@@ -263,6 +317,8 @@ module ctm_sdram_model;
                       cycle - act_at[bank], rcd()));
     if (cycle - last_mode < 2)
       error($sformatf("%s within 2 cycles of the mode register write", name));
+    if (cycle - act_at[bank] == rcd())
+      cover_hits[COVER_ACT_COLUMN]++;
     return 1'b1;
   endfunction
 
@@ -286,6 +342,8 @@ module ctm_sdram_model;
     if (cycle - last_read_cmd < 4)
       error($sformatf("READ %0d cycles after the last READ cuts its burst",
                       cycle - last_read_cmd));
+    if (last_write_at[bank] != NEVER && cycle - last_write_at[bank] <= WRITE_READ_WINDOW)
+      cover_hits[COVER_WRITE_READ]++;
     for (int beat = 0; beat < 4; beat++) begin
       beat_t entry;
       int unsigned key;
@@ -303,6 +361,7 @@ module ctm_sdram_model;
     read_window_start.push_back(cycle + mode_cl);
     read_window_end.push_back(cycle + mode_cl + 3);
     last_read_cmd      = cycle;
+    last_read_bank     = bank;
     last_read_at[bank] = cycle;
     count_read++;
     if (address[10])
@@ -323,6 +382,8 @@ module ctm_sdram_model;
       if (cycle >= read_window_start[i] - 1 && cycle <= read_window_end[i] + 1)
         error($sformatf("WRITE data in cycle %0d meets read data of cycles %0d to %0d",
                         cycle, read_window_start[i], read_window_end[i]));
+    if (last_read_bank != bank && cycle - last_read_cmd == mode_cl + 5)
+      cover_hits[COVER_READ_WRITE]++;
     storage[location(bank, bank_row[bank], column)] = data;
     last_write_at[bank] = cycle;
     count_write++;
@@ -348,6 +409,7 @@ module ctm_sdram_model;
                       last_read_at[bank]));
     bank_active[bank] = 1'b0;
     idle_at[bank]     = cycle + rp();
+    pre_at[bank]      = cycle;
   endfunction
 
   function automatic void do_precharge(input int bank, input logic all_banks);
@@ -370,6 +432,16 @@ module ctm_sdram_model;
       init_refreshes = 0;
     end
     if (all_banks) begin
+      // Rows still open at a refresh, with a column command in the last
+      // 16 cycles, were being hit when the refresh fell due.
+      if (init_state == STATE_READY) begin
+        last_prea = cycle;
+        for (int b = 0; b < 4; b++) begin
+          refresh_reopen[b] = bank_active[b] &&
+                              (cycle - last_write_at[b] <= 16 || cycle - last_read_at[b] <= 16);
+          refresh_row[b]    = bank_row[b];
+        end
+      end
       for (int b = 0; b < 4; b++)
         precharge_bank(b);
     end else begin
@@ -509,6 +581,9 @@ module ctm_sdram_model;
     if (refresh_armed && cycle > refresh_base) begin
       longint owed;
       owed = (cycle - refresh_base) / longint'(refresh_interval);
+      // The controller refreshes only what it owes, at most one interval early
+      if (longint'(refresh_done) > owed + 1)
+        error($sformatf("%0d refreshes done after %0d intervals", refresh_done, owed));
       if (owed - longint'(refresh_done) > 8) begin
         error($sformatf("refresh postponed by more than 8 intervals (%0d owed, %0d done)",
                         owed, refresh_done));
@@ -561,10 +636,17 @@ module ctm_sdram_model;
     return result;
   endfunction
 
-  function automatic void summary();
+  // Covers are judged only for a run that reached its end without an error
+  function automatic void summary(input bit judge_covers);
     $display("sdram: %0d ACT, %0d READ, %0d WRITE, %0d PRE, %0d REF, %0d MRS, %0d inits, %0d+%0d errors injected",
              count_activate, count_read, count_write, count_precharge, count_refresh,
              count_mode, count_init, injected_single, injected_double);
+    for (int i = 0; i < COVER_COUNT; i++) begin
+      $display("sdram cover %-54s %8d%s", cover_name[i], cover_hits[i],
+               cover_required[i] ? "  required" : "");
+      if (judge_covers && cover_required[i] && cover_hits[i] == 0)
+        error($sformatf("never seen: %s", cover_name[i]));
+    end
   endfunction
 
 endmodule

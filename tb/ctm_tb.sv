@@ -61,7 +61,7 @@ module ctm_tb;
                                          refresh_interval: 780, init_wait: 100};
   localparam timing_t TIMING_SLOWER  = '{t_rcd: 3, t_rp: 3, t_ras: 6, t_rc: 9, t_wr: 3,
                                          t_rrd: 3, t_rfc: 9, cas_latency: 2,
-                                         refresh_interval: 500, init_wait: 64};
+                                         refresh_interval: 512, init_wait: 64};
   localparam timing_t TIMING_MIXED   = '{t_rcd: 2, t_rp: 3, t_ras: 5, t_rc: 8, t_wr: 2,
                                          t_rrd: 2, t_rfc: 8, cas_latency: 2,
                                          refresh_interval: 620, init_wait: 80};
@@ -87,13 +87,72 @@ module ctm_tb;
   logic smp_clk_w = 1'b0;
   logic scan_clk  = 1'b0;
 
+  // --------------------------------------------------------------------------
+  // Outputs change only at the rising edge of their clock
+  // --------------------------------------------------------------------------
+  // The PHY and the compressor are not reset with the block, so a reset
+  // asserted between edges must not reach their ports before the next edge.
+  // The outputs are taken shortly after each rising edge and compared at the
+  // falling edge and just before the next rising edge.
+
+  localparam real OUTPUT_SETTLE = 0.1;
+
+  logic [94:0] dfi_held;
+  logic [34:0] egr_held;
+  logic [40:0] axi_held;
+  bit          outputs_taken = 1'b0;
+  int          edge_errors   = 0;
+
+  function automatic logic [94:0] dfi_outputs();
+    return {dfi_address, dfi_bank, dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_cke,
+            dfi_wrdata, dfi_wrdata_en, dfi_rddata_en, dfi_init_start};
+  endfunction
+
+  function automatic logic [34:0] egr_outputs();
+    return {egr_data, egr_valid, egr_first, egr_last};
+  endfunction
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp,
+            axi_rvalid};
+  endfunction
+
+  function automatic void take_outputs(input logic cfg_rose);
+    dfi_held = dfi_outputs();
+    egr_held = egr_outputs();
+    if (cfg_rose || !outputs_taken)
+      axi_held = axi_outputs();
+    outputs_taken = 1'b1;
+  endfunction
+
+  function automatic void edge_error(input string group, input string when);
+    edge_errors++;
+    if (edge_errors <= 5)
+      fail($sformatf("%s outputs changed between rising edges, seen %s", group, when));
+  endfunction
+
+  function automatic void check_outputs(input string when);
+    if (!outputs_taken)
+      return;
+    if (dfi_outputs() !== dfi_held)
+      edge_error("dfi", when);
+    if (egr_outputs() !== egr_held)
+      edge_error("egr", when);
+    if (axi_outputs() !== axi_held)
+      edge_error("axi", when);
+  endfunction
+
   initial begin
     void'($value$plusargs("period_ns=%f", sys_period));
     forever begin
       #(sys_period / 2.0);
+      check_outputs("just before a sys_clk rising edge");
       sys_clk = 1'b1;
       cfg_clk = ~cfg_clk;
-      #(sys_period / 2.0);
+      #(OUTPUT_SETTLE);
+      take_outputs(cfg_clk);
+      #(sys_period / 2.0 - OUTPUT_SETTLE);
+      check_outputs("at a sys_clk falling edge");
       sys_clk = 1'b0;
     end
   end
@@ -347,7 +406,7 @@ module ctm_tb;
       $finish;
     end
     finishing = 1'b1;
-    u_phy.u_sdram.summary();
+    u_phy.u_sdram.summary(total_errors() == 0);
     u_scoreboard.summary();
     $display("run %s seed %0d: %0d sys_clk cycles, %0t", test_name, seed, sys_cycles, $time);
     if (total_errors() != 0 && rst_cfg_n === 1'b1) begin
@@ -637,6 +696,7 @@ module ctm_tb;
     real    figure;
 
     watchdog(21000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
     program_registers(1'b0, 0, TIMING_DEFAULT);
     apply_and_wait();
     start_and_arm();
@@ -675,6 +735,7 @@ module ctm_tb;
     logic [1:0]  response;
     int         modes_before;
     watchdog(5000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
     u_phy.latency_extra  = 1;
     u_phy.latency_spread = 3;
     u_phy.gap_percent    = 5;
@@ -687,7 +748,8 @@ module ctm_tb;
     send_lines(30, 512, 1'b1);
     wait_samples_out(8000);
 
-    @(negedge sys_clk);
+    @(posedge sys_clk);
+    #(0.27 * sys_period);
     rst_sys_n = 1'b0;
     u_ingest.flush();
     sys_wait(8);
@@ -718,10 +780,11 @@ module ctm_tb;
     // A reset while idle leaves the block unconfigured, and no command given
     // before it is carried out after it.
     modes_before = int'(u_phy.u_sdram.count_mode);
-    @(negedge sys_clk);
+    @(posedge sys_clk);
+    #(0.61 * sys_period);
     rst_sys_n = 1'b0;
     sys_wait(10);
-    @(negedge sys_clk);
+    #(0.34 * sys_period);
     rst_sys_n = 1'b1;
     sys_wait(400);
     reg_expect(REG_STATUS, 32'h10, "STATUS after a system reset while idle");
@@ -738,6 +801,7 @@ module ctm_tb;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     watchdog(5000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
     u_phy.latency_extra  = 2;
     u_phy.latency_spread = 3;
     program_registers(1'b1, 0, TIMING_MIXED);
@@ -755,6 +819,7 @@ module ctm_tb;
       sys_wait(100);
 
     u_axi.wait_drive_point();
+    #(0.23 * sys_period);
     rst_cfg_n = 1'b0;
     repeat (6)
       u_axi.wait_drive_point();
@@ -789,7 +854,8 @@ module ctm_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_reset_ing();
-    watchdog(4000.0);
+    watchdog(7000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
     u_phy.latency_extra  = 0;
     u_phy.latency_spread = 4;
     program_registers(1'b0, 0, TIMING_SLOWER);
@@ -809,8 +875,19 @@ module ctm_tb;
     reg_expect(REG_LINES_CUT, 32'h0, "LINES_CUT after ingest reset");
     reg_expect(REG_APERTURES_IN, 32'h1, "APERTURES_IN after ingest reset");
 
+    // A second ingest reset closes half aperture 1. Half aperture 2 is sent
+    // only once the egress has caught up, so its read-out starts on the row
+    // that its last lines were just written to.
     u_scoreboard.arm();
     send_lines(8, 512, 1'b1);
+    u_ingest.push_idle(300);
+    u_ingest.push_reset(6);
+    u_ingest.push_idle(300);
+    u_ingest.wait_idle();
+    wait_output(2, 3000.0);
+
+    u_scoreboard.arm();
+    send_lines(4, 512, 1'b1);
     stop_and_drain(2);
     check_counters(0, 0);
   endtask
@@ -821,6 +898,7 @@ module ctm_tb;
 
   task automatic test_ecc();
     watchdog(5000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
     u_phy.latency_extra  = 2;
     u_phy.latency_spread = 1;
     u_phy.u_sdram.inject_single_every = 53;
@@ -856,6 +934,7 @@ module ctm_tb;
     int          modes_before;
 
     watchdog(4000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
 
     staged_address = '{REG_MODE, REG_GEOMETRY, REG_TIMING0, REG_TIMING1, REG_REFRESH,
                        REG_INIT_WAIT};
@@ -1009,13 +1088,16 @@ module ctm_tb;
     int          lines_seen;
     longint      samples_seen;
     watchdog(12000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
     u_phy.latency_extra = 1;
     program_registers(1'b0, 1, TIMING_CRAWL);
     apply_and_wait();
     start_and_arm();
 
     u_scoreboard.damage_window = 1'b1;
-    send_lines(8, 1024, 1'b1);
+    // Six lines drop 844 samples, a count whose Gray code differs from its
+    // binary value in the upper bits.
+    send_lines(6, 1024, 1'b1);
     u_ingest.wait_idle();
     u_scoreboard.damage_window = 1'b0;
     u_ingest.push_idle(20000);
@@ -1059,6 +1141,7 @@ module ctm_tb;
     int special [6];
     int length;
     watchdog(8000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
     u_phy.latency_extra  = 1;
     u_phy.latency_spread = 3;
     u_phy.gap_percent    = 10;
