@@ -62,7 +62,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -105,7 +105,8 @@
       "+test=reset_ing",
       "+test=ecc",
       "+test=overflow",
-      "+test=frames"
+      "+test=frames",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

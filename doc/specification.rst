@@ -757,6 +757,8 @@ overflow      N = 512 with slow SDRAM timing, FIFO and descriptor FIFO overflow
 frames        N = 256 with short, exact and long lines, a frame ending in mid half
               aperture, frames back to back, the in-place rewrite with the egress
               paced at the input rate, and random egress back-pressure
+scan          rst_cfg_n in scan capture (scan_mode 1, scan_en 0), the register
+              file reset without its synchronizer
 ============  ===================================================================
 
 During each reset the bench also checks that the sys_clk and cfg_clk domain

@@ -81,34 +81,44 @@ module ctm_axi_master (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Write, presented at once; the caller stands at a drive point
+  // Write; the caller stands at a drive point
   // --------------------------------------------------------------------------
+  // With lead above 0 the address goes out lead cycles ahead of the data,
+  // below 0 the data goes first, and at 0 both go out together.
 
-  task automatic write_here(input logic [7:0] address, input logic [31:0] data,
-                            input logic [3:0] strobe, output logic [1:0] response);
+  task automatic write_apart(input logic [7:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe, input int lead,
+                             output logic [1:0] response);
     bit address_done;
     bit data_done;
     int delay;
+    int cycle;
     address_done = 1'b0;
     data_done    = 1'b0;
+    cycle        = 0;
     axi_awaddr   = address;
-    axi_awvalid  = 1'b1;
     axi_wdata    = data;
     axi_wstrb    = strobe;
-    axi_wvalid   = 1'b1;
+    axi_awvalid  = lead >= 0;
+    axi_wvalid   = lead <= 0;
     while (!address_done || !data_done) begin
       @(posedge clk);
-      if (!address_done && axi_awready === 1'b1)
+      if (!address_done && axi_awvalid && axi_awready === 1'b1)
         address_done = 1'b1;
-      if (!data_done && axi_wready === 1'b1)
+      if (!data_done && axi_wvalid && axi_wready === 1'b1)
         data_done = 1'b1;
       if (address_done && data_done)
         write_accepted = $realtime;
+      cycle++;
       @(negedge drive_clk);
       if (address_done)
         axi_awvalid = 1'b0;
+      else if (cycle >= -lead)
+        axi_awvalid = 1'b1;
       if (data_done)
         axi_wvalid = 1'b0;
+      else if (cycle >= lead)
+        axi_wvalid = 1'b1;
     end
 
     delay = response_delay();
@@ -126,6 +136,11 @@ module ctm_axi_master (
     axi_bready = 1'b0;
     if (response !== 2'b00)
       error($sformatf("write to %h answered %b", address, response));
+  endtask
+
+  task automatic write_here(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [1:0] response);
+    write_apart(address, data, strobe, 0, response);
   endtask
 
   // --------------------------------------------------------------------------
@@ -223,6 +238,8 @@ module ctm_axi_master (
   logic        last_rready     = 1'b0;
   logic [31:0] last_rdata      = '0;
   logic [1:0]  last_rresp      = '0;
+  bit          address_taken   = 1'b0;
+  bit          data_taken      = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -247,8 +264,22 @@ module ctm_axi_master (
         if (last_rvalid && !last_rready &&
             (axi_rvalid !== 1'b1 || axi_rdata !== last_rdata || axi_rresp !== last_rresp))
           error("read data changed before it was taken");
+        if (axi_bvalid === 1'b1 && !last_bvalid && !(address_taken && data_taken))
+          error($sformatf("write response with the address %0s and the data %0s",
+                          address_taken ? "taken" : "not taken",
+                          data_taken ? "taken" : "not taken"));
       end
     end
+
+    // Handshakes of the write in progress
+    if (!rst_n || (axi_bvalid === 1'b1 && !last_bvalid)) begin
+      address_taken = 1'b0;
+      data_taken    = 1'b0;
+    end
+    if (axi_awvalid && axi_awready === 1'b1)
+      address_taken = 1'b1;
+    if (axi_wvalid && axi_wready === 1'b1)
+      data_taken = 1'b1;
 
     last_bvalid = axi_bvalid;
     last_bready = axi_bready;

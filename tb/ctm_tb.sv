@@ -86,6 +86,11 @@ module ctm_tb;
   logic smp_clk_s = 1'b0;
   logic smp_clk_w = 1'b0;
   logic scan_clk  = 1'b0;
+  logic axi_clock = 1'b0;
+
+  // Capture mode puts scan_clk, at a quarter of sys_clk, on every root
+  logic scan_mode     = 1'b0;
+  bit   scan_clock_on = 1'b0;
 
   // --------------------------------------------------------------------------
   // Outputs change only at the rising edge of their clock
@@ -101,6 +106,7 @@ module ctm_tb;
   logic [34:0] egr_held;
   logic [40:0] axi_held;
   bit          outputs_taken = 1'b0;
+  bit          edge_check    = 1'b1;
   int          edge_errors   = 0;
 
   function automatic logic [94:0] dfi_outputs();
@@ -132,7 +138,7 @@ module ctm_tb;
   endfunction
 
   function automatic void check_outputs(input string when);
-    if (!outputs_taken)
+    if (!outputs_taken || !edge_check)
       return;
     if (dfi_outputs() !== dfi_held)
       edge_error("dfi", when);
@@ -149,6 +155,9 @@ module ctm_tb;
       check_outputs("just before a sys_clk rising edge");
       sys_clk = 1'b1;
       cfg_clk = ~cfg_clk;
+      if (scan_clock_on && cfg_clk)
+        scan_clk = ~scan_clk;
+      axi_clock = scan_mode ? scan_clk : cfg_clk;
       #(OUTPUT_SETTLE);
       take_outputs(cfg_clk);
       #(sys_period / 2.0 - OUTPUT_SETTLE);
@@ -238,7 +247,7 @@ module ctm_tb;
     .rst_sys_n         (rst_sys_n),
     .rst_cfg_n         (rst_cfg_n),
     .rst_ing_n         (rst_ing_n),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (8'h00),
     .scan_out          (scan_out),
@@ -304,7 +313,7 @@ module ctm_tb;
   );
 
   ctm_axi_master u_axi (
-    .clk         (cfg_clk),
+    .clk         (axi_clock),
     .drive_clk   (sys_clk),
     .rst_n       (rst_cfg_n),
     .axi_awaddr  (axi_awaddr),
@@ -368,6 +377,61 @@ module ctm_tb;
     end
 
   // --------------------------------------------------------------------------
+  // Write hits get the bus within the turn bound
+  // --------------------------------------------------------------------------
+  // A request is held out of the queue while an entry of the other kind to
+  // its bank and row waits, so when the first data command to a bank after
+  // its ACTIVE is a WRITE, a write hit has waited since that ACTIVE. Some
+  // WRITE must then follow within 48 cycles of waiting, plus t_rcd and the
+  // read-to-write gap. A refresh or precharge voids the measurement.
+
+  localparam int WRITE_TURN_LIMIT = 48 + 8 + 3 + 16;
+
+  bit     turn_check   = 1'b1;
+  longint act_cycle    [4];
+  longint first_write  [4];
+  bit     act_waiting  [4] = '{default: 1'b0};
+  longint longest_turn = 0;
+
+  always @(posedge sys_clk) begin
+    logic [3:0] command;
+    command = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n};
+    if (!rst_sys_n || dfi_cke !== 1'b1) begin
+      act_waiting = '{default: 1'b0};
+    end else begin
+      case (command)
+        4'b0011: begin
+          act_cycle[dfi_bank]   = sys_cycles;
+          first_write[dfi_bank] = 0;
+          act_waiting[dfi_bank] = 1'b1;
+        end
+        4'b0100, 4'b0101: begin
+          if (command == 4'b0100)
+            for (int b = 0; b < 4; b++)
+              if (act_waiting[b] && first_write[b] == 0)
+                first_write[b] = sys_cycles;
+          if (act_waiting[dfi_bank] && command == 4'b0100) begin
+            if (first_write[dfi_bank] - act_cycle[dfi_bank] > longest_turn)
+              longest_turn = first_write[dfi_bank] - act_cycle[dfi_bank];
+            if (turn_check && first_write[dfi_bank] - act_cycle[dfi_bank] > WRITE_TURN_LIMIT)
+              fail($sformatf("write hit on bank %0d waited %0d cycles from its ACTIVE",
+                             dfi_bank, first_write[dfi_bank] - act_cycle[dfi_bank]));
+          end
+          act_waiting[dfi_bank] = 1'b0;
+        end
+        4'b0010: begin
+          if (dfi_address[10])
+            act_waiting = '{default: 1'b0};
+          else
+            act_waiting[dfi_bank] = 1'b0;
+        end
+        4'b0001, 4'b0000: act_waiting = '{default: 1'b0};
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
 
@@ -409,6 +473,7 @@ module ctm_tb;
     u_phy.u_sdram.summary(total_errors() == 0);
     u_scoreboard.summary();
     $display("run %s seed %0d: %0d sys_clk cycles, %0t", test_name, seed, sys_cycles, $time);
+    $display("longest wait of a write hit for the bus: %0d cycles", longest_turn);
     if (total_errors() != 0 && rst_cfg_n === 1'b1) begin
       logic [31:0] value;
       for (int address = 'h08; address <= 'h40; address += 4) begin
@@ -932,6 +997,7 @@ module ctm_tb;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     int          modes_before;
+    int          leads [6] = '{3, -2, 1, 4, -1, 2};
 
     watchdog(4000.0);
     u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
@@ -1029,6 +1095,15 @@ module ctm_tb;
       end
     end
     u_axi.ready_delay = 2;
+
+    // Address and data of a write taken apart, in either order
+    foreach (leads[i]) begin
+      pattern = {16'h0, 16'(u_axi.next_random())};
+      u_axi.wait_drive_point();
+      u_axi.write_apart(REG_REFRESH, pattern, 4'hf, leads[i], write_response);
+      reg_expect(REG_REFRESH, pattern, $sformatf("write with the data %0d cycles behind",
+                                                   leads[i]));
+    end
 
     // Commands: start and stop without configuration are ignored
     reg_write(REG_CTRL, CTRL_START);
@@ -1183,6 +1258,43 @@ module ctm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register-file reset in scan capture
+  // --------------------------------------------------------------------------
+  // With scan_mode 1 and scan_en 0 every root carries scan_clk and the reset
+  // inputs reach the flops without their synchronizers.
+
+  task automatic scan_reset_cfg(input string what);
+    u_axi.wait_drive_point();
+    rst_cfg_n = 1'b0;
+    repeat (6)
+      @(posedge axi_clock);
+    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      fail($sformatf("%s: AXI handshake outputs %b in register reset", what,
+                     {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+    u_axi.wait_drive_point();
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic test_scan();
+    watchdog(100.0);
+    edge_check = 1'b0;
+    @(negedge sys_clk);
+    scan_clock_on = 1'b1;
+    scan_mode     = 1'b1;
+    sys_wait(16);
+
+    scan_reset_cfg("first reset");
+    reg_expect(REG_ID, 32'h4354_4d01, "ID in scan capture");
+    reg_expect(REG_GEOMETRY, 32'h3, "GEOMETRY in scan capture");
+    reg_write(REG_REFRESH, 32'h0000_1234);
+    reg_expect(REG_REFRESH, 32'h0000_1234, "REFRESH written in scan capture");
+
+    scan_reset_cfg("second reset");
+    reg_expect(REG_REFRESH, 32'd780, "REFRESH after register reset in scan capture");
+    reg_expect(REG_STATUS, 32'h10, "STATUS in scan capture");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1213,6 +1325,7 @@ module ctm_tb;
       "registers":    test_registers();
       "overflow":     test_overflow();
       "frames":       test_frames();
+      "scan":         test_scan();
       "external":     wait (external_done);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
