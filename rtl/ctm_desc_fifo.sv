@@ -63,8 +63,8 @@ module ctm_desc_fifo #(
     .binary (read_count_at_write)
   );
 
-  // Full leaves room for two pushes already decided in the port and one
-  // reserved for the line that starts now
+  // Full leaves room for the push already decided in the port, the entry of
+  // the line that starts now and that line's own end entry
   assign write_fill = write_count - read_count_at_write;
   assign full       = write_fill >= 4'd6;
 

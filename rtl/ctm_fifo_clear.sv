@@ -135,6 +135,10 @@ module ctm_fifo_clear (
 
   assign read_running = read_state == READ_RUN;
   assign read_flush   = read_state == READ_FLUSH;
-  assign read_zero    = read_reset || read_state == READ_REQUEST || read_state == READ_RELEASE;
+
+  // Read pointers are zeroed only once the write side has left RUN. After a
+  // sys reset alone the write side would otherwise see the read pointer jump
+  // before the hold and count a spurious full.
+  assign read_zero = (read_state == READ_REQUEST || read_state == READ_RELEASE) && write_state_at_read != WRITE_RUN;
 
 endmodule

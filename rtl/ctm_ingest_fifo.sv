@@ -8,7 +8,8 @@ module ctm_ingest_fifo (
   input  logic        push_valid,
   input  logic [31:0] push_data,
   output logic        fifo_full,
-  input  logic        desc_push,
+  input  logic        desc_start,
+  input  logic        desc_end,
   input  logic [12:0] desc_count,
   input  logic        desc_frame,
   output logic        desc_full,
@@ -60,6 +61,8 @@ module ctm_ingest_fifo (
   logic        write_push;
   logic [12:0] write_count;
   logic [12:0] write_gray;
+  logic [12:0] write_gray_held;
+  logic [12:0] write_gray_published;
   logic [12:0] read_gray;
   logic [12:0] read_gray_at_write;
   logic [12:0] read_count_at_write;
@@ -77,6 +80,24 @@ module ctm_ingest_fifo (
     .count     (write_count),
     .gray      (write_gray)
   );
+
+  // Publish the pointer two cycles late
+  // The sample after a short line is written in the same cycle as the entry
+  // that ends the line, and both pointers cross in their own synchronisers.
+  // The read side takes samples of an open line until it sees the end entry,
+  // so the entry must be seen first. Both crossings are bounded to 10 ns, and
+  // two ing_clk cycles (20.8 ns at 96 MHz) exceed that bound plus the setup
+  // and hold window. Every sys_clk edge that can capture the data pointer
+  // change then comes after the edge that surely captures the entry pointer.
+  always_ff @(posedge wr_clk) begin
+    if (write_zero) begin
+      write_gray_held      <= '0;
+      write_gray_published <= '0;
+    end else begin
+      write_gray_held      <= write_gray;
+      write_gray_published <= write_gray_held;
+    end
+  end
 
   ctm_sync #(
     .WIDTH (13)
@@ -103,15 +124,18 @@ module ctm_ingest_fifo (
     end
   end
 
-  // Stopped is delayed so that the last descriptor pointer is ahead of it
-  // at the read side
+  // Stopped trails the published data pointer by two cycles, so the read
+  // side has both pointers of the last line before it sees the stop
+  logic stopped_held;
   logic stopped_delayed;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      stopped_held    <= 1'b1;
       stopped_delayed <= 1'b1;
     end else begin
-      stopped_delayed <= port_stopped;
+      stopped_held    <= port_stopped;
+      stopped_delayed <= stopped_held;
     end
   end
 
@@ -120,16 +144,20 @@ module ctm_ingest_fifo (
   // ----------------------------------------------------------------------------
 
   logic        desc_pop;
-  logic [13:0] desc_entry;
+  logic [15:0] desc_entry;
   logic        desc_available;
+  logic        head_start;
+  logic        head_end;
+  logic [12:0] head_count;
+  logic        head_frame;
 
   ctm_desc_fifo #(
-    .WIDTH (14)
+    .WIDTH (16)
   ) u_desc_fifo (
     .write_clk  (wr_clk),
     .write_zero (write_zero),
-    .push       (desc_push && write_side_ready),
-    .push_data  ({desc_count, desc_frame}),
+    .push       ((desc_start || desc_end) && write_side_ready),
+    .push_data  ({desc_start, desc_end, desc_count, desc_frame}),
     .full       (desc_full),
     .read_clk   (rd_clk),
     .read_zero  (read_zero),
@@ -137,6 +165,8 @@ module ctm_ingest_fifo (
     .pop_data   (desc_entry),
     .available  (desc_available)
   );
+
+  assign {head_start, head_end, head_count, head_frame} = desc_entry;
 
   // ----------------------------------------------------------------------------
   // Sample memory
@@ -215,7 +245,7 @@ module ctm_ingest_fifo (
     .WIDTH (13)
   ) u_write_pointer_sync (
     .clk (rd_clk),
-    .d   (write_gray),
+    .d   (write_gray_published),
     .q   (write_gray_at_read)
   );
 
@@ -238,21 +268,29 @@ module ctm_ingest_fifo (
 
   logic [12:0] line_samples;
   logic        line_active;
-  logic [12:0] line_count;
   logic        line_frame;
   logic [12:0] position;
   logic        position_last;
+  logic        end_known;
   logic        sample_from_fifo;
   logic        sample_issue;
+  logic        line_begin;
+  logic        line_finish;
+  logic        line_chain;
+  logic        next_start;
   logic [2:0]  words_committed;
   logic        word_room;
   logic        word_pop;
 
-  assign line_samples     = 13'd512 << page_code;
-  assign position_last    = position == line_samples - 13'd1;
-  assign sample_from_fifo = position < line_count && !read_flush;
-  assign word_room        = position[0] || words_committed != 3'(WORD_DEPTH);
-  assign desc_pop         = read_running && !line_active && desc_available;
+  assign line_samples  = 13'd512 << page_code;
+  assign position_last = position == line_samples - 13'd1;
+  assign word_room     = position[0] || words_committed != 3'(WORD_DEPTH);
+
+  // While a line is open the head entry is either its end or, once the line
+  // has 2N samples, the start of the next line. Without an end in view the
+  // line streams samples as they arrive.
+  assign end_known        = desc_available && head_end;
+  assign sample_from_fifo = !read_flush && !(end_known && position >= head_count);
 
   // In a flush the rest of the line goes out as zeros and no new line starts
   always_comb begin
@@ -264,25 +302,38 @@ module ctm_ingest_fifo (
 
   assign sample_read = sample_issue && sample_from_fifo;
 
+  // Line start and end
+  assign line_begin  = read_running && !line_active && desc_available;
+  assign line_finish = sample_issue && position_last;
+  assign line_chain  = line_finish && read_running && desc_available;
+  assign desc_pop    = line_begin || line_chain;
+  assign next_start  = line_begin || (line_chain && head_start);
+
   always_ff @(posedge rd_clk) begin
     if (rd_reset) begin
       line_active <= 1'b0;
     end else if (read_zero) begin
       line_active <= 1'b0;
-    end else if (desc_pop) begin
+    end else if (next_start) begin
       line_active <= 1'b1;
-    end else if (sample_issue && position_last) begin
+    end else if (line_finish) begin
       line_active <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (desc_pop) begin
-      line_count <= desc_entry[13:1];
-      line_frame <= desc_entry[0];
+    if (next_start) begin
+      line_frame <= head_frame;
       position   <= '0;
     end else if (sample_issue) begin
       position   <= position + 13'd1;
+    end
+  end
+
+  // An idle read side only ever finds a start entry at the head
+  always @(posedge rd_clk) begin
+    if (!rd_reset && line_begin) begin
+      idle_head_is_start : assert (head_start);
     end
   end
 

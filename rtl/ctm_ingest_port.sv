@@ -14,7 +14,8 @@ module ctm_ingest_port (
   output logic        push_valid,
   output logic [31:0] push_data,
   input  logic        fifo_full,
-  output logic        desc_push,
+  output logic        desc_start,
+  output logic        desc_end,
   output logic [12:0] desc_count,
   output logic        desc_frame,
   input  logic        desc_full,
@@ -79,7 +80,6 @@ module ctm_ingest_port (
   logic        frame_pending;
   logic        line_keep;
   logic        line_dropping;
-  logic        line_frame;
   logic        line_cut_seen;
   logic [12:0] position;
   logic [12:0] written;
@@ -100,6 +100,8 @@ module ctm_ingest_port (
   logic        sample_last;
   logic        close_previous;
   logic        close_complete;
+  logic        start_entry;
+  logic        end_entry;
 
   // page_code only changes while the ingest is stopped
   assign line_samples = 13'd512 << page_code;
@@ -125,6 +127,13 @@ module ctm_ingest_port (
   assign close_previous = line_state == LINE_OPEN && (new_line || !running_at_port) && write_side_ready;
   assign close_complete = sample_last && sample_keep;
 
+  // Descriptor entries
+  // A line that reaches 2N written samples needs no end entry, because the
+  // read side stops there by itself. The end of a short line and the start
+  // of the line that closes it share one entry.
+  assign start_entry = line_start && sample_keep;
+  assign end_entry   = (close_previous && line_keep) || (close_complete && written_after != line_samples);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_state    <= LINE_NONE;
@@ -132,7 +141,6 @@ module ctm_ingest_port (
       frame_pending <= 1'b0;
       line_keep     <= 1'b0;
       line_dropping <= 1'b0;
-      line_frame    <= 1'b0;
       line_cut_seen <= 1'b0;
       position      <= '0;
       written       <= '0;
@@ -144,7 +152,6 @@ module ctm_ingest_port (
       if (line_start) begin
         line_state    <= LINE_OPEN;
         line_keep     <= sample_keep;
-        line_frame    <= in_frame || frame_pending;
         line_cut_seen <= 1'b0;
         if (in_frame) begin
           in_sync <= 1'b1;
@@ -177,7 +184,7 @@ module ctm_ingest_port (
 
   always_ff @(posedge clk) begin
     push_data  <= in_data;
-    desc_frame <= line_frame;
+    desc_frame <= in_frame || frame_pending;
     if (close_previous) begin
       desc_count <= written;
     end else begin
@@ -188,10 +195,12 @@ module ctm_ingest_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
-      desc_push  <= 1'b0;
+      desc_start <= 1'b0;
+      desc_end   <= 1'b0;
     end else begin
       push_valid <= sample_push;
-      desc_push  <= (close_previous && line_keep) || close_complete;
+      desc_start <= start_entry;
+      desc_end   <= end_entry;
     end
   end
 
@@ -199,7 +208,7 @@ module ctm_ingest_port (
     if (!rst_n) begin
       port_stopped <= 1'b1;
     end else begin
-      port_stopped <= !running_at_port && line_state != LINE_OPEN && !desc_push;
+      port_stopped <= !running_at_port && line_state != LINE_OPEN && !desc_start && !desc_end;
     end
   end
 

@@ -252,7 +252,8 @@ module pelister_ctm #(
   logic        push_valid;
   logic [31:0] push_data;
   logic        fifo_full;
-  logic        desc_push;
+  logic        desc_start;
+  logic        desc_end;
   logic [12:0] desc_count;
   logic        desc_frame;
   logic        desc_full;
@@ -279,7 +280,8 @@ module pelister_ctm #(
     .push_valid           (push_valid),
     .push_data            (push_data),
     .fifo_full            (fifo_full),
-    .desc_push            (desc_push),
+    .desc_start           (desc_start),
+    .desc_end             (desc_end),
     .desc_count           (desc_count),
     .desc_frame           (desc_frame),
     .desc_full            (desc_full),
@@ -297,7 +299,8 @@ module pelister_ctm #(
     .push_valid       (push_valid),
     .push_data        (push_data),
     .fifo_full        (fifo_full),
-    .desc_push        (desc_push),
+    .desc_start       (desc_start),
+    .desc_end         (desc_end),
     .desc_count       (desc_count),
     .desc_frame       (desc_frame),
     .desc_full        (desc_full),
