@@ -69,7 +69,7 @@ flow-synth: $(FLOW_NETLIST)
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/floorplan.sig: $(FLOW_NETLIST) flow-force
-	$(call flow_signature,$(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_signature,$(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.sig
 	$(FLOW_ENV) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_START= \
@@ -85,17 +85,39 @@ $(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/power.sig
 	  || { tail -20 $(FLOW_BUILD)/2_power.log; exit 1; }
 
 $(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/2_power.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/3_2_detail_place.odb: $(FLOW_BUILD)/place.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/2_power.odb \
 	  $(FLOW_PNR) -exit flow/place.tcl > $(FLOW_BUILD)/3_place.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/3_place.log; exit 1; }
 
-.PHONY: flow-floorplan flow-power flow-place
+# The tree builder spends skew on timing unless its own -max_skew bounds it.
+FLOW_CTS_ARGS ?= -max_skew 0.15
+
+$(FLOW_BUILD)/cts.sig: $(FLOW_BUILD)/3_2_detail_place.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/3_2_detail_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_SDC),$(FLOW_THREADS) $(FLOW_CTS_ARGS))
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.sig
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/3_2_detail_place.odb FLOW_CTS_ARGS="$(FLOW_CTS_ARGS)" \
+	  $(FLOW_PNR) -exit flow/cts.tcl > $(FLOW_BUILD)/4_1_cts.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/4_1_cts.log; exit 1; }
+
+# Repair behind the tree times every mode at the slow and fast corners.
+$(FLOW_BUILD)/cts_repair.sig: $(FLOW_BUILD)/4_1_cts.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl $(FLOW_SDC),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts_repair.sig
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/4_1_cts.odb FLOW_MODES="$(FLOW_MODES)" FLOW_CORNERS="slow fast" \
+	  $(FLOW_PNR) -exit flow/cts_repair.tcl > $(FLOW_BUILD)/4_2_cts_repair.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/4_2_cts_repair.log; exit 1; }
+	@grep '^cts repair:' $(FLOW_BUILD)/4_2_cts_repair.log
+
+.PHONY: flow-floorplan flow-power flow-place flow-cts
 flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
 flow-power: $(FLOW_BUILD)/2_power.odb
 flow-place: $(FLOW_BUILD)/3_2_detail_place.odb
+flow-cts: $(FLOW_BUILD)/4_cts.odb
 
 # ----------------------------------------------------------------------------
 # Gates: constraints, macros and supplies, in every mode
@@ -127,7 +149,7 @@ flow-timing: $(FLOW_BUILD)/timing_func_s.rpt $(FLOW_BUILD)/timing_func_w.rpt
 
 FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow
 
-.PHONY: flow-check flow-check-fault
+.PHONY: flow-check flow-check-cts flow-check-fault flow-check-scan-fault
 flow-check: $(FLOW_PLACED)
 	$(FLOW_CHECK_ENV) $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
 	  | tee $(FLOW_BUILD)/check_floorplan.txt
@@ -141,6 +163,56 @@ flow-check-fault: $(FLOW_PLACED)
 	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_fault.txt
 	@echo "floorplan check failed on the moved macro, as it must"
 
+# The same check on the database after the tree and repair.
+flow-check-cts: $(FLOW_BUILD)/4_cts.odb
+	CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_FLOW=flow $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_floorplan_cts.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_floorplan_cts.txt
+
+# The same check with one scan flop cut out of its chain must fail.
+flow-check-scan-fault: $(FLOW_PLACED)
+	$(FLOW_CHECK_ENV) CHECK_MOVE="scan_break" $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_scan_fault.txt
+	@grep -q '^FAIL scan-chains' $(FLOW_BUILD)/check_scan_fault.txt
+	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_scan_fault.txt
+	@echo "floorplan check failed on the broken chain, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Each mode and corner is measured in a session of its own, then judged
+# against the targets at the slow corner. A placed tree is measured from the
+# database, a routed one from its DEF and SPEF (CLOCK_DB= CLOCK_DEF=...
+# CLOCK_SPEF=..., with @CORNER@ in the SPEF's name).
+CLOCK_DB      ?= $(FLOW_BUILD)/4_cts.odb
+CLOCK_DEF     ?=
+CLOCK_SPEF    ?=
+CLOCK_OUT     ?= $(FLOW_BUILD)/clock
+CLOCK_CORNERS := slow typ fast
+CLOCK_FIGURES := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(mode)_$(corner).txt))
+
+clock_corner = $(lastword $(subst _, ,$(1)))
+clock_mode   = $(patsubst %_$(call clock_corner,$(1)),%,$(1))
+
+$(CLOCK_OUT)/%.txt: $(CLOCK_DB) $(CLOCK_DEF) scripts/clock_report.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$(call clock_mode,$*) \
+	  CLOCK_CORNER=$(call clock_corner,$*) CLOCK_FIGURES=$@.new \
+	  $(FLOW_PNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -20 $(@:.txt=.log); exit 1; }
+	@mv $@.new $@
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(CLOCK_FIGURES)
+	tclsh scripts/clock_report.tcl $(CLOCK_FIGURES) | tee $(CLOCK_OUT)/report.txt; exit $${PIPESTATUS[0]}
+
+# The same figures judged against a skew limit of 50 ps must fail.
+clock-report-fault: $(CLOCK_FIGURES)
+	@! CLOCK_SKEW_LIMIT=0.05 tclsh scripts/clock_report.tcl $(CLOCK_FIGURES) > $(CLOCK_OUT)/fault.txt
+	@grep '^MISS' $(CLOCK_OUT)/fault.txt | head -3
+	@echo "clock report failed on a skew limit of 50 ps, as it must"
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -151,14 +223,16 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -exit flow/image.tcl > $(@:.png=_image.log) 2>&1
 
 .PHONY: flow-images
-flow-images: $(FLOW_BUILD)/3_2_detail_place.png $(FLOW_BUILD)/2_power.png
+flow-images: $(FLOW_BUILD)/4_cts.png $(FLOW_BUILD)/3_2_detail_place.png $(FLOW_BUILD)/2_power.png
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one level down.
+# it runs in the real folder with its inputs one level down. The chains end
+# on scan_out, which the RTL ties low, so that port leaves both designs and
+# is checked by the scan flush simulation instead.
 FLOW_EQUIV      = $(realpath $(FLOW_BUILD))/equiv
 FLOW_SRAM_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -169,8 +243,8 @@ flow-equiv: $(FLOW_BUILD)/3_2_detail_place.v
 	rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)/in
 	gatesyn ref --top $(FLOW_TOP) --lib $(FLOW_CELL_LIB) $(addprefix --lib ,$(FLOW_SRAM_LIBS)) \
 	  $(addprefix -I ,$(FLOW_INCLUDE)) -o $(FLOW_EQUIV)/in/reference.v --findings $(FLOW_EQUIV)/in/findings.txt \
-	  $(FLOW_RTL) > $(FLOW_EQUIV)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIV)/reference.log; exit 1; }
-	cp $< $(FLOW_EQUIV)/in/netlist.v
+	  --remove-port scan_out $(FLOW_RTL) > $(FLOW_EQUIV)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIV)/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $< > $(FLOW_EQUIV)/in/netlist.v
 	cp -r $(FLOW_BUILD)/synth/hints $(FLOW_EQUIV)/in/hints
 	libraries=$$(printf "'%s', " $(FLOW_CELL_LIB) $(FLOW_SRAM_LIBS)); \
 	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equivalence.yaml > $(FLOW_EQUIV)/job.yaml
@@ -185,4 +259,4 @@ $(FLOW_BUILD)/3_2_detail_place.v: $(FLOW_PLACED)
 # ----------------------------------------------------------------------------
 
 .PHONY: flow-ci
-flow-ci: flow-gates flow-timing flow-check flow-check-fault flow-equiv
+flow-ci: flow-gates flow-timing flow-check flow-check-fault flow-check-scan-fault flow-equiv
