@@ -101,6 +101,18 @@ set_output_delay {*}$cfg_arrival -max 9.0 [get_ports axi_* -filter "direction ==
 set_output_delay {*}$cfg_arrival -min 0.0 [get_ports axi_* -filter "direction == output"]
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# In function the chains hold still (scan_en is 0) and the chip neither
+# drives scan_in nor reads scan_out. Both are timed against sys_clk like a
+# neighbour's port, so that every chain end keeps a driver and a hold check.
+set_input_delay  {*}$sys_arrival -max 4.0 [get_ports scan_in*]
+set_input_delay  {*}$sys_arrival -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$sys_arrival -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$sys_arrival -min 0.0 [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
 # Ingest stream
 # ----------------------------------------------------------------------------
 

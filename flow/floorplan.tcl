@@ -9,11 +9,12 @@ source flow/setup.tcl
 # ----------------------------------------------------------------------------
 
 # Bounding rectangle 1.5 wide by 1 high; the digitizer receive block takes
-# the north-east corner.
-set die_width     2820.0
-set die_height    1880.0
-set notch_width    990.0
-set notch_height   750.0
+# the north-east corner. The size holds 0.81 mm2 of cells after the trees,
+# scan and repair beside the SRAMs at 52% of the L-shaped core.
+set die_width     2910.0
+set die_height    1940.0
+set notch_width   1020.0
+set notch_height   775.0
 
 # The margins are whole sites and rows, so that rows start on the grid.
 set margin_x      10.08
@@ -75,6 +76,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 
 source flow/macros.tcl
 source flow/pins.tcl
+source flow/scan_replace.tcl
 
 write_db  $out_dir/1_floorplan.odb
 write_def $out_dir/1_floorplan.def

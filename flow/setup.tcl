@@ -33,9 +33,24 @@ foreach macro [list $fifo_macro $egress_macro] {
   read_lef [view_of lef $macro.lef]
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro [list $fifo_macro $egress_macro] {
-  read_liberty [view_of lib ${macro}_slow_1p08V_125C.lib]
+# One corner and one mode by default. Repair after the tree times every
+# mode at the slow and fast corners at once (FLOW_MODES, FLOW_CORNERS), each
+# pair a scene of its own.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set modes   [expr {[info exists ::env(FLOW_MODES)] ? $::env(FLOW_MODES) : ""}]
+if {[llength $corners] > 1 && ![llength $modes]} { set modes [file rootname [file tail $mode_sdc]] }
+array set corner_views {
+  slow  {slow_1p08V_125C slow_1p08V_125C}
+  typ   {typ_1p20V_25C   typ_1p20V_25C}
+  fast  {fast_1p32V_m40C fast_1p32V_m55C}
+}
+foreach corner $corners {
+  lassign $corner_views($corner) cell_view macro_view
+  set corner_libraries($corner) [list $platform/lib/sg13g2_stdcell_$cell_view.lib]
+  foreach macro [list $fifo_macro $egress_macro] {
+    lappend corner_libraries($corner) [view_of lib ${macro}_$macro_view.lib]
+  }
+  foreach library $corner_libraries($corner) { read_liberty $library }
 }
 
 # ----------------------------------------------------------------------------
@@ -49,11 +64,20 @@ if {[info exists ::env(FLOW_START)] && $::env(FLOW_START) ne ""} {
   link_design $design
 }
 
-read_sdc $mode_sdc
+if {[llength $modes]} {
+  foreach mode $modes { read_sdc -mode $mode constraints/$mode.sdc }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner)
+    }
+  }
+} else {
+  read_sdc $mode_sdc
+}
 
 # Wire values of the kit's own flow, fitted to its extraction.
 source $platform/setRC.tcl
 
-# Scan flops arrive only with the scan stage, and delay cells only with
-# hold repair.
-set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
+# Every flop is a scan flop from the floorplan on, and delay cells arrive
+# only with hold repair.
+set_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}

@@ -3,7 +3,8 @@
 # ============================================================================
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (the placed DEF)
 # and CHECK_FLOW (the flow's folder) set. CHECK_MOVE=macro_in_notch first
-# moves a FIFO macro into the notch, to show that the check catches it.
+# moves a FIFO macro into the notch, and CHECK_MOVE=scan_break cuts one scan
+# flop out of its chain, to show that the check catches each.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -368,27 +369,153 @@ if {[llength $wrong]} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chains are stitched after placement. Until then every scan_out is tied, and
-# the chain check is a listed skip.
-set tied 0
-set scan_outputs [lmap port [$block getBTerms] { expr {[string match scan_out* [$port getName]] ? $port : [continue]} }]
-foreach port $scan_outputs {
-  set net [$port getNet]
-  set driver ""
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
+# Each chain is traced from scan_in through its scan flops and lockup
+# latches to scan_out. A chain may change clock tree only through a lockup
+# latch on the launching tree, never ends on a synchroniser's first stage,
+# and differs from the others by at most a few flops.
+set chain_count      8
+set chain_imbalance  4
+
+proc scan_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
   }
-  if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} { incr tied }
+  return ""
 }
-if {$tied == [llength $scan_outputs]} {
-  verdict SKIP scan-chains "not stitched yet: all [llength $scan_outputs] scan_out ports are tied"
+
+proc scan_loads {net} {
+  lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term} }
+}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]
+}
+
+proc repeater_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return [$term getNet] }
+  }
+  return NULL
+}
+
+# The clock root of a pin: the first cell behind it that is not a buffer or
+# inverter (a shift-mode mux).
+proc clock_root {term} {
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} { return [$inst getName] }
+    set net [[lindex [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+  }
+  return ""
+}
+
+# The next scan input behind a net, through buffers, and whether the net
+# reaches the chain's scan_out port on the way.
+proc scan_successor {net port} {
+  set found ""
+  set ended ""
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { set ended yes }
+    }
+    foreach term [scan_loads $net] {
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
+        set found $term
+      } elseif {[is_repeater $inst] && [repeater_output $inst] ne "NULL"} {
+        lappend pending [repeater_output $inst]
+      }
+    }
+  }
+  list $found $ended
+}
+
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "scan_break"} {
+  set broken [lindex [lmap inst [$block getInsts] { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }] 100]
+  [$broken findITerm SCD] disconnect
+  puts "disconnected the scan input of [$broken getName]"
+}
+
+set scan_flops [lmap inst [$block getInsts] { expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : [continue]} }]
+set faults  {}
+set lengths {}
+set visited 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set launch ""
+  set ended ""
+  while {1} {
+    lassign [scan_successor $net "scan_out\[$chain\]"] next ended
+    if {$next eq ""} break
+    set inst [$next getInst]
+    if {[$inst findITerm GATE_N] ne "NULL"} {
+      if {$launch eq "" || [clock_root [$inst findITerm GATE_N]] ne $launch} {
+        lappend faults "chain $chain: lockup latch [$inst getName] is not on the launching tree"
+      }
+      set launch ""
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$launch ne "" && $root ne $launch} {
+      lappend faults "chain $chain: [$inst getName] changes tree without a lockup latch"
+    }
+    set launch $root
+    incr length
+    incr visited
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} break
+    if {[regexp {\.stage(\\\[\d+\\\])?\$} [$inst getName]]} {
+      set loads [scan_loads $net]
+      set fed [lsort -unique [lmap term $loads { [$term getInst] getName }]]
+      if {[llength $fed] != 1 || "D" ni [lmap term $loads { [$term getMTerm] getName }]} {
+        lappend faults "chain $chain: synchroniser stage [$inst getName] feeds more than its second stage"
+      }
+    }
+  }
+  if {$ended eq ""} { lappend faults "chain $chain does not reach scan_out\[$chain\] after $length flops" }
+  lappend lengths $length
+}
+if {$visited != [llength $scan_flops]} {
+  lappend faults "the chains hold $visited of [llength $scan_flops] scan flops"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $chain_imbalance} {
+  lappend faults "chain lengths $lengths differ by more than $chain_imbalance"
+}
+
+# scan_en reaches every scan flop through a tree of buffers, none of which
+# drives more than the kit's fanout limit.
+set fanout_limit 8
+set widest 0
+set reached 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads [scan_loads $net]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach term $loads {
+    set inst [$term getInst]
+    if {[is_repeater $inst]} {
+      lappend pending [repeater_output $inst]
+    } elseif {[[$term getMTerm] getName] eq "SCE"} {
+      incr reached
+    }
+  }
+}
+if {$reached < [llength $scan_flops]} { lappend faults "scan_en reaches $reached of [llength $scan_flops] scan flops" }
+if {$widest > $fanout_limit} { lappend faults "a net of the scan_en tree drives $widest loads" }
+
+if {[llength $faults]} {
+  verdict FAIL scan-chains "[llength $faults] faults, such as [lrange $faults 0 2]"
 } else {
-  verdict FAIL scan-chains "[expr {[llength $scan_outputs] - $tied}] of [llength $scan_outputs] chains are driven, and this check does not trace chains yet"
+  verdict PASS scan-chains "$chain_count chains of $lengths flops, scan_en tree fanout at most $widest"
 }
 
 puts "floorplan: [dict get $counts PASS] passed, [dict get $counts FAIL] failed, [dict get $counts SKIP] skipped"

@@ -58,6 +58,14 @@ name    = ["egr_*", "axi_*", "scan_out*"]
 driver  = "sg13g2_buf_4"
 load_ff = 50
 
+# In function the scan ports meet the chip's test multiplexers, which sit
+# beside the block, on the sys_clk time base.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["FUNC_S", "FUNC_W"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # In SHIFT the tester drives and strobes every port on the scan_clk time
 # base, scan_in and scan_out included.
 [[timing.port]]
@@ -79,3 +87,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

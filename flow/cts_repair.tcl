@@ -1,0 +1,53 @@
+# ============================================================================
+# cts_repair.tcl    Setup and hold repair behind the clock trees
+# ============================================================================
+
+# The port budgets follow the tree, so the constraints are read once the
+# trees stand, in every mode at the slow and fast corners.
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set hold_margin 0.10
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAMs needs the margin. Delay cells serve hold repair alone.
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+global_connect
+
+write_db  $out_dir/4_cts.odb
+write_def $out_dir/4_cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst slack of each path group, in every scene, and the worst over the
+# groups in the log.
+set report $out_dir/4_cts_timing.rpt
+close [open $report w]
+foreach mode $modes {
+  foreach corner $corners {
+    set scene ${mode}_$corner
+    set worst {}
+    foreach side {max min} {
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -format slack_only]
+      set slacks [regexp -all -inline -line {\-?\d+\.\d+$} $text]
+      lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+      set channel [open $report a]
+      puts $channel "$scene [dict get {max setup min hold} $side]\n$text"
+      close $channel
+    }
+    puts [format "cts repair: %-12s setup %7s ns  hold %7s ns" $scene {*}$worst]
+  }
+}
