@@ -1,0 +1,154 @@
+# ============================================================================
+# route.mk    Routing, GDS, hand-off views and layout checks
+# ============================================================================
+
+# Included after flow.mk, whose signatures, folders and tools it shares.
+
+ROUTE_THREADS  ?= 8
+ROUTE_MODES    ?= $(FLOW_MODES)
+ROUTE_CORNERS  ?= slow fast
+ROUTE_PYTHON   ?= $(PYTHON_EXE)
+ROUTE_VIEWER   ?= $(FLOW_VIEWER)
+
+ROUTE_ENV      = $(FLOW_ENV) FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS="$(ROUTE_CORNERS)"
+ROUTE_CTS      = $(FLOW_BUILD)/4_cts.odb
+ROUTE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Global route and antennas
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/route_global.sig: $(ROUTE_CTS) flow-force
+	$(call flow_signature,$(ROUTE_CTS) $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_SDC),$(FLOW_THREADS) $(ROUTE_MODES) $(ROUTE_CORNERS))
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/route_global.sig
+	$(ROUTE_ENV) ROUTE_STEP=global FLOW_START=$(ROUTE_CTS) \
+	  $(FLOW_PNR) -exit flow/route.tcl > $(FLOW_BUILD)/5_1_global_route.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_1_global_route.log; exit 1; }
+	@grep -A9 'Final congestion report' $(FLOW_BUILD)/5_1_global_route.log | tail -8
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/route_detail.sig: $(FLOW_BUILD)/5_1_global_route.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_1_global_route.odb $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route_detail.sig
+	$(ROUTE_ENV) ROUTE_STEP=detail ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_1_global_route.odb \
+	  $(FLOW_PNR) -exit flow/route.tcl > $(FLOW_BUILD)/5_2_route.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_2_route.log; exit 1; }
+	@grep 'DRT-0199\|Violations left' $(FLOW_BUILD)/5_2_route.log | tail -2
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/finish.sig: $(FLOW_BUILD)/5_2_route.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.sig
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/5_2_route.odb \
+	  $(FLOW_PNR) -exit flow/finish.tcl > $(FLOW_BUILD)/6_final.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_final.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
+	$(ROUTE_PYTHON) flow/gds.py $< $@ > $(FLOW_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/6_final_gds.log
+
+.PHONY: route-global route-detail route-final route-gds route
+route-global: $(FLOW_BUILD)/5_1_global_route.odb
+route-detail: $(FLOW_BUILD)/5_2_route.odb
+route-final:  $(FLOW_BUILD)/6_final.odb
+route-gds:    $(FLOW_BUILD)/6_final.gds
+route:        route-gds
+
+# ----------------------------------------------------------------------------
+# Routed timing and hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner, and each mode at a corner, is a session of its own.
+VIEWS          = $(FLOW_BUILD)/views
+VIEWS_FINAL    = $(FLOW_BUILD)/6_final.odb
+VIEWS_ENV      = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_START=$(VIEWS_FINAL)
+VIEWS_CORNERS := slow fast
+VIEWS_MODELS  := func_s func_w
+
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode   = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+
+$(VIEWS)/$(FLOW_TOP)_%.spef: $(VIEWS_FINAL) flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEW_KIND=spef VIEW_CORNER=$* \
+	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/spef_$*.log 2>&1 || { tail -20 $(VIEWS)/spef_$*.log; exit 1; }
+
+$(VIEWS)/slack_%.txt: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
+	$(VIEWS_ENV) VIEW_KIND=timing VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	@cat $@
+
+$(VIEWS)/$(FLOW_TOP)_%.lib: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
+	$(VIEWS_ENV) VIEW_KIND=model VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+
+$(VIEWS)/$(FLOW_TOP).lef: $(VIEWS_FINAL) flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEW_KIND=abstract VIEW_CORNER=slow \
+	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@grep -q 'LAYER OVERLAP' $@ || { echo "the abstract has no outline"; exit 1; }
+
+$(VIEWS)/$(FLOW_TOP).v: $(VIEWS)/$(FLOW_TOP).lef ;
+
+ROUTE_SLACKS = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/slack_$(mode)_$(corner).txt))
+ROUTE_MODELS = $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(mode)_$(corner).lib))
+
+.PHONY: route-timing views
+route-timing: $(ROUTE_SLACKS)
+
+views: $(ROUTE_SLACKS) $(ROUTE_MODELS) $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP).v $(FLOW_BUILD)/6_final.gds
+	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.spef $(VIEWS)/*.sdc $(FLOW_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Runs on request only, with the edits in ECO_EDITS (a Tcl file).
+ECO_EDITS ?=
+
+.PHONY: route-eco
+route-eco: $(FLOW_BUILD)/5_2_route.odb
+	@test -n "$(ECO_EDITS)" || { echo "ECO_EDITS names no edit script"; exit 1; }
+	$(ROUTE_ENV) ECO_EDITS=$(ECO_EDITS) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_2_route.odb \
+	  $(FLOW_PNR) -exit flow/eco.tcl > $(FLOW_BUILD)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_3_eco.log; exit 1; }
+	@grep 'DRT-0199\|Violations left\|eco:' $(FLOW_BUILD)/5_3_eco.log | tail -3
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/6_final_layout.png: $(FLOW_BUILD)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(ROUTE_VIEWER) -exit flow/picture.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+
+$(FLOW_BUILD)/5_1_congestion.png: $(FLOW_BUILD)/5_1_global_route.odb flow/congestion.py
+	$(ROUTE_PYTHON) flow/congestion.py $(FLOW_BUILD)/5_1_global_route.def $(FLOW_BUILD)/5_1_congestion.rpt $@ $(ROUTE_SRAM_LEF)
+
+.PHONY: route-images
+route-images: $(FLOW_BUILD)/6_final_layout.png $(FLOW_BUILD)/5_1_congestion.png
+
+# ----------------------------------------------------------------------------
+# Layout checks of sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: route-signoff
+route-signoff: $(FLOW_BUILD)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,macros,grid,placement -j 4 --out $(SIGNOFF_OUT)/layout
