@@ -12,8 +12,9 @@ SIGNOFF_OUT    := build/signoff
 $(shell mkdir -p build)
 
 include tools/flow.mk
+include tools/route.mk
 
-.PHONY: all ci bench early model mux xreset long signoff clean
+.PHONY: all ci bench early model mux xreset long scan-flush signoff signoff-run signoff-scripts clean
 
 all: flow-place
 
@@ -44,6 +45,30 @@ xreset:
 
 long:
 	tests/long/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole layout to GDS and the hand-off views, the sign-off command in
+# every mode, then the project's own scripts. Every script runs even when an
+# earlier one fails, and the target fails at the end if any did.
+SIGNOFF_SCRIPTS := flow-check-cts clock-report scan-flush xreset mux long
+
+signoff: route views
+	$(MAKE) -k signoff-run signoff-scripts
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/full
+
+signoff-scripts:
+	@failed=""; for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scripts failed:$$failed"; exit 1; fi; echo "scripts passed"
+
+scan-flush: views
+	tests/scan/run.sh $(VIEWS)/$(FLOW_TOP).v
 
 # ----------------------------------------------------------------------------
 # Housekeeping
