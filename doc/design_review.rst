@@ -32,7 +32,8 @@ The findings of the first review are listed below.
        ingest trails the reads by at least one word group. The lead is
        derived in the specification.
      - reference model lead check (make model), frames (in-place rewrite
-       with the egress paced at the input rate)
+       with the egress paced at the input rate), long test at N = 2048,
+       which passes from reset through the first in-place rewrite
    * - R2
      - A frame ends with h = 2 and 3 unread and the next frame starts
        100 us later. Writing it without reads overwrites h = 2.
@@ -110,7 +111,8 @@ The findings of the first review are listed below.
        232 SRAM inputs and about 1,000 tie cells (33,000 um2).
      - minor
      - Pin channels of about 120 um with their halos.
-     - floorplan check, placement picture
+     - floorplan check (a channel of 100 to 140 um between facing
+       macros), the FIFO channel built at 121 um, placement picture
    * - R12
      - The cell estimate left out about 1,100 hold cells and up to 1,800 tie
        cells.

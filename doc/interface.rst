@@ -117,6 +117,16 @@ axi_rvalid    out    1      cfg_clk    read data valid
 axi_rready    in     1      cfg_clk    read data taken
 ============  =====  =====  =========  ==================================================
 
+1.6 Pins on the notch
+---------------------
+
+The ing\_ pins and both sample clocks lie on the two inner faces of the
+notch (specification, Section 6.2). Each pin on a notch face is placed
+0.3 um inside the face, which is more than the 0.21 um spacing of Metal2
+and Metal3, so that the router's check does not read the outside of the L
+as a short against the pin. The abstract carries these pins at that position, and
+the receive block in the notch connects to them 0.3 um inside the face.
+
 2. Timing budgets
 =================
 
@@ -138,6 +148,7 @@ egr\_      sys_clk     0 to 5.0         0 to 5.0         mean arrival  buf_4    
 ing\_      smp_clk_s   3.6                               clock pin     buf_4
 ing\_      smp_clk_w   5.8                               clock pin     buf_4
 axi\_      cfg_clk     0 to 9.0         0 to 9.0         mean arrival  buf_4     50 fF
+scan\_     sys_clk     0 to 4.0         0 to 4.0         mean arrival  buf_4     50 fF
 clocks                                                                 buf_4
 =========  ==========  ===============  ===============  ============  ========  ======
 
@@ -151,6 +162,11 @@ compressor is across the die and the AXI fabric is distant, and the chip
 repeats such long nets, so these pins see at most about 270 um of wire to the
 first repeater and its input, 50 fF. scan_out is loaded like the distant
 interfaces.
+
+In function the chip neither drives scan_in nor reads scan_out, but both are
+timed against sys_clk so that every chain end keeps a driver and a hold
+check. The 4.0 ns budget covers the chip's test multiplexers, which lie
+beside the block.
 
 2.2 Shift mode
 --------------
@@ -244,13 +260,12 @@ stop during a line                     the line closed at once as a short line, 
                                        cycle of the stop dropped and not counted
 =====================================  ==============================================================
 
-The data FIFO counts as full at 4,095 samples and the descriptor FIFO at 6
-lines. At the specified line rate the descriptor FIFO holds at most two
-lines. A line dropped whole moves the later lines of its half aperture up by
-one, which is outside the specification. If that line carried the frame
-mark, the mark moves to the next line that is taken. A line longer than 2N
-is counted once in LINES_CUT, and its extra samples are not counted in
-SAMPLES_DROPPED.
+The full thresholds of the data FIFO and the descriptor FIFO are given in
+the specification (Section 2.7). A line dropped whole moves the later lines
+of its half aperture up by one, which is outside the specification. If that
+line carried the frame mark, the mark moves to the next line that is taken.
+A line longer than 2N is counted once in LINES_CUT, and its extra samples
+are not counted in SAMPLES_DROPPED.
 
 4.2 Egress stream
 -----------------
@@ -553,7 +568,8 @@ rst_sys_n during egress and DFI traffic          egr_valid falls without egr_rea
                                                  dfi_cke 0 and is initialised again at the next apply
 rst_sys_n during ingest traffic                  the FIFO is cleared on both sides and the ingest waits for
                                                  a new apply, start and ing_frame
-rst_ing_n during a line                          the line in progress is completed with zeros and the
+rst_ing_n during a line                          the line in progress, which may already be partly
+                                                 delivered, is completed with zeros and the
                                                  current half aperture is closed with the lines received so
                                                  far. Lines still in the FIFO are discarded, the FIFO is
                                                  cleared on both sides, and the ingest restarts at the next

@@ -28,7 +28,7 @@ Unit                    Clock      Function
 ======================  =========  ================================================================
 ingest port             ing_clk    port registers, line and frame markers, long-line cut, counters
 ingest FIFO             ing_clk,   4,096 samples in four two-port 1024x32 macros with Gray pointers,
-                        sys_clk    a descriptor FIFO of 8 lines (sample count, frame flag), zero fill
+                        sys_clk    a descriptor FIFO of 8 line start and end entries, zero fill
 address generator       sys_clk    page state, write and read sequences, interlock, tile reservation
 SDRAM controller        sys_clk    queue of QUEUE_DEPTH entries, scheduler, bank timers, refresh,
                                    initialisation, DFI command and write data registers
@@ -214,7 +214,7 @@ sample that arrives in the cycle of the stop is dropped and not counted.
 The current half aperture closes once running is low, the ingest is idle,
 the write stage is empty and the position is at a line boundary. Every half
 aperture not yet output is then read out. The ingest is idle when the port
-has stopped and has passed on the descriptor of every line it accepted,
+has stopped and has passed on the entries of every line it accepted,
 both FIFOs are empty and no line is in progress on the read side. When the
 address generator reports drained (the ingest idle, every half aperture
 closed and read, the egress buffer empty), control clears draining and sets
@@ -226,14 +226,75 @@ two samples still wait for egr_ready.
 2.7 Ingest FIFO
 ---------------
 
+The ingest FIFO passes each line on while it arrives. At N = 2048 a line
+holds 4,096 samples, more than the data FIFO accepts, so the read side
+cannot wait for the end of a line before it starts. Beside the sample
+memory, a descriptor FIFO carries the line boundaries in 16-bit entries,
+whose fields are given below.
+
+=======  ======  ================================================================
+Bits     Field   Content
+=======  ======  ================================================================
+[15]     start   a line begins with the next sample written
+[14]     end     the open line ends short
+[13:1]   count   samples written for the line that ends, valid with end
+[0]      frame   the line that begins carries the frame mark, valid with start
+=======  ======  ================================================================
+
+The port pushes an entry with start set when it accepts a line. It pushes
+an entry with end set only when a line ends short, that is with fewer than
+2N samples written, whether the line is closed by the next ing_line, by a
+stop or by overflow damage. When the next ing_line closes a short line, the
+end of that line and the start of the new one share one entry. A line with
+2N samples written has no end entry, because the read side stops at 2N by
+itself.
+
+The read side begins a line on its start entry and reads samples as they
+arrive. While the line is open, the entry at the head of the descriptor
+FIFO is either the end of that line or, once the line has 2N samples, the
+start of the next one. An end entry stops the reads at its count, and zero
+samples fill the line up to 2N. If the next start entry is already at the
+head when a line finishes, the next line begins without a lost cycle,
+otherwise one cycle is lost. The read side handles one sample per sys_clk
+cycle, which is one word every two cycles with padding included, and passes
+words to the address generator through a buffer of four words. A line
+damaged at its first sample has an end entry with a count of 0 and leaves
+as zeros.
+
+The end entry of a short line and the first sample of the next line can be
+written in the same ing_clk cycle, and their write pointers cross to
+sys_clk in separate synchronizers. The read side must see the end entry
+first, or it would take that sample into the short line. The data write
+pointer is therefore published two ing_clk cycles after the write, through
+a two-stage copy of its Gray word. Both crossings are bounded to 10 ns
+(Section 4.1), so the entry pointer leads the data pointer at the read side
+by at least 2 T\ :sub:`ing` - 10 ns, as below. The stop flag of the port
+trails the published data pointer by two more ing_clk cycles, so the read
+side has both pointers of the last line before it sees the stop.
+
+==========  ===========  ============
+Clock       Period (ns)  Margin (ns)
+==========  ===========  ============
+smp_clk_s   10.416       10.8
+smp_clk_w   16.666       23.3
+==========  ===========  ============
+
 The data FIFO reports full at 4,095 samples, because one push is already on
 its way from the port when the port looks at full. The descriptor FIFO holds
-8 lines and reports full at 6, which leaves room for two pushes in flight
-and the line starting now. The read side handles one sample per sys_clk
-cycle, so one word every two cycles with padding included. It spends one
-cycle per line taking the descriptor and passes words to the address
-generator through a buffer of four words. A line damaged at its first
-sample gets a descriptor with a count of 0 and leaves as zeros.
+8 entries and reports full at 6. A line is accepted only while at most 5
+are held, so the three places left take the push in flight, the start entry
+of the line that begins now and that line's own end entry.
+
+The latency from the first sample of a line at the ing_data pins to the
+first word offered to the address generator was measured in simulation as
+below.
+
+==========  =============  ==================
+Clock       Latency (ns)   sys_clk cycles
+==========  =============  ==================
+smp_clk_s   136 to 142     about 14
+smp_clk_w   171 to 175     about 17
+==========  =============  ==================
 
 3. Throughput
 =============
@@ -379,8 +440,8 @@ Reset       Effect
 rst_sys_n   Resets all sys_clk logic. The working copies return to their reset values with
             config_valid = 0, so ing_clk returns to smp_clk_s once any switch in progress has
             settled. The page state is empty, the queue is flushed, the DFI is deselected with
-            dfi_cke = 0 and egr_valid is 0. The FIFO read side zeroes its pointers and holds the
-            write side through the clear handshake, with no fifo_clear pulse. ECC and aperture
+            dfi_cke = 0 and egr_valid is 0. The FIFO read side holds the write side through the
+            clear handshake and zeroes its pointers, with no fifo_clear pulse. ECC and aperture
             counters return to 0. Nothing is accepted or issued until an apply, which then runs the
             whole SDRAM initialisation, and the ingest waits for that apply and a start. A command
             that reaches the sys_clk domain during its reset or in the first cycle after it is
@@ -392,26 +453,28 @@ rst_cfg_n   Resets the register file alone. Staged registers return to their res
 rst_ing_n   Resets the ingest port and the FIFO write side. ing_clk stops while the reset is
             asserted, because it also resets the mux, and the ingest logic leaves reset two ing_clk
             edges after the clock restarts. Lines still queued in the FIFO are discarded. The read
-            side completes the line in progress with zeros, signals fifo_clear once the last word of
-            that line has been taken, and then clears the FIFO by handshake. fifo_clear closes the
-            current half aperture with the lines placed so far. The ingest counters return to 0, and
-            the ingest restarts at the next ing_frame after the handshake if the block is still
-            running. Working copies are not touched.
+            side completes the line in progress with zeros. That line can be the one open at the
+            port, in which case the samples already read are delivered. The read side signals
+            fifo_clear once the last word of that line has been taken, and then clears the FIFO by
+            handshake. fifo_clear closes the current half aperture with the lines placed so far.
+            The ingest counters return to 0, and the ingest restarts at the next ing_frame after
+            the handshake if the block is still running. Working copies are not touched.
 ==========  ===========================================================================================
 
 The FIFO pointers have no reset. rst_ing_n freezes the write pointers
 rather than clearing them, because a pointer cleared in one step would
 change its Gray value in several bits at once. The read side raises a hold,
-which crosses to the write side, and zeroes its own pointers. The write
-side zeroes its pointers only under that hold. The read side then drops the
+which crosses to the write side, and zeroes its own pointers once it sees
+the write side leave RUN. Zeroed any earlier, the read pointer would move
+before the write side holds, which after rst_sys_n alone gave a false full
+and samples counted in SAMPLES_DROPPED. The write side zeroes its pointers
+only under that hold. The read side then drops the
 hold, and the write side leaves its clear state after it sees the hold
 drop. The write-side states are coded so that they change in one bit per
 step (RUN 00, CLEAR 10, ZEROED 11, LEAVE 01) and are synchronized into
 sys_clk. The read side moves through RUN, FLUSH (the line in progress is
 completed), REQUEST (hold raised, pointers zeroed) and RELEASE (hold
-dropped), and returns to RUN when it sees the write side in RUN. A port
-stop is passed to sys_clk one ing_clk cycle after the last descriptor
-pointer, so that the read side always sees that pointer first.
+dropped), and returns to RUN when it sees the write side in RUN.
 
 4.3 Configuration, apply, start and stop
 ----------------------------------------
@@ -547,18 +610,38 @@ BIST ports are tied off and the bit masks are all ones.
 6.1 Outline
 -----------
 
-The macros take 1.657 mm\ :sup:`2` (4 x 264,167 um\ :sup:`2` plus 4 x 150,102
-um\ :sup:`2`). The cells after clock tree and repair are estimated at 0.70
-mm\ :sup:`2` (31,000 cells at about 22.6 um\ :sup:`2` each). At 52%
-utilisation the L-shaped core is (1.657 + 0.70) / 0.52 = 4.53 mm\ :sup:`2`.
-The digitizer receive block takes the north-east corner, 35% of the width by
-40% of the height, so the L keeps 86% of its bounding rectangle, which is
-then 5.27 mm\ :sup:`2`. At 1.5 : 1 that rectangle is 2,812 by 1,875 um. The
-outline is set at 2,820 by 1,880 um with a notch of 990 by 750 um, an L of
-4.56 mm\ :sup:`2` and 51.7% utilisation. It is frozen at RTL freeze after the
-trial layout. No cell, wire or grid shape enters the notch. Where the tools
-take no rectilinear die, the die is the rectangle with the notch blocked on
-every layer, and the abstract carries the L.
+The block is an L, a rectangle of 1.5 : 1 from whose north-east corner the
+digitizer receive block takes 35% of the width by 40% of the height.
+Utilisation is the area of cells and macros over the L-shaped core. Its
+target is 52%, and the floorplan check accepts 44% to 54%. The macros take
+1.657 mm\ :sup:`2` (4 x 264,167 um\ :sup:`2` plus 4 x 150,102
+um\ :sup:`2`).
+
+The first outline was derived for 0.70 mm\ :sup:`2` of cells after clock
+tree and repair (31,000 cells at about 22.6 um\ :sup:`2` each), and was
+2,820 by 1,880 um with a notch of 990 by 750 um. After scan insertion, the
+clock trees and hold repair the cells took 0.791 mm\ :sup:`2`, and the core
+of that outline (4.454 mm\ :sup:`2`) was 55.0% used, above the check's
+limit.
+
+The outline was therefore derived again for 0.81 mm\ :sup:`2` of cells,
+which leaves room for the repairs after routing. With the macros that is
+2.467 mm\ :sup:`2`, so at 52% the core must be 4.74 mm\ :sup:`2`. For a
+rectangle H high and 1.5 H wide, less the notch and core margins of
+10.08 um at the sides and 11.34 um at the top and bottom, the L-shaped core is
+1.29 H\ :sup:`2` - 54.2 H + 457 um\ :sup:`2`, which gives H = 1,939 um. The outline is set at
+2,910 by 1,940 um with a notch of 1,020 by 775 um, and the core is
+4.747 mm\ :sup:`2`. The utilisation of both outlines is given below.
+
+===================================  ================  ================
+Stage                                2,820 x 1,880 um  2,910 x 1,940 um
+===================================  ================  ================
+detailed placement                   54.5%             51.1%
+after clock tree and repair          55.0%             51.6%
+===================================  ================  ================
+
+The die is the L itself. No cell, row, wire or grid shape enters the notch,
+and the abstract carries the L.
 
 6.2 Placement and pins
 ----------------------
@@ -569,7 +652,7 @@ Units are placed along the data flow, as below.
 Region                                 Contents
 =====================================  ==========================================================================
 south band, east (under the notch)     FIFO macros as a 2 x 2 block, upper row pins down and lower row pins up
-                                       into one horizontal channel holding the FIFO logic. A 40 um gap between
+                                       into one horizontal channel holding the FIFO logic. A 60 um gap between
                                        the upper macros brings the ingest bus and ing_clk down from the notch.
 strip under the notch face             ingest port registers, glitch-free mux at the inner corner
 south band, centre                     DFI port registers over the dfi\_ pins, ECC, queue and scheduler
@@ -588,45 +671,101 @@ north segment.
 The FIFO channel holds 128 capture flops, hold cells on 232 live SRAM inputs
 and about 1,000 tie cells (33,000 um\ :sup:`2`) and about 1,500 cells of FIFO
 logic (34,000 um\ :sup:`2`). At 60% density that is 112,000 um\ :sup:`2`
-over the 1,411 um length of the block (two macros and the gap), 79 um of
+over the 1,431 um length of the block (two macros and the gap), 78 um of
 rows. With a 20 um halo at each macro edge for pin access the channel is
-about 120 um wide, and the FIFO block is 2 x 385 + 120 = 891 um high, under
-the 1,130 um below the notch. Each egress channel holds 128 capture flops,
-about 150 hold cells and 300 tie cells (11,400 um\ :sup:`2`) and the buffer
-multiplexers (about 11,000 um\ :sup:`2`). At 60% over 784 um that is 47 um of
-rows, so the channel is about 90 um with its halos, and the two pairs stack
-to 2 x (2 x 191 + 90) = 945 um.
+about 120 um wide, and on the row grid it is built at 121 um. The FIFO
+block is then 2 x 385 + 121 = 892 um high, under the 1,165 um below the
+notch. Each egress channel holds 128 capture flops, about 150 hold cells and
+300 tie cells (11,400 um\ :sup:`2`) and the buffer multiplexers (about
+11,000 um\ :sup:`2`). At 60% over 784 um that is 47 um of rows, about 90 um
+with the halos. The egress channels are built at the width of the FIFO
+channel, 122 um on the row grid, and the two pairs stack to 1,031 um with
+20 um between them. The floorplan check accepts a channel of 100 to 140 um
+between facing macros.
 
 6.3 Power grid
 --------------
 
-The grid has Metal1 rails, Metal5 horizontal straps, which also cross the
-macros' Metal4 supply stripes, and TopMetal1 vertical straps, which are the
-block's supply pins. Signals route on Metal1 to Metal5. TopMetal2 is left to
-the chip. Static IR drop is at most 3% per rail, a share that the chip's own
-drop adds to.
+The core grid has Metal1 rails of 0.44 um under the cell rows and vertical
+TopMetal1 straps 4.0 um wide at a pitch of 75.44 um, which are the block's
+supply pins. A via stack joins a rail and a strap at each crossing. The
+rails in the gap between the two FIFO macro columns have no other feed, so
+one TopMetal1 strap is centred in that gap and the others follow at the
+pitch. The core grid has no Metal5 straps. A Metal5 strap laid over a rail
+of its own net is joined to it by a via stack along its whole length, and
+those stacks closed every vertical track under the straps, so that the first
+global route overflowed on 55,514 gcell edges. Over the SRAMs, Metal5
+straps 2.2 um wide at a pitch of 25.2 um cross the macros' Metal4 supply
+stripes and meet the TopMetal1 straps. With this grid the global route
+overflows by 6 tracks on 6 gcell edges.
 
-6.4 Clock trees
+Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip. The
+rows are filled with plain fill cells, without decoupling cells. Static IR
+drop is at most 3% per rail, a share that the chip's own drop adds to.
+
+6.4 Scan chains
+---------------
+
+Every flop is replaced by its scan flop after the floorplan, before the
+power grid, and eight chains are stitched by location after the first
+global placement. The 7,526 flops form chains of 940 or 941. A chain that
+passes from one clock tree to another passes a lockup latch
+(sg13g2_dllrq_1 with RESET_B tied high) on the launching tree, and there
+are four of them. The two stages of each synchronizer are kept next to each
+other in one chain, so that no chain ends on a first stage. scan_en reaches
+the chains through a buffer tree with a fanout of at most 8.
+
+In FUNC_S and FUNC_W the chains hold still, and scan_in and scan_out are
+timed against sys_clk. The budgets of the scan ports in every mode are
+given in the interface document (Section 2).
+
+6.5 Clock trees
 ---------------
 
 The insertion delay is the mean arrival at a domain's sinks, macro clock
 pins included. Its targets are 2.7 ns for sys_clk and cfg_clk, to balance
 with the compressors, and 3.0 ns for ing_clk through the mux in both
 functional modes, with the two modes within 0.3 ns of each other. Skew is
-at most 0.6 ns in every domain. The natural trees are shorter, so each root
-carries a placed delay chain after its shift-mode mux, and none sits ahead
-of the glitch-free mux, so that the same trees meet skew in SHIFT. The mux
-synchronizer flops get a branch delay that matches them to the ing_clk
-sinks. ing_clk leaves the mux at the inner corner of the notch and reaches
+at most 0.6 ns in every domain.
+
+The natural trees are shorter, so the insertion of each root is set by a
+placed chain of sg13g2_inv_2 pairs after its shift-mode mux. A pair adds
+0.08 to 0.12 ns, with its rising and falling edges matched. No chain sits
+ahead of the glitch-free mux, so the same trees meet skew in SHIFT. The
+mux's own flops get a branch chain that matches them to the ing_clk sinks.
+In SHIFT, scan_clk reaches the roots at the notch 0.37 ns later than those
+on the north edge, so four root muxes carry a short chain on their scan_clk
+input alone, which function does not see. The SRAM clock pins join the
+nearest tree leaf with room, and the leaves are built one sink short of the
+fanout limit to leave that room. The tree builder works to a skew bound of
+0.15 ns. ing_clk leaves the mux at the inner corner of the notch and reaches
 the FIFO channel through the gap between the upper macros.
+
+The clock report gives the figures below at the three corners. They are
+placement estimates, taken from the placed tree before routing, with the
+SRAM clock pins included.
+
+==========  ======  =========  =========  =========  =========  =========  =========
+Clock       Mode    Slow       Slow       Typical    Typical    Fast       Fast
+                    mean (ns)  skew (ns)  mean (ns)  skew (ns)  mean (ns)  skew (ns)
+==========  ======  =========  =========  =========  =========  =========  =========
+sys_clk     FUNC_S  2.674      0.199      1.714      0.165      1.170      0.147
+cfg_clk     FUNC_S  2.734      0.010      1.781      0.013      1.238      0.015
+ing_clk     FUNC_S  2.988      0.125      1.951      0.089      1.360      0.069
+ing_clk     FUNC_W  2.972      0.125      1.942      0.089      1.355      0.069
+scan_clk    SHIFT   3.614      0.267      2.316      0.261      1.592      0.343
+==========  ======  =========  =========  =========  =========  =========  =========
+
+The two ing_clk modes differ by 0.016 ns. The SHIFT skew is largest at the
+fast corner because the balance chains are sized at the slow corner.
 
 A 96 MHz clock has phases of 5.208 ns, 8 ps above the 5.2 ns rule. The mux
 passes only whole phases of one source, and during a switch it holds
 ing_clk low, so the rule is checked in the mux simulation at the mux output.
 In the layout, cells at the slow corner rise 35 to 38 ps slower than they
-fall, which is more than the 8 ps margin. The ing_clk path therefore pairs
-cells of opposite skew where needed, and the pulse width at the sinks is
-held by the sign-off pulse-width check.
+fall, which is more than the 8 ps margin. The delay chains are therefore
+built of inverter pairs, and the pulse width at the sinks is held by the
+sign-off pulse-width check.
 
 7. Models
 =========
@@ -741,7 +880,8 @@ whole sequence and the run must stay under five minutes.
 
 The self-checking testbench contains its own PHY and SDRAM model, which
 fails a run on any illegal command or timing, and a scoreboard that fails it
-on a lost, duplicated, stale or wrong sample. Its runs are listed below.
+on a lost, duplicated, stale or wrong sample. Its nine runs are listed
+below.
 
 ============  ===================================================================
 Run           Content
@@ -757,9 +897,65 @@ overflow      N = 512 with slow SDRAM timing, FIFO and descriptor FIFO overflow
 frames        N = 256 with short, exact and long lines, a frame ending in mid half
               aperture, frames back to back, the in-place rewrite with the egress
               paced at the input rate, and random egress back-pressure
-scan          rst_cfg_n in scan capture (scan_mode 1, scan_en 0), the register
-              file reset without its synchronizer
+scan          scan_mode 1 and scan_en 0 with scan_clk on every root, rst_cfg_n
+              alone resetting the register file without its synchronizer
 ============  ===================================================================
 
-During each reset the bench also checks that the sys_clk and cfg_clk domain
-outputs change only at rising edges of their clocks.
+The outputs of the sys_clk and cfg_clk domains must change only at the
+rising edge of their clock. The bench samples them 0.1 ns after each rising
+edge and compares them at the falling edge and just before the next rising
+edge, and the reset runs assert their reset between edges. The PHY model
+fails a run if dfi_init_start is raised more than once per system reset,
+and the SDRAM model fails it if the refreshes issued ever run more than one
+interval ahead of the intervals ended. A monitor bounds the wait of a write
+hit after the ACTIVE of its bank at 75 cycles, the write turn bound of 48
+cycles with room for t_rcd and the read-to-write gap.
+
+Six covers turn the counterexamples of the Murphi models into near misses
+at the DFI that the runs must reach. Each run names the covers it requires,
+and a required cover that is never seen fails the run. The covers are
+listed below.
+
+===================================================  ===============================================
+Cover                                                Required in
+===================================================  ===============================================
+READ or WRITE exactly t_rcd after the ACTIVE of its  workload, registers, reset_sys, reset_cfg,
+bank                                                 reset_ing, ecc, overflow, frames
+ACTIVE exactly t_rp after the PRECHARGE of its bank  workload, registers, reset_sys, reset_cfg,
+                                                     reset_ing, ecc, frames
+WRITE exactly CL + 5 after a READ to another bank    workload, reset_sys, reset_cfg, reset_ing, frames
+ACTIVE exactly t_rrd after an ACTIVE to another      workload, reset_sys, reset_cfg, reset_ing,
+bank                                                 overflow, frames
+a refresh with rows hit in the last 16 cycles, and   workload, registers, reset_sys, reset_ing,
+the same row opened again after it                   overflow, frames
+a READ within 256 cycles of a WRITE to the same      reset_ing
+open row
+===================================================  ===============================================
+
+7.4 Project tests
+-----------------
+
+The long test runs outside continuous integration. It takes N = 2048 from
+reset through the first in-place rewrite and into half aperture 3, with the
+egress paced at the input rate. It passed in 651 s, with 27.3 million
+samples in and 18.9 million checked at the output.
+
+A four-state reset run of the simulator starts the block from unknown state
+and checks that no control output is unknown after reset. dfi_wrdata and
+axi_rdata are qualified by dfi_wrdata_en and axi_rvalid, and are not
+checked.
+
+The sign-off mutant run makes 30 mutants over all modules, and the bench
+catches 26 of them, which meets the bar of 26. The four survivors are
+listed below.
+
+==============================================  ================================================
+Survivor                                        Why it is not caught
+==============================================  ================================================
+bit 3 of the queue's same-row bank compare      needs a rewrite that overtakes queued bank 3
+                                                reads, which no run reaches
+a Gray decode bit of SAMPLES_DROPPED            not analysed
+the reset synchronizer of the strip side of     releases one sample clock earlier, and no port
+the mux                                         behaviour fixed by the specification changes
+the test enable of the wide clock gate          acts only with scan_en 1
+==============================================  ================================================
