@@ -92,3 +92,60 @@ reason = "chains are stitched after the first global placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "bits 21 to 23 and 29 to 31 fall in no field of any register"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest_fifo.write_gray_published", "u_ingest_fifo.u_read_pointer.gray",
+          "u_ingest_fifo.u_desc_fifo.u_write_pointer.gray", "u_ingest_fifo.u_desc_fifo.u_read_pointer.gray"]
+reason = "Gray pointers of the ingest data FIFO and its line entry FIFO between ing_clk and sys_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest_fifo.u_clear.hold", "u_ingest_fifo.u_clear.write_state", "u_ingest_fifo.stopped_delayed"]
+reason = "FIFO clear handshake (the write side's state steps one bit at a time) and the port's stopped flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.running"]
+reason = "run flag from sys_clk into ing_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.select_wide"]
+reason = "ingest clock select into each sample clock and the wide enable back into sys_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest_port.u_frames.gray", "u_ingest_port.u_lines_cut.gray", "u_ingest_port.u_lines_damaged.gray",
+          "u_ingest_port.u_samples_dropped.gray"]
+reason = "ingest counters, Gray-coded, into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest_fifo.u_desc_fifo.entries"]
+reason = "line entries are written with their pointer and read only under the synchronised write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_control.page_code"]
+reason = "the page size changes only by an apply, which is refused unless the ingest is stopped and idle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sys_n", "rst_cfg_n", "rst_ing_n"]
+modes  = ["FUNC_S", "FUNC_W"]
+reason = "each reset enters its domains only through their reset synchronizers"
