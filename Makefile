@@ -14,7 +14,7 @@ $(shell mkdir -p build)
 include tools/flow.mk
 include tools/route.mk
 
-.PHONY: all ci bench early model mux xreset long scan-flush signoff signoff-run signoff-scripts clean
+.PHONY: all ci bench early model mux xreset long scan-flush clock-report-routed signoff signoff-run signoff-scripts clean
 
 all: flow-place
 
@@ -53,7 +53,7 @@ long:
 # The whole layout to GDS and the hand-off views, the sign-off command in
 # every mode, then the project's own scripts. Every script runs even when an
 # earlier one fails, and the target fails at the end if any did.
-SIGNOFF_SCRIPTS := flow-check-cts clock-report scan-flush xreset mux long
+SIGNOFF_SCRIPTS := flow-check-cts clock-report-routed scan-flush xreset mux long
 
 signoff: route views
 	$(MAKE) -k signoff-run signoff-scripts
@@ -69,6 +69,11 @@ signoff-scripts:
 
 scan-flush: views
 	tests/scan/run.sh $(VIEWS)/$(FLOW_TOP).v
+
+# The clock targets on the routed layout, with extracted wires at each corner.
+clock-report-routed: $(FLOW_BUILD)/6_final.def $(foreach corner,slow typ fast,$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
+	$(MAKE) --no-print-directory clock-report CLOCK_DB= CLOCK_DEF=$(FLOW_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(FLOW_BUILD)/clock_routed
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -23,8 +23,8 @@ file mkdir $views_dir
 
 # One corner a session: with two loaded, a timing model takes the slow
 # corner's clock-to-output into the fast view.
-array set cell_corner  {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set macro_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set cell_corner  {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 proc view_of {kind name} {
   global kit platform
@@ -90,7 +90,7 @@ if {$kind eq "abstract"} {
 
 # The kit's extraction rules give nominal wires. The slow corner takes 12%
 # more capacitance and the fast one 12% less, by the unit of the SPEF.
-array set capacitance_unit {slow 1.12 fast 0.88}
+array set capacitance_unit {slow 1.12 typ 1.00 fast 0.88}
 set spef $views_dir/${design}_$corner.spef
 
 if {$kind eq "spef"} {
