@@ -86,6 +86,10 @@ clean:
 # Pictures for the documents
 # ----------------------------------------------------------------------------
 
-# The README's picture is generated from the placed layout and reduced.
-doc/images/placed.png: $(FLOW_BUILD)/3_2_detail_place.png
-	convert $< -resize 700x -colors 64 $@
+# The README's layout and congestion pictures, generated from the routed
+# layout and reduced in colours.
+doc/images/layout.png: $(FLOW_BUILD)/6_final_layout.png
+	convert $< -colors 64 $@
+
+doc/images/congestion.png: $(FLOW_BUILD)/5_1_congestion.png
+	convert $< -colors 16 $@
