@@ -3,14 +3,22 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Timing is at the
-slow corner with 5% OCV unless the record says otherwise; hold before the
+slow corner with 5% OCV unless the record says otherwise. Hold before the
 clock tree is shown for completeness only.
 
 .. table:: Runs
 
-   ===  ========  ================  =========  ========  ========  ========  =====  ==========
-   Run  Commit    Stage reached     WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area
-   ===  ========  ================  =========  ========  ========  ========  =====  ==========
-   01   9e8e851   synthesis         n/a        n/a       n/a       n/a       n/a    31,124 cells
-   02   7c8a646   detail placement  +1.37      0.00      -0.49     n/a       n/a    51.7% of L
-   ===  ========  ================  =========  ========  ========  ========  =====  ==========
+   ===  ========  ================  =========  ========  ========  =========  =====  ============
+   Run  Commit    Stage reached     WNS (ns)   TNS (ns)  Hold      Overflow   DRC    Area
+   ===  ========  ================  =========  ========  ========  =========  =====  ============
+   01   9e8e851   synthesis         n/a        n/a       n/a       n/a        n/a    31,124 cells
+   02   7c8a646   detail placement  +1.37      0.00      -0.49     n/a        n/a    51.7% of L
+   10   f7c918f   detail placement  +1.22      0.00      -0.42     n/a        n/a    51.1% of L
+   11   f7c918f   clock tree        see 11     0.00      see 11    n/a        n/a    n/a
+   12   f7c918f   clock tree        +1.32      0.00      +0.10     n/a        n/a    51.6% of L
+   13   f7c918f   clock tree        n/a        n/a       n/a       n/a        n/a    55.0% to 51.6%
+   20   f7c918f   global route      n/a        n/a       n/a       55,514     n/a    n/a
+   21   f7c918f   detail route      n/a        n/a       n/a       2          37     n/a
+   22   f7c918f   GDS               +1.374     0.00      +0.022    2          0      803,815 um2
+   30   a5072cd   sign-off          +1.368     0.00      +0.012    6          0      804,663 um2
+   ===  ========  ================  =========  ========  ========  =========  =====  ============
