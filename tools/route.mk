@@ -42,14 +42,31 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route_detail.sig
 	@grep 'DRT-0199\|Violations left' $(FLOW_BUILD)/5_2_route.log | tail -2
 
 # ----------------------------------------------------------------------------
+# Clock insertion trim
+# ----------------------------------------------------------------------------
+
+# The trees are sized on estimated wires, and the routed ones are faster.
+# Inverter pairs are added behind the delay chains and routed, measured with
+# extracted wires at the slow corner in every mode.
+$(FLOW_BUILD)/clock_eco.sig: $(FLOW_BUILD)/5_2_route.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco_clock.tcl $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES))
+
+$(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
+	$(FLOW_ENV) FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS=slow ROUTE_THREADS=$(ROUTE_THREADS) \
+	  FLOW_START=$(FLOW_BUILD)/5_2_route.odb \
+	  $(FLOW_PNR) -exit flow/eco_clock.tcl > $(FLOW_BUILD)/5_3_clock_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_3_clock_eco.log; exit 1; }
+	@grep '^clock eco:' $(FLOW_BUILD)/5_3_clock_eco.log | tail -10
+
+# ----------------------------------------------------------------------------
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/finish.sig: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/finish.tcl,$(FLOW_THREADS))
+$(FLOW_BUILD)/finish.sig: $(FLOW_BUILD)/5_3_clock_eco.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl,$(FLOW_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.sig
-	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/5_2_route.odb \
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/5_3_clock_eco.odb \
 	  $(FLOW_PNR) -exit flow/finish.tcl > $(FLOW_BUILD)/6_final.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/6_final.log; exit 1; }
 
@@ -64,9 +81,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
 	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/6_final_gds.log
 
-.PHONY: route-global route-detail route-final route-gds route
+.PHONY: route-global route-detail route-clock route-final route-gds route
 route-global: $(FLOW_BUILD)/5_1_global_route.odb
 route-detail: $(FLOW_BUILD)/5_2_route.odb
+route-clock:  $(FLOW_BUILD)/5_3_clock_eco.odb
 route-final:  $(FLOW_BUILD)/6_final.odb
 route-gds:    $(FLOW_BUILD)/6_final.gds
 route:        route-gds
