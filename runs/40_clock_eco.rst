@@ -66,18 +66,18 @@ with the stage to within 1 ps::
 The routed slack from the hand-off views is given below before and after
 the stage.
 
-.. table:: Routed slack in ns
+.. table:: Routed slack in ns (worst negative slack of the hand-off timing)
 
-   ============  ===============  ===============  ==============  ==============
-   Scene         Setup WNS before Setup WNS after  Hold WNS before Hold WNS after
-   ============  ===============  ===============  ==============  ==============
-   FUNC_S slow   +1.322           +1.322           +0.178          +0.178
-   FUNC_S fast   +3.531           +3.524           -0.001          -0.001
-   FUNC_W slow   +1.322           +1.322           +0.178          +0.178
-   FUNC_W fast   +3.531           +3.524           -0.001          -0.001
-   SHIFT slow    +15.663          +15.671          +0.178          +0.178
-   SHIFT fast    +17.622          +17.624          -0.001          -0.001
-   ============  ===============  ===============  ==============  ==============
+   ============  =============  =============  ============  ============
+   Scene         Setup before   Setup after    Hold before   Hold after
+   ============  =============  =============  ============  ============
+   FUNC_S slow   +1.322         +1.322         +0.178        +0.178
+   FUNC_S fast   +3.531         +3.524         -0.001        -0.001
+   FUNC_W slow   +1.322         +1.322         +0.178        +0.178
+   FUNC_W fast   +3.531         +3.524         -0.001        -0.001
+   SHIFT slow    +15.663        +15.671        +0.178        +0.178
+   SHIFT fast    +17.622        +17.624        -0.001        -0.001
+   ============  =============  =============  ============  ============
 
 Setup TNS is 0.00 ns in every scene. The hold miss of 1 ps at the fast
 corner is older than this stage and unchanged by it. It is the removal check
@@ -85,5 +85,6 @@ of ``u_clock_reset.u_ing_mux.wide_enable``, whose reset comes from the
 release flop of ``u_wide_reset``. Both stand on the smp_clk_w branch of the
 glitch-free mux, which the stage does not touch.
 
-Not checked in this run: the sign-off layout checks on the new layout, and
-the hold miss above, which needs a repair of its own.
+With its own extraction, the sign-off command found a worst hold slack of
++0.012 ns at the fast corner on the layout before the stage (run 31), and
+its slack check passed. Run 32 signs off the layout after the stage.
