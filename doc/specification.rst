@@ -722,6 +722,9 @@ given in the interface document (Section 2).
 6.5 Clock trees
 ---------------
 
+The block is one flat level, so its flat timing on the routed layout is its
+sign-off timing, and no timing view of a lower level is involved.
+
 The insertion delay is the mean arrival at a domain's sinks, macro clock
 pins included. Its targets are 2.7 ns for sys_clk and cfg_clk, to balance
 with the compressors, and 3.0 ns for ing_clk through the mux in both
@@ -758,6 +761,29 @@ scan_clk    SHIFT   3.614      0.267      2.316      0.261      1.592      0.343
 
 The two ing_clk modes differ by 0.016 ns. The SHIFT skew is largest at the
 fast corner because the balance chains are sized at the slow corner.
+
+The extracted wires of the routed layout are faster than the placement
+estimate, so a clock stage after the detailed route measures each domain's
+mean insertion at the slow corner with extracted wires and adds inverter
+pairs after the root chains until each mean is within half a pair of its
+target. It added two pairs on sys_clk and one on ing_clk, after its
+shift-mode mux, and took two pairs off the sys_clk branch on scan_clk to hold
+the SHIFT skew. The clock report judges each slow-corner mean against its
+target within 0.1 ns. The routed figures after that stage, with extracted
+wires at each corner, are given below.
+
+==========  ======  =========  =========  =========  =========  =========  =========
+Clock       Mode    Slow       Slow       Typical    Typical    Fast       Fast
+                    mean (ns)  skew (ns)  mean (ns)  skew (ns)  mean (ns)  skew (ns)
+==========  ======  =========  =========  =========  =========  =========  =========
+sys_clk     FUNC_S  2.710      0.149      1.665      0.089      1.094      0.061
+cfg_clk     FUNC_S  2.700      0.011      1.747      0.007      1.204      0.006
+ing_clk     FUNC_S  2.976      0.141      1.888      0.090      1.279      0.054
+ing_clk     FUNC_W  2.959      0.141      1.878      0.090      1.273      0.054
+scan_clk    SHIFT   3.466      0.480      2.124      0.306      1.394      0.208
+==========  ======  =========  =========  =========  =========  =========  =========
+
+The two ing_clk modes differ by 0.017 ns on the routed layout.
 
 A 96 MHz clock has phases of 5.208 ns, 8 ps above the 5.2 ns rule. The mux
 passes only whole phases of one source, and during a switch it holds
