@@ -13,6 +13,7 @@ clock tree is shown for completeness only.
    ===  ========  ================  =========  ========  ========  =========  =====  ============
    01   9e8e851   synthesis         n/a        n/a       n/a       n/a        n/a    31,124 cells
    02   7c8a646   detail placement  +1.37      0.00      -0.49     n/a        n/a    51.7% of L
+   03   f7c918f   bench, long test  n/a        n/a       n/a       n/a        n/a    n/a
    10   f7c918f   detail placement  +1.22      0.00      -0.42     n/a        n/a    51.1% of L
    11   f7c918f   clock tree        see 11     0.00      see 11    n/a        n/a    n/a
    12   f7c918f   clock tree        +1.32      0.00      +0.10     n/a        n/a    51.6% of L
@@ -21,4 +22,7 @@ clock tree is shown for completeness only.
    21   f7c918f   detail route      n/a        n/a       n/a       2          37     n/a
    22   f7c918f   GDS               +1.374     0.00      +0.022    2          0      803,815 um2
    30   a5072cd   sign-off          +1.368     0.00      +0.012    6          0      804,663 um2
+   31   06876ac   sign-off (PASS)   +1.368     0.00      +0.012    6          0      804,663 um2
+   40   4fb277c   clock ECO         +1.322     0.00      -0.001    n/a        0      n/a
+   32   4fb277c   sign-off (PASS)   +1.368     0.00      +0.012    6          0      804,677 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
