@@ -112,3 +112,7 @@ max    = 2.0
 [[goal]]
 figure = "macro_area_um2"            # four 1024x32 two-port and four 512x64 single-port macros
 min    = 1657000
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the 2,910 x 1,940 um L outline that 52% utilisation gives
+max    = 5650000
