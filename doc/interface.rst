@@ -321,11 +321,25 @@ The last beat of a READ must be on the pins within 60 cycles of the READ
 command. READs are at least four cycles apart, so at most 16 are then
 outstanding, which is the depth of the controller's tag FIFO.
 
-The PHY must return exactly four beats per READ and must drop the beats in
-flight when rst_sys_n is asserted, since it shares that reset. A beat with
-no read outstanding is not ignored. It is written into the egress buffer at
-the address of a stale tag and upsets the tag count, and a simulation
-assertion reports it.
+Beats are matched to READs in issue order, four to each READ. A READ is
+outstanding from the cycle in which it is on the command pins until its
+fourth beat has been taken. A beat that arrives while no READ is
+outstanding is a stray beat and is dropped. It is not written into the
+egress buffer, it leaves the tag FIFO and the beat count as they were, and
+its ECC errors are not counted. Every stray beat is counted in STRAY_BEATS
+(Section 5.6), which changes at the second rising edge after the edge that
+samples the beat from the pins. That is the edge at which a beat that is
+taken would be written into the egress buffer.
+
+rst_sys_n empties the tag FIFO, and no READ is issued again before an apply
+has initialised the SDRAM. A beat that the PHY still returns after the
+reset is therefore dropped and counted. The first beat sampled after the
+reset is the one at the third rising edge of sys_clk after rst_sys_n rises.
+Beats at earlier edges are ignored and not counted (Section 3).
+
+The PHY must still return exactly four beats per READ. An extra beat that
+arrives while a later READ is outstanding cannot be told apart from that
+READ's first beat, and is taken as such.
 
 Every word carries Hsiao (72,64) check bits in [71:64]. Data bit i has a
 column of eight bits, and check bit j is the XOR of the data bits whose
@@ -418,7 +432,10 @@ Address  Name               Access  Content
 0x38     FRAMES             RO      frames started at the ingest port
 0x3C     APERTURES_IN       RO      half apertures closed
 0x40     APERTURES_OUT      RO      half apertures fully output
+0x44     STRAY_BEATS        RO      read beats with no READ outstanding
 =======  =================  ======  ==========================================
+
+Addresses 0x48 to 0xFC are unmapped.
 
 5.2 ID (0x00)
 -------------
@@ -501,7 +518,7 @@ INIT_WAIT  [15:0]   init_wait          RW      20000  cycles from dfi_cke to PRE
 
 Only CAS latencies of 2 and 3 are supported.
 
-5.6 Counters (0x24 to 0x40)
+5.6 Counters (0x24 to 0x44)
 ---------------------------
 
 The counters are 16 bits wide in bits [15:0], read-only, and wrap. Each is
@@ -512,6 +529,7 @@ Register            Domain     Reset by           Counts
 ==================  =========  =================  ===================================================
 ECC_CORRECTED       sys_clk    rst_sys_n          read words with a single-bit error, corrected
 ECC_UNCORRECTABLE   sys_clk    rst_sys_n          read words with a double-bit error, passed as read
+STRAY_BEATS         sys_clk    rst_sys_n          read beats dropped with no READ outstanding
 SAMPLES_DROPPED     ing_clk    rst_ing_n          samples dropped for a full FIFO or descriptor FIFO
 LINES_DAMAGED       ing_clk    rst_ing_n          lines with a dropped sample, and lines dropped whole
 LINES_CUT           ing_clk    rst_ing_n          lines longer than 2N
@@ -520,10 +538,10 @@ APERTURES_IN        sys_clk    rst_sys_n          half apertures closed
 APERTURES_OUT       sys_clk    rst_sys_n          egr_last samples taken by egr_ready
 ==================  =========  =================  ===================================================
 
-ECC events on beats that are masked because they belong to lines beyond the
-valid lines are not counted. The ingest counters cross into cfg_clk in Gray
-code, so a read returns a value at most three cfg_clk cycles old. A read
-that meets rst_ing_n may return any value.
+ECC events are not counted on beats that are masked because they belong to
+lines beyond the valid lines, nor on stray beats. The ingest counters cross
+into cfg_clk in Gray code, so a read returns a value at most three cfg_clk
+cycles old. A read that meets rst_ing_n may return any value.
 
 6. Requests that meet
 =====================
@@ -564,8 +582,10 @@ rst_cfg_n during an AXI transfer                 the transfer is abandoned and t
                                                  issues no command and leaves running traffic untouched
 rst_sys_n during egress and DFI traffic          egr_valid falls without egr_ready, and the half aperture
                                                  in progress is lost. Issued reads are abandoned and the
-                                                 PHY drops their beats. The SDRAM is deselected with
-                                                 dfi_cke 0 and is initialised again at the next apply
+                                                 PHY drops their beats. A beat that still arrives after
+                                                 the reset is dropped and counted in STRAY_BEATS. The
+                                                 SDRAM is deselected with dfi_cke 0 and is initialised
+                                                 again at the next apply
 rst_sys_n during ingest traffic                  the FIFO is cleared on both sides and the ingest waits for
                                                  a new apply, start and ing_frame
 rst_ing_n during a line                          the line in progress, which may already be partly

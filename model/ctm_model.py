@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import random
 import sys
 import time
 
@@ -40,6 +41,48 @@ READ_LATENCY = 16
 
 LAYOUT_R = 0
 LAYOUT_A = 1
+
+# DFI read return
+TAG_DEPTH = 16
+READ_SPACING = 4
+READ_RETURN_BOUND = 60
+
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+COUNTER_BITS = 16
+
+# Byte address: name, access, reset value
+REGISTERS = {
+    0x00: ("ID",                "RO", 0x43544D01),
+    0x04: ("CTRL",              "WO", 0x00000000),
+    0x08: ("STATUS",            "RO", 0x00000010),
+    0x0C: ("MODE",              "RW", 0x00000000),
+    0x10: ("GEOMETRY",          "RW", 0x00000003),
+    0x14: ("TIMING0",           "RW", 0x07050202),
+    0x18: ("TIMING1",           "RW", 0x03070202),
+    0x1C: ("REFRESH",           "RW", 780),
+    0x20: ("INIT_WAIT",         "RW", 20000),
+    0x24: ("ECC_CORRECTED",     "RO", 0),
+    0x28: ("ECC_UNCORRECTABLE", "RO", 0),
+    0x2C: ("SAMPLES_DROPPED",   "RO", 0),
+    0x30: ("LINES_DAMAGED",     "RO", 0),
+    0x34: ("LINES_CUT",         "RO", 0),
+    0x38: ("FRAMES",            "RO", 0),
+    0x3C: ("APERTURES_IN",      "RO", 0),
+    0x40: ("APERTURES_OUT",     "RO", 0),
+    0x44: ("STRAY_BEATS",       "RO", 0),
+}
+
+
+def register_reset_read(address):
+    """AXI read after all three resets. CTRL and unmapped addresses read 0."""
+    if address % 4 or address not in REGISTERS:
+        return 0
+    name, access, value = REGISTERS[address]
+    return 0 if access == "WO" else value
 
 
 # ----------------------------------------------------------------------------
@@ -162,6 +205,165 @@ def read_commands(layout, page, n):
     """Bank and row of every read burst in enqueue order."""
     tile, bank, row, column, buffer_address = read_sequence(layout, page, n)
     return bank[::BURST], row[::BURST]
+
+
+# ----------------------------------------------------------------------------
+# DFI read return
+# ----------------------------------------------------------------------------
+
+def read_tag(zero_mask, stride4, tile, base):
+    return (zero_mask << 12) | (stride4 << 11) | (tile << 10) | base
+
+
+class ReadPath:
+    """Tag FIFO and beat matching of the read data, one step per sys_clk cycle.
+
+    A READ is outstanding from its own cycle until its fourth beat is taken.
+    A beat with none outstanding is dropped and counted as stray. With
+    fault="stray" every beat is taken against the FIFO's read slot, stale or
+    not, and the checks must fail.
+    """
+
+    def __init__(self, fault=None):
+        self.fault = fault
+        self.reset()
+
+    def reset(self):
+        self.memory = [0] * TAG_DEPTH
+        self.write_pointer = 0
+        self.read_pointer = 0
+        self.count = 0
+        self.beat = 0
+        self.ecc_corrected = 0
+        self.ecc_uncorrectable = 0
+        self.stray_beats = 0
+
+    def state(self):
+        return (tuple(self.memory), self.write_pointer, self.read_pointer, self.count, self.beat)
+
+    def step(self, tag=None, beat=None):
+        """tag: a READ on the command pins. beat: (data, error) on the read pins.
+
+        Returns (tile, address, data) of a buffer write, or None.
+        """
+        if tag is not None:
+            if self.count == TAG_DEPTH:
+                raise AssertionError("tag FIFO overflow")
+            self.memory[self.write_pointer] = tag
+            self.write_pointer = (self.write_pointer + 1) % TAG_DEPTH
+            self.count += 1
+        if beat is None:
+            return None
+
+        if self.count == 0 and self.fault != "stray":
+            self.stray_beats = (self.stray_beats + 1) % (1 << COUNTER_BITS)
+            return None
+
+        data, error = beat
+        tag = self.memory[self.read_pointer]
+        zero = (tag >> (12 + self.beat)) & 1
+        stride = 4 if (tag >> 11) & 1 else 1
+        tile = (tag >> 10) & 1
+        address = ((tag & 0x3FF) + stride * self.beat) % TILE_WORDS
+        if not zero and error == "single":
+            self.ecc_corrected = (self.ecc_corrected + 1) % (1 << COUNTER_BITS)
+        if not zero and error == "double":
+            self.ecc_uncorrectable = (self.ecc_uncorrectable + 1) % (1 << COUNTER_BITS)
+
+        self.beat = (self.beat + 1) % BURST
+        if self.beat == 0:
+            self.read_pointer = (self.read_pointer + 1) % TAG_DEPTH
+            self.count = (self.count - 1) % (2 * TAG_DEPTH)
+        return tile, address, 0 if zero else data
+
+
+def check_read_return(layout, seed, fault=None):
+    """One tile of N = 256 through the read path with stray beats.
+
+    READs go out READ_SPACING cycles apart in runs of up to 16, and the PHY
+    returns each READ's beats in order within READ_RETURN_BOUND cycles, with
+    gaps. Stray beats are sent in idle gaps between bursts, carrying ECC
+    errors, and after a reset that lands with beats in flight. Every word of
+    the tile must be written once, to its own address, and no stray beat may
+    change the tag FIFO or an ECC counter.
+    """
+    generator = random.Random(seed)
+    n = 256
+    tile, bank, row, column, buffer_address = read_sequence(layout, 0, n)
+    addresses = buffer_address[:TILE_WORDS]
+    bursts = [addresses[i:i + BURST] for i in range(0, TILE_WORDS, BURST)]
+
+    path = ReadPath(fault)
+    buffer = {}
+    strays_sent = 0
+    corrected_sent = 0
+
+    def send_stray(error):
+        nonlocal strays_sent
+        before = path.state()
+        path.step(beat=(0xDEAD, error))
+        strays_sent += 1
+        if path.state() != before and fault is None:
+            raise AssertionError(f"layout {'RA'[layout]}: a stray beat changed the tag FIFO")
+
+    # Beats in flight across a reset, then strays in the first cycles after it
+    for index in range(3):
+        path.step(tag=read_tag(0, layout, 0, int(bursts[index][0])))
+    path.step(beat=(0xBAD, None))
+    path.reset()
+    for index in range(5):
+        send_stray("single")
+
+    burst_index = 0
+    cycle = 0
+    while burst_index < len(bursts):
+        group = bursts[burst_index:burst_index + generator.randint(1, TAG_DEPTH)]
+        issue = {cycle + READ_SPACING * k: k for k in range(len(group))}
+        returns = {}
+        last = cycle
+        for k in range(len(group)):
+            start = max(cycle + READ_SPACING * k + CAS_LATENCY, last + 1)
+            finish = cycle + READ_SPACING * k + READ_RETURN_BOUND
+            times = sorted(generator.sample(range(start, finish + 1), BURST))
+            for beat, when in enumerate(times):
+                word = burst_index + k
+                error = "single" if generator.random() < 0.05 else None
+                corrected_sent += error == "single"
+                returns[when] = (word * BURST + beat, error)
+            last = times[-1]
+        for now in range(cycle, last + 1):
+            tag = None
+            if now in issue:
+                first = group[issue[now]]
+                base = int(first[0])
+                tag = read_tag(0, layout, 0, base)
+            write = path.step(tag=tag, beat=returns.get(now))
+            if write is not None:
+                written_tile, address, data = write
+                if address in buffer:
+                    raise AssertionError(f"layout {'RA'[layout]}: buffer word {address} written twice")
+                buffer[address] = data
+        burst_index += len(group)
+        cycle = last + 1
+
+        # Idle gap with no READ outstanding
+        for index in range(generator.randint(0, 3)):
+            send_stray(generator.choice(("single", "double", None)))
+
+    expected = {int(addresses[i]): i for i in range(TILE_WORDS)}
+    wrong = [address for address, data in expected.items() if buffer.get(address) != data]
+    if wrong:
+        raise AssertionError(f"layout {'RA'[layout]}: {len(wrong)} buffer words wrong, "
+                             f"first at address {wrong[0]}")
+    if path.count != 0 or path.beat != 0:
+        raise AssertionError(f"layout {'RA'[layout]}: tag FIFO holds {path.count} tags at the end")
+    if path.stray_beats != strays_sent:
+        raise AssertionError(f"layout {'RA'[layout]}: STRAY_BEATS {path.stray_beats}, "
+                             f"{strays_sent} stray beats sent")
+    if path.ecc_corrected != corrected_sent or path.ecc_uncorrectable != 0:
+        raise AssertionError(f"layout {'RA'[layout]}: ECC counters {path.ecc_corrected} and "
+                             f"{path.ecc_uncorrectable}, expected {corrected_sent} and 0")
+    return strays_sent, corrected_sent
 
 
 # ----------------------------------------------------------------------------
@@ -404,9 +606,10 @@ def main():
     parser = argparse.ArgumentParser(description="Corner-turn address sequence model")
     parser.add_argument("--sizes", type=int, nargs="*", default=list(PAGE_SIZES))
     parser.add_argument("--half-apertures", type=int, default=8)
-    parser.add_argument("--fault", choices=["layout", "interlock"], default=None,
-                        help="run with a wrong layout A formula, or an interlock one word "
-                             "group short; the checks must fail")
+    parser.add_argument("--fault", choices=["layout", "interlock", "stray"], default=None,
+                        help="run with a wrong layout A formula, an interlock one word "
+                             "group short, or stray read beats taken as data; the checks "
+                             "must fail")
     parser.add_argument("--order", type=int, metavar="N", default=None,
                         help="print the output order of one half aperture of page size N")
     parser.add_argument("--valid-lines", type=int, default=None)
@@ -421,6 +624,25 @@ def main():
     failures = 0
     began = time.time()
     leads = {}
+
+    # Register map
+    print("address  name               access  reset")
+    for address in range(0, 0x100, 4):
+        if address in REGISTERS:
+            name, access, value = REGISTERS[address]
+            print(f"0x{address:02X}     {name:<18} {access:<7} 0x{register_reset_read(address):08X}")
+    print()
+
+    # Read return with stray beats
+    for layout in (LAYOUT_R, LAYOUT_A):
+        try:
+            strays, corrected = check_read_return(layout, seed=layout + 1, fault=args.fault)
+            print(f"read return layout {'RA'[layout]}: 1024 words placed, {strays} stray beats "
+                  f"dropped and counted, {corrected} corrected words counted")
+        except AssertionError as error:
+            print(f"FAIL {error}")
+            failures += 1
+    print()
 
     # Transpose, ownership and lead
     print("N      half_apertures  fifo_peak  lead_groups  read_to_rewrite  lead        required_lead  slack")

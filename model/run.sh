@@ -97,7 +97,7 @@ else
     failures=$((failures + 1))
 fi
 
-for fault in layout interlock; do
+for fault in layout interlock stray; do
     if python3 "$root/model/ctm_model.py" --sizes 256 --fault $fault > "reference_$fault.log" 2>&1; then
         echo "reference model, $fault fault  NOT CAUGHT"
         failures=$((failures + 1))

@@ -18,7 +18,8 @@ module ctm_read_path (
   output logic [63:0] buf_wr_data,
 
   output logic [15:0] ecc_corrected_count,
-  output logic [15:0] ecc_uncorrectable_count
+  output logic [15:0] ecc_uncorrectable_count,
+  output logic [15:0] stray_beat_count
 );
 
   // Reads are issued at least four cycles apart, so a depth of 16 covers a
@@ -54,11 +55,18 @@ module ctm_read_path (
   logic [TAG_BITS-1:0] tag_read_pointer;
   logic [TAG_BITS:0]   tag_count;
   logic [1:0]          beat;
+  logic                beat_expected;
+  logic                beat_taken;
   logic                tag_pop;
   logic [15:0]         tag;
 
-  assign tag_pop = port_valid && (beat == 2'd3);
-  assign tag     = tag_memory[tag_read_pointer];
+  // A beat with no READ outstanding is dropped before it can move the beat
+  // counter or pop a tag, because a stale tag would misplace every later
+  // burst until the next reset.
+  assign beat_expected = (tag_count != '0);
+  assign beat_taken    = port_valid && beat_expected;
+  assign tag_pop       = beat_taken && (beat == 2'd3);
+  assign tag           = tag_memory[tag_read_pointer];
 
   always_ff @(posedge clk) begin
     if (rd_issue) begin
@@ -84,7 +92,7 @@ module ctm_read_path (
       end else if (tag_pop && !rd_issue) begin
         tag_count <= tag_count - 1'b1;
       end
-      if (port_valid) begin
+      if (beat_taken) begin
         beat <= beat + 2'd1;
       end
     end
@@ -105,6 +113,7 @@ module ctm_read_path (
   logic [9:0]  beat_offset;
   logic        corrected_event;
   logic        uncorrectable_event;
+  logic        stray_event;
 
   ctm_ecc_decode u_decode (
     .code         (port_data),
@@ -135,27 +144,33 @@ module ctm_read_path (
       buf_wr_en           <= 1'b0;
       corrected_event     <= 1'b0;
       uncorrectable_event <= 1'b0;
+      stray_event         <= 1'b0;
     end else begin
-      buf_wr_en           <= port_valid;
-      corrected_event     <= port_valid && !beat_zero && single_error;
-      uncorrectable_event <= port_valid && !beat_zero && double_error;
+      buf_wr_en           <= beat_taken;
+      corrected_event     <= beat_taken && !beat_zero && single_error;
+      uncorrectable_event <= beat_taken && !beat_zero && double_error;
+      stray_event         <= port_valid && !beat_expected;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Error counters
+  // Error and stray beat counters
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ecc_corrected_count     <= '0;
       ecc_uncorrectable_count <= '0;
+      stray_beat_count        <= '0;
     end else begin
       if (corrected_event) begin
         ecc_corrected_count <= ecc_corrected_count + 16'd1;
       end
       if (uncorrectable_event) begin
         ecc_uncorrectable_count <= ecc_uncorrectable_count + 16'd1;
+      end
+      if (stray_event) begin
+        stray_beat_count <= stray_beat_count + 16'd1;
       end
     end
   end
@@ -170,9 +185,6 @@ module ctm_read_path (
     if (!reset) begin
       if (rd_issue && !tag_pop) begin
         tag_overflow : assert (!tag_count[TAG_BITS]);
-      end
-      if (port_valid) begin
-        beat_without_tag : assert (tag_count != '0);
       end
     end
   end

@@ -51,6 +51,7 @@ module ctm_regfile (
 
   input  logic [15:0] ecc_corrected_count,
   input  logic [15:0] ecc_uncorrectable_count,
+  input  logic [15:0] stray_beat_count,
   input  logic [15:0] apertures_in_count,
   input  logic [15:0] apertures_out_count,
   input  logic [15:0] samples_dropped_gray,
@@ -81,6 +82,7 @@ module ctm_regfile (
   localparam logic [5:0] FRAMES            = 6'h0E;
   localparam logic [5:0] APERTURES_IN      = 6'h0F;
   localparam logic [5:0] APERTURES_OUT     = 6'h10;
+  localparam logic [5:0] STRAY_BEATS       = 6'h11;
 
   localparam logic [31:0] ID_VALUE = 32'h4354_4D01;
 
@@ -338,6 +340,7 @@ module ctm_regfile (
       FRAMES:            read_value = {16'd0, frames};
       APERTURES_IN:      read_value = {16'd0, apertures_in_count};
       APERTURES_OUT:     read_value = {16'd0, apertures_out_count};
+      STRAY_BEATS:       read_value = {16'd0, stray_beat_count};
       default:           read_value = '0;
     endcase
     if (axi_araddr[1:0] != 2'b00) begin

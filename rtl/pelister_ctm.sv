@@ -144,6 +144,7 @@ module pelister_ctm #(
 
   logic [15:0] ecc_corrected_count;
   logic [15:0] ecc_uncorrectable_count;
+  logic [15:0] stray_beat_count;
   logic [15:0] apertures_in_count;
   logic [15:0] apertures_out_count;
   logic [15:0] samples_dropped_gray;
@@ -196,6 +197,7 @@ module pelister_ctm #(
     .ing_clk_source          (ing_clk_source),
     .ecc_corrected_count     (ecc_corrected_count),
     .ecc_uncorrectable_count (ecc_uncorrectable_count),
+    .stray_beat_count        (stray_beat_count),
     .apertures_in_count      (apertures_in_count),
     .apertures_out_count     (apertures_out_count),
     .samples_dropped_gray    (samples_dropped_gray),
@@ -429,7 +431,8 @@ module pelister_ctm #(
     .buf_wr_addr             (buf_wr_addr),
     .buf_wr_data             (buf_wr_data),
     .ecc_corrected_count     (ecc_corrected_count),
-    .ecc_uncorrectable_count (ecc_uncorrectable_count)
+    .ecc_uncorrectable_count (ecc_uncorrectable_count),
+    .stray_beat_count        (stray_beat_count)
   );
 
   // --------------------------------------------------------------------------
