@@ -161,17 +161,12 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks sys_clk] -
 # same crossing, hold
 set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks smp_clk_s]
 
-# Ingest select into the wide side of the glitch-free mux
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks sys_clk] -to [get_clocks smp_clk_w]
-# same crossing, hold
-set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks smp_clk_w]
-
-# Strip enable into the wide side of the mux
+# Grant of the glitch-free mux into its wide side
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks smp_clk_s] -to [get_clocks smp_clk_w]
 # same crossing, hold
 set_false_path -hold -from [get_clocks smp_clk_s] -to [get_clocks smp_clk_w]
 
-# Wide enable into the strip side of the mux
+# Acknowledge of the glitch-free mux into its strip side
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks smp_clk_w] -to [get_clocks smp_clk_s]
 # same crossing, hold
 set_false_path -hold -from [get_clocks smp_clk_w] -to [get_clocks smp_clk_s]

@@ -195,7 +195,10 @@ scan_mode is static in every mode. scan_en is 0 in FUNC_S and FUNC_W and is
 not timed there. The reset inputs are asynchronous in function. Each must be
 held low for at least four cycles of its domain's clock, which for rst_ing_n
 is four cycles of the slower sample clock with both sample clocks running.
-All three must be asserted together at power-up.
+All three must be asserted together at power-up. After a sample clock has
+stopped during a switch, the recovery of the specification (Section 4.1.1)
+holds rst_ing_n for four cycles of smp_clk_s, and the stopped clock must
+rest low.
 
 3. Clocks and resets
 ====================

@@ -375,16 +375,15 @@ ing_clk     as selected   generated at the glitch-free mux output
 scan_clk    40.0          port, shift only
 ==========  ============  ========================================================
 
-The glitch-free mux is the cross-coupled form. The strip side's enable rises
-only after the select (the working copy ingest_select) has been synchronized
-into smp_clk_s and the wide side's enable, also synchronized into smp_clk_s,
-is low, and likewise for the wide side. Each source is gated by a
-latch-based clock gate (sg13g2_slgcp_1, test enable on scan_en) and the two
-gated clocks are ORed. The mux flops are reset through synchronizers on each
-sample clock, never on ing_clk, which stops while both enables are low. Each
-root (sys_clk, cfg_clk, smp_clk_s, smp_clk_w, and ing_clk after the
-glitch-free mux) has a shift-mode mux that selects scan_clk when scan_mode is
-1. Clock cells are kit cells behind wrappers.
+The glitch-free mux passes one ownership token between its two sides by a
+four-phase handshake, and a side enables its gate only while it holds the
+token. Each source is gated by a latch-based clock gate (sg13g2_slgcp_1,
+test enable on scan_en) and the two gated clocks are ORed. The mux flops are
+reset through synchronizers on each sample clock, never on ing_clk, which
+stops while both enables are low. Each root (sys_clk, cfg_clk, smp_clk_s,
+smp_clk_w, and ing_clk after the glitch-free mux) has a shift-mode mux that
+selects scan_clk when scan_mode is 1. Clock cells are kit cells behind
+wrappers.
 
 The three modes share one layout and one set of eight scan chains, as below.
 
@@ -400,8 +399,9 @@ SHIFT    scan_mode 1, scan_en 1                  scan_clk on every root
 
 The crossings are the FIFO and descriptor FIFO Gray pointers, the FIFO clear
 handshake, the running flag into ing_clk, port_stopped into sys_clk, the
-ingest select into each sample clock, the ingest counters in Gray code into
-cfg_clk and the configuration into ing_clk. The configuration is static
+ingest select into smp_clk_s, the mux grant into smp_clk_w and its
+acknowledge into smp_clk_s, both mux enables into sys_clk, the ingest
+counters in Gray code into cfg_clk and the configuration into ing_clk. The configuration is static
 while the ingest is stopped. Every crossing uses the two-flop synchronizer
 ctm_sync, and each has a maximum-delay constraint of 10 ns, below the
 shortest source period (smp_clk_s, 10.416 ns). The sys_clk and cfg_clk paths
@@ -415,13 +415,97 @@ intermediate value, which is harmless for a counter. Only rst_ing_n clears a
 counter in several bits at once, so a read that meets that reset may return
 any value.
 
-The sys_clk domain passes a new ingest_select to the mux only after the
-previous switch has settled on both sides, since a select that turns back
-within the synchronizer delay could enable both sides. ing_clk_source is
-the wide side's enable flop synchronized into sys_clk. Two cases are not
-covered. If rst_sys_n is asserted within about 30 ns of the release of
-rst_ing_n while a switch is in progress, both sides can be enabled briefly.
-If a sample clock stops, a switch never completes and the select stays.
+4.1.1 Ingest clock mux
+~~~~~~~~~~~~~~~~~~~~~~
+
+The strip side holds the token after reset. It is the only side that reads
+the select (select_wide, the working copy of ingest_select, synchronized
+into smp_clk_s). The wide side reads only the grant and never sees the
+select. The mux registers are listed below. rst_ing_n clears every one of
+them at once, whether or not the clocks run. After its release the strip
+side reads the select on its 16th smp_clk_s edge out of reset, the 18th
+after the release. ing_clk then restarts from smp_clk_s on the 19th edge,
+or the strip side grants at once and the wide side enables as in a switch.
+
+==============  =========  ==========================================================
+Register        Clock      Function
+==============  =========  ==========================================================
+strip_enable    smp_clk_s  strip gate enable
+grant           smp_clk_s  token given to the wide side
+settle_count    smp_clk_s  counts 16 cycles after reset before the select is read
+wide_enable     smp_clk_w  wide gate enable, the grant synchronized into smp_clk_w
+acknowledge     smp_clk_w  wide_enable one smp_clk_w cycle later
+==============  =========  ==========================================================
+
+A switch takes the steps below. Edges are counted from the change at the
+synchronizer input, and each synchronizer takes one edge more when its
+first stage goes metastable. The last pulse of a side starts on the edge
+given and is a whole one.
+
+===============  =====================================  ====================================
+Switch           Step                                   Edge
+===============  =====================================  ====================================
+strip to wide    strip_enable falls, last strip pulse   3rd smp_clk_s edge after select_wide
+                 grant rises                            4th smp_clk_s edge after select_wide
+                 wide_enable rises                      3rd smp_clk_w edge after grant
+                 first wide pulse, acknowledge rises    4th smp_clk_w edge after grant
+wide to strip    grant falls                            3rd smp_clk_s edge after select_wide
+                 wide_enable falls, last wide pulse     3rd smp_clk_w edge after grant
+                 acknowledge falls                      4th smp_clk_w edge after grant
+                 strip_enable rises                     3rd smp_clk_s edge after acknowledge
+                 first strip pulse                      4th smp_clk_s edge after acknowledge
+===============  =====================================  ====================================
+
+The strip side lowers grant only after it has seen acknowledge at 1, so a
+switch that has raised grant always runs to its end, even if the select
+turns back meanwhile. The sys_clk domain passes a new ingest_select to the
+mux only after the previous switch has settled, which is when
+ing_clk_source (wide_enable synchronized into sys_clk) equals the select and
+strip_enable synchronized into sys_clk differs from it. The mux does not
+depend on this rule, and rst_sys_n returns the select to strip at once.
+
+Both enables can never be 1 together. wide_enable can rise only while
+grant is 1, and grant rises only one smp_clk_s cycle after strip_enable has
+fallen. strip_enable stays 0 while grant is 1. After a grant the strip side
+raises strip_enable again only when it has seen acknowledge at 1, has then
+lowered grant, and has then seen acknowledge at 0. acknowledge stays 1 for
+as long as the wide side sees grant at 1, so that 0 can only follow the
+withdrawn grant, and it falls one smp_clk_w cycle after wide_enable, when
+the last wide phase has ended. Because the select enters one side only,
+the two sides cannot disagree about it, and no order or timing of select
+changes or of rst_sys_n can enable both. rst_ing_n clears both sides at
+once. After its release each side leaves reset on its own clock, two edges
+later, and by then its data synchronizer holds only values sampled after
+the release. The wide side therefore sees grant at 0 until the strip side
+has raised it, and the strip side sees acknowledge at 0, whichever side
+leaves reset first. This holds with scan_mode at 0. In scan_mode the reset
+synchronizers are bypassed and every root carries scan_clk, so an overlap
+there has no effect on the clock.
+
+A switch stalls if the sample clock that must answer stops. Switching to
+wide, the strip side then holds grant at 1 with both enables at 0, and
+ing_clk stays stopped. Switching to strip, wide_enable stays 1 and ing_clk
+stops with smp_clk_w. The chip recovers as follows. With the stopped clock
+still stopped, rst_sys_n and rst_ing_n are asserted so that they overlap,
+in either order, and are released in either order. rst_sys_n returns the
+select to strip, and rst_ing_n clears grant and both enables. The strip
+side waits 16 cycles (167 ns) before it reads the select. The select
+reaches it within three sys_clk edges and three smp_clk_s edges of the fall
+of rst_sys_n, about 70 ns including the 10 ns crossing bound, so the strip
+side finds it at strip even when rst_sys_n was asserted just before
+rst_ing_n was released. It therefore raises strip_enable, and ing_clk runs
+from smp_clk_s. The wide side stays in reset with wide_enable at 0 until
+smp_clk_w runs, and then stays off because grant is 0. Software then
+applies the configuration and starts.
+
+The recovery needs the stopped clock to rest low or its gate to have been
+closed, because a gate latch holds its state while its clock is high. A
+smp_clk_w that stops high while it carries ing_clk holds ing_clk high until
+it returns. If smp_clk_s is the stopped clock, ing_clk cannot run until it
+returns. The strip side holds the token and reads the select, so no switch
+can start or finish without it, and after rst_ing_n the wide side waits for
+a grant that only the strip side can give. A smp_clk_w that carries ing_clk
+when smp_clk_s stops goes on carrying it until rst_ing_n.
 
 4.2 Resets
 ----------
@@ -576,14 +660,24 @@ write). The tags of issued reads wait in a FIFO of 16, which sets the
 largest read latency of the PHY given in the interface document
 (Section 4.3).
 
+Each beat takes the tag at the head of the FIFO, and the fourth beat of a
+READ pops it. A beat that finds the FIFO empty is dropped after the port
+register. It moves neither the beat count nor the FIFO, and it is counted in
+STRAY_BEATS. Taken as data, such a beat would write a stale tag's address
+and shift every later burst by one beat until the next reset. The test
+compares the FIFO count, a register, with zero. The stray counter counts a
+registered event, as the ECC counters do, and the SRAM write still falls
+at the third edge.
+
 4.6 ECC
 -------
 
 Every word is written with Hsiao (72,64) SEC-DED check bits in
 dfi_wrdata[71:64]. The decoder corrects a single-bit error in data or check
 bits and counts it in ECC_CORRECTED. A double-bit error is counted in
-ECC_UNCORRECTABLE and the data is passed as read. Masked beats are not
-counted. The matrix is given in the interface document (Section 4.3).
+ECC_UNCORRECTABLE and the data is passed as read. Masked beats and stray
+beats are not counted. The matrix is given in the interface document
+(Section 4.3).
 
 5. Memories
 ===========
@@ -807,8 +901,12 @@ before it is rewritten and that every read returns the sample written there
 in the output order, and it derives the lead of Section 2.5 and the bus use
 of Section 3. It runs all four sizes in full, without sampling, in about 30
 seconds. Its output-order function gives the bench the expected order of a
-half aperture, short half apertures included. A wrong layout formula or an
-interlock one word group short makes it fail.
+half aperture, short half apertures included. It also holds the register
+map, and runs one tile of each layout through a model of the read path's
+tag FIFO with stray beats in idle gaps and after a reset, checking that
+every word lands once at its address and that STRAY_BEATS counts every
+stray beat. A wrong layout formula, an interlock one word group short or a
+stray beat taken as data makes it fail.
 
 7.2 Murphi models
 -----------------

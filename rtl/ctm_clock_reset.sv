@@ -96,25 +96,16 @@ module ctm_clock_reset (
   );
 
   logic switch_settled;
-  logic ing_reset_at_sys;
-
-  ctm_sync u_ing_reset_sync (
-    .clk (clk_sys),
-    .d   (!rst_ing_n),
-    .q   (ing_reset_at_sys)
-  );
 
   assign switch_settled = ing_clk_source == select_wide && strip_source != select_wide;
 
   // A new select is passed on only once the previous switch has settled on
-  // both sides, because a select that turns back within the synchroniser
-  // delay could enable both sides at once. The reset value is taken early
-  // only while the ingest reset holds both enables low.
+  // both sides, so that each switch runs to its end before the next. The mux
+  // itself is safe under any select, which lets rst_sys_n return the select
+  // to strip at once.
   always_ff @(posedge clk_sys) begin
     if (reset_sys) begin
-      if (switch_settled || ing_reset_at_sys) begin
-        select_wide <= 1'b0;
-      end
+      select_wide <= 1'b0;
     end else if (switch_settled) begin
       select_wide <= ingest_select;
     end

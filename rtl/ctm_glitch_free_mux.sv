@@ -1,5 +1,5 @@
 // ============================================================================
-// ctm_glitch_free_mux.sv    Cross-coupled glitch-free sample clock mux
+// ctm_glitch_free_mux.sv    Token-passing glitch-free sample clock mux
 // ============================================================================
 
 module ctm_glitch_free_mux (
@@ -18,10 +18,16 @@ module ctm_glitch_free_mux (
   // Strip side
   // ----------------------------------------------------------------------------
 
-  logic strip_rst_n;
-  logic wide_selected_at_strip;
-  logic wide_enable_at_strip;
-  logic clk_strip_gated;
+  localparam int SETTLE_CYCLES = 16;
+
+  logic                             strip_rst_n;
+  logic                             wide_selected_at_strip;
+  logic                             acknowledge_at_strip;
+  logic                             grant;
+  logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
+  logic                             settled;
+  logic                             clk_strip_gated;
+  logic                             acknowledge;
 
   ctm_reset_sync u_strip_reset (
     .clk        (clk_strip),
@@ -34,15 +40,48 @@ module ctm_glitch_free_mux (
     .WIDTH (2)
   ) u_strip_sync (
     .clk (clk_strip),
-    .d   ({select_wide, wide_enable}),
-    .q   ({wide_selected_at_strip, wide_enable_at_strip})
+    .d   ({select_wide, acknowledge}),
+    .q   ({wide_selected_at_strip, acknowledge_at_strip})
   );
+
+  // Settling delay after reset
+  // The strip side waits 16 cycles after its reset before it reads the select.
+  // A select still in flight from before a coinciding rst_sys_n then cannot
+  // grant the clock to a wide side whose clock is stopped.
+  assign settled = &settle_count;
 
   always_ff @(posedge clk_strip or negedge strip_rst_n) begin
     if (!strip_rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  // Token owner
+  // The strip side holds the token from reset. It grants only a cycle after
+  // its own gate enable has fallen, and after a grant it takes the token back
+  // only once the acknowledge has been seen high and then low again.
+  always_ff @(posedge clk_strip or negedge strip_rst_n) begin
+    if (!strip_rst_n) begin
       strip_enable <= 1'b0;
-    end else begin
-      strip_enable <= !wide_selected_at_strip && !wide_enable_at_strip;
+      grant        <= 1'b0;
+    end else if (settled) begin
+      if (strip_enable) begin
+        if (wide_selected_at_strip) begin
+          strip_enable <= 1'b0;
+        end
+      end else if (grant) begin
+        if (!wide_selected_at_strip && acknowledge_at_strip) begin
+          grant <= 1'b0;
+        end
+      end else if (!acknowledge_at_strip) begin
+        if (wide_selected_at_strip) begin
+          grant <= 1'b1;
+        end else begin
+          strip_enable <= 1'b1;
+        end
+      end
     end
   end
 
@@ -60,8 +99,7 @@ module ctm_glitch_free_mux (
   // ----------------------------------------------------------------------------
 
   logic wide_rst_n;
-  logic wide_selected_at_wide;
-  logic strip_enable_at_wide;
+  logic grant_at_wide;
   logic clk_wide_gated;
 
   ctm_reset_sync u_wide_reset (
@@ -71,19 +109,21 @@ module ctm_glitch_free_mux (
     .rst_sync_n (wide_rst_n)
   );
 
-  ctm_sync #(
-    .WIDTH (2)
-  ) u_wide_sync (
+  ctm_sync u_wide_sync (
     .clk (clk_wide),
-    .d   ({select_wide, strip_enable}),
-    .q   ({wide_selected_at_wide, strip_enable_at_wide})
+    .d   (grant),
+    .q   (grant_at_wide)
   );
 
+  // The acknowledge follows the enable one cycle later, so that it falls
+  // only after the last gated wide phase has ended
   always_ff @(posedge clk_wide or negedge wide_rst_n) begin
     if (!wide_rst_n) begin
       wide_enable <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
-      wide_enable <= wide_selected_at_wide && !strip_enable_at_wide;
+      wide_enable <= grant_at_wide;
+      acknowledge <= wide_enable;
     end
   end
 

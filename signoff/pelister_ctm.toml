@@ -126,7 +126,12 @@ reason = "run flag from sys_clk into ing_clk"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_clock_reset.select_wide"]
-reason = "ingest clock select into each sample clock and the wide enable back into sys_clk"
+reason = "ingest clock select into smp_clk_s and both mux enables back into sys_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.u_ing_mux.grant", "u_clock_reset.u_ing_mux.acknowledge"]
+reason = "ownership handshake of the ingest clock mux between the two sample clocks"
 
 [[crossing]]
 scheme = "synchroniser"
