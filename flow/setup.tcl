@@ -78,6 +78,21 @@ if {[llength $modes]} {
 # Wire values of the kit's own flow, fitted to its extraction.
 source $platform/setRC.tcl
 
+# Those set the cuts to a tenth of the technology LEF's resistance, and the
+# database keeps what is set last, so the extraction of later stages would
+# see light vias. The LEF's values are set back, as sign-off extracts.
+set tech_lef [open $platform/lef/sg13g2_tech.lef r]
+set layer ""
+foreach line [split [read $tech_lef] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} { set layer $name; set cut 0 }
+  if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
+  if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+}
+close $tech_lef
+
 # Every flop is a scan flop from the floorplan on, and delay cells arrive
 # only with hold repair.
 set_dont_use {sg13g2_dfrbp* sg13g2_sdfbbp* sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}

@@ -3,8 +3,7 @@
 # ============================================================================
 
 set design      pelister_ctm
-set out_dir     $::env(FLOW_OUT)
-set views_dir   $out_dir/views
+set views_dir   $::env(VIEW_DIR)
 set kind        $::env(VIEW_KIND)
 set corner      $::env(VIEW_CORNER)
 set mode        [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func_s"}]
@@ -16,6 +15,18 @@ set egress_macro  RM_IHPSG13_1P_512x64_c2_bm_bist
 
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $views_dir
+
+# Views are committed and compared byte for byte, so the writer's stamp
+# line is taken out of each.
+proc drop_stamp {path} {
+  set source [open $path r]
+  set lines [split [read $source] "\n"]
+  close $source
+  set target [open $path w]
+  fconfigure $target -translation lf
+  puts -nonewline $target [join [lsearch -all -inline -not $lines "*generated-by:*"] "\n"]
+  close $target
+}
 
 # ----------------------------------------------------------------------------
 # Libraries of one corner
@@ -79,6 +90,7 @@ if {$kind eq "abstract"} {
   set target [open $views_dir/$design.lef w]
   puts -nonewline $target $text
   close $target
+  drop_stamp $views_dir/$design.lef
 
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/$design.v
   exit
@@ -88,12 +100,14 @@ if {$kind eq "abstract"} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules give nominal wires. The slow corner takes 12%
-# more capacitance and the fast one 12% less, by the unit of the SPEF.
-array set capacitance_unit {slow 1.12 typ 1.00 fast 0.88}
+# The kit's extraction rules give nominal wires, with the technology LEF's
+# cut resistances (set in setup.tcl). The slow corner takes 12% more
+# capacitance and the fast one 12% less, by the unit of the SPEF.
+array set capacitance_unit {slow 1.12 typ 1 fast 0.88}
 set spef $views_dir/${design}_$corner.spef
 
 if {$kind eq "spef"} {
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $spef.nominal
 
@@ -119,12 +133,14 @@ if {$kind eq "spef"} {
 # ----------------------------------------------------------------------------
 
 # A timing model is written from a copy of the constraints without the port
-# drivers, because the driving cell would be counted into every arc.
+# drivers, because the driving cell would be counted into every arc. Each
+# mode and corner has its own copy, so that parallel sessions never share
+# one.
 set clock_tree_built 1
 set sdc_dir [expr {[info exists ::env(VIEW_SDC_DIR)] ? $::env(VIEW_SDC_DIR) : "constraints"}]
 if {$kind eq "model"} {
   set sdc_source $sdc_dir
-  set sdc_dir $views_dir/sdc_$corner
+  set sdc_dir $views_dir/sdc_${mode}_$corner
   file mkdir $sdc_dir
   foreach file [glob $sdc_source/*.sdc] {
     set source [open $file r]
@@ -156,11 +172,6 @@ if {$kind eq "timing"} {
   puts $summary "hold_wns  [sta::format_time [sta::worst_slack_cmd min] 3]"
   puts $summary "hold_tns  [sta::format_time [sta::total_negative_slack_cmd min] 3]"
   close $summary
-
-  # The constraints as the timer holds them, for the chip's own timing
-  if {$corner eq "slow"} {
-    write_sdc $views_dir/${design}_$mode.sdc
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -168,5 +179,7 @@ if {$kind eq "timing"} {
 # ----------------------------------------------------------------------------
 
 if {$kind eq "model"} {
-  write_timing_model -library_name ${design}_${mode}_$corner $views_dir/${design}_${mode}_$corner.lib
+  set model $views_dir/${design}_${mode}_$corner.lib
+  write_timing_model -library_name ${design}_${mode}_$corner $model
+  drop_stamp $model
 }
