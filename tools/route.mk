@@ -93,29 +93,41 @@ route:        route-gds
 # Routed timing and hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner, and each mode at a corner, is a session of its own.
-VIEWS          = $(FLOW_BUILD)/views
-VIEWS_FINAL    = $(FLOW_BUILD)/6_final.odb
-VIEWS_ENV      = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_START=$(VIEWS_FINAL)
-VIEWS_CORNERS := slow fast
-VIEWS_MODELS  := func_s func_w
-
-view_corner = $(lastword $(subst _, ,$(1)))
-view_mode   = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+# Each corner, and each mode at a corner, is a session of its own. VIEWS and
+# VIEWS_FINAL may be set on the command line to build the views of another
+# database into another folder.
+VIEWS          ?= $(FLOW_BUILD)/views
+VIEWS_FINAL    ?= $(FLOW_BUILD)/6_final.odb
+VIEWS_ENV       = VIEW_DIR=$(VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_START=$(VIEWS_FINAL)
+VIEWS_CORNERS  := slow typ fast
+VIEWS_TIMED    := slow fast
+VIEWS_MODELS   := func_s func_w
+VIEWS_SPEFS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
 
 $(VIEWS)/$(FLOW_TOP)_%.spef: $(VIEWS_FINAL) flow/views.tcl
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) VIEW_KIND=spef VIEW_CORNER=$* \
 	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/spef_$*.log 2>&1 || { tail -20 $(VIEWS)/spef_$*.log; exit 1; }
 
-$(VIEWS)/slack_%.txt: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
-	$(VIEWS_ENV) VIEW_KIND=timing VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
-	@cat $@
+# Slack and timing models of one mode at one corner, from that corner's SPEF
+define views_scene
+$(VIEWS)/slack_$(1)_$(2).txt: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(VIEWS)/$(FLOW_TOP)_$(2).spef
+	$$(VIEWS_ENV) VIEW_KIND=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  $$(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/timing_$(1)_$(2).log; exit 1; }
+	@cat $$@
 
-$(VIEWS)/$(FLOW_TOP)_%.lib: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
-	$(VIEWS_ENV) VIEW_KIND=model VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	  $(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+$(VIEWS)/$(FLOW_TOP)_$(1)_$(2).lib: $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC) $(VIEWS)/$(FLOW_TOP)_$(2).spef
+	$$(VIEWS_ENV) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  $$(FLOW_PNR) -exit flow/views.tcl > $(VIEWS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_scene,$(mode),$(corner)))))
+
+# The hand-off SDC of a mode stands alone. Its port budgets take the
+# reference pin that the sign-off helper chooses with every corner loaded.
+$(VIEWS)/$(FLOW_TOP)_%.sdc: $(VIEWS_FINAL) scripts/handoff_sdc.tcl $(FLOW_SDC) $(VIEWS_SPEFS)
+	$(VIEWS_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_SPEF_DIR=$(VIEWS) \
+	  $(FLOW_PNR) -exit scripts/handoff_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	@tail -1 $(VIEWS)/sdc_$*.log
 
 $(VIEWS)/$(FLOW_TOP).lef: $(VIEWS_FINAL) flow/views.tcl
 	@mkdir -p $(@D)
@@ -125,14 +137,44 @@ $(VIEWS)/$(FLOW_TOP).lef: $(VIEWS_FINAL) flow/views.tcl
 
 $(VIEWS)/$(FLOW_TOP).v: $(VIEWS)/$(FLOW_TOP).lef ;
 
-ROUTE_SLACKS = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/slack_$(mode)_$(corner).txt))
-ROUTE_MODELS = $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(mode)_$(corner).lib))
+# Pin tables by edge, from the routed DEF beside the database
+ifneq ($(wildcard scripts/pin_table.py),)
+VIEWS_PIN_TABLES = $(foreach edge,south west north notch_south notch_west,$(VIEWS)/pins_$(edge).txt)
 
-.PHONY: route-timing views
+$(VIEWS_PIN_TABLES) &: $(VIEWS_FINAL:.odb=.def) scripts/pin_table.py
+	@mkdir -p $(VIEWS)
+	$(ROUTE_PYTHON) scripts/pin_table.py $< $(VIEWS)
+endif
+
+ROUTE_SLACKS = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_TIMED),$(VIEWS)/slack_$(mode)_$(corner).txt))
+ROUTE_MODELS = $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(FLOW_TOP)_$(mode)_$(corner).lib))
+ROUTE_SDCS   = $(foreach mode,$(FLOW_MODES),$(VIEWS)/$(FLOW_TOP)_$(mode).sdc)
+
+.PHONY: route-timing views-only views
 route-timing: $(ROUTE_SLACKS)
 
-views: $(ROUTE_SLACKS) $(ROUTE_MODELS) $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP).v $(FLOW_BUILD)/6_final.gds
-	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.spef $(VIEWS)/*.sdc $(FLOW_BUILD)/6_final.gds
+views-only: $(ROUTE_SLACKS) $(ROUTE_MODELS) $(ROUTE_SDCS) $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP).v $(VIEWS_PIN_TABLES)
+
+views: views-only $(FLOW_BUILD)/6_final.gds
+	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.spef $(VIEWS)/*.sdc $(VIEWS_PIN_TABLES) $(FLOW_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Committed hand-off
+# ----------------------------------------------------------------------------
+
+# Copies of the views that the chip integrates. Sign-off compares each with
+# the views folder's file ([[rebuilt]]).
+HANDOFF       = handoff
+HANDOFF_FILES = $(FLOW_TOP).lef \
+                $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(mode)_$(corner).lib)) \
+                $(foreach mode,$(FLOW_MODES),$(FLOW_TOP)_$(mode).sdc) \
+                $(notdir $(VIEWS_PIN_TABLES))
+
+.PHONY: handoff
+handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES))
+	@mkdir -p $(HANDOFF)
+	cp $^ $(HANDOFF)/
+	@cd $(HANDOFF) && sha256sum $(HANDOFF_FILES)
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
