@@ -47,6 +47,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" u_clo
 }
 set ingest_mux_output [get_pins -of_objects $ingest_or -filter "direction == output"]
 
+# ing_clk leaves the OR cell as the selected sample clock, undivided
 create_generated_clock -name ing_clk -source [get_ports $ingest_clock] -master_clock $ingest_clock \
   -divide_by 1 -combinational $ingest_mux_output
 set_clock_uncertainty -setup $setup_uncertainty($ingest_clock) [get_clocks ing_clk]

@@ -172,8 +172,10 @@ beside the block.
 --------------
 
 In SHIFT, scan_mode and scan_en are 1 by case analysis, every clock root
-carries scan_clk, and the reset inputs are held inactive (1). The scan data
-ports have the budgets below.
+carries scan_clk, and the tester holds the reset inputs inactive (1). The
+constraints still time the resets as tester inputs, like every other input
+but the clocks, scan_mode and scan_en. The scan data ports have the budgets
+below.
 
 =========  ==========  ===============  ===============  ============  ========  ======
 Ports      Clock       Input (ns)       Output (ns)      Counted from  Driver    Load
