@@ -53,7 +53,7 @@ long:
 # The whole layout to GDS and the hand-off views, the sign-off command in
 # every mode, then the project's own scripts. Every script runs even when an
 # earlier one fails, and the target fails at the end if any did.
-SIGNOFF_SCRIPTS := flow-check-cts clock-report-routed scan-flush xreset mux long
+SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long
 
 signoff: route views
 	$(MAKE) -k signoff-run signoff-scripts

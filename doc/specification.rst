@@ -706,8 +706,10 @@ BIST ports are tied off and the bit masks are all ones.
 
 The block is an L, a rectangle of 1.5 : 1 from whose north-east corner the
 digitizer receive block takes 35% of the width by 40% of the height.
-Utilisation is the area of cells and macros over the L-shaped core. Its
-target is 52%, and the floorplan check accepts 44% to 54%. The macros take
+Utilisation is the area of every placed instance except fill cells, with
+the macros, over the L-shaped core. Tie cells, antenna diodes, delay cells
+and clock buffers count, because they hold rows that fill cannot use. The
+target is 52% +- 1 point on the routed layout. The macros take
 1.657 mm\ :sup:`2` (4 x 264,167 um\ :sup:`2` plus 4 x 150,102
 um\ :sup:`2`).
 
@@ -732,7 +734,22 @@ Stage                                2,820 x 1,880 um  2,910 x 1,940 um
 ===================================  ================  ================
 detailed placement                   54.5%             51.1%
 after clock tree and repair          55.0%             51.6%
+routed layout                        not routed        52.0%
 ===================================  ================  ================
+
+The figure grows by 0.9 point from detailed placement to the routed layout
+and by 0.4 point from the trees, through hold repair, the repairs and SRAM
+delay cells at global route and the antenna diodes. The floorplan check
+therefore holds each stage to the target less the growth still to come,
+within 1 point, as below.
+
+=================================  ==============
+Stage of the check                 Window
+=================================  ==============
+detailed placement                 50.1% to 52.1%
+after clock tree and repair        50.6% to 52.6%
+routed layout                      51.0% to 53.0%
+=================================  ==============
 
 The die is the L itself. No cell, row, wire or grid shape enters the notch,
 and the abstract carries the L.
@@ -740,7 +757,9 @@ and the abstract carries the L.
 6.2 Placement and pins
 ----------------------
 
-Units are placed along the data flow, as below.
+The macros and the ingest clock cells are placed by script, and the logic
+by timing-driven placement at a target density of 0.6. The regions are
+given below.
 
 =====================================  ==========================================================================
 Region                                 Contents
@@ -749,18 +768,83 @@ south band, east (under the notch)     FIFO macros as a 2 x 2 block, upper row p
                                        into one horizontal channel holding the FIFO logic. A 60 um gap between
                                        the upper macros brings the ingest bus and ing_clk down from the notch.
 strip under the notch face             ingest port registers, glitch-free mux at the inner corner
-south band, centre                     DFI port registers over the dfi\_ pins, ECC, queue and scheduler
 south band, west                       egress macros in two facing pairs, each pair's pins in one channel that
                                        opens west to the egr\_ pins and east to the ECC decoder
-west, upper part                       address generator, register file under the axi\_ pins, clock and reset
-                                       unit, scan ports
+centre column, x 870 to 1,400 um       DFI port registers over the dfi\_ pins, ECC, queue and scheduler, read
+                                       path, from the south edge up to about 1,450 um
+east of the centre column              address generator (x 1,380 to 1,600 um), between the FIFO channel it
+                                       reads and the queue it writes
+north band, centre                     register file and control under the axi\_ pins (x 750 to 1,180 um), the
+                                       sys_clk and cfg_clk root muxes next to the clock pins
+north-west, above the egress macros    free rows, with 11% of the cell area west of 900 um and above 1,000 um
 =====================================  ==========================================================================
 
-The pins are placed by interface: dfi\_ on the south edge under the centre
-band, egr\_ on the west edge at the egress channels, ing\_ and both sample
-clocks on the two inner faces of the notch with the sample clocks at the
-inner corner, and axi\_, sys_clk, cfg_clk, scan_clk, scan\_ and rst\_ on the
-north segment.
+The cells take about a quarter of the free rows, so at a density of 0.6
+they gather along the data flow from the DFI pins to the FIFO and the
+north pins, and the rows above the egress macros stay mostly free. Two
+other placements were compared. At a density of 0.4 the logic spreads over
+the whole core and the register file and control move under the axi\_ pins
+in the north-west, but the address generator moves east toward the FIFO.
+With the registers of the address generator, register file and clock and
+reset unit held in a region over the north-west (x 20 to 900 um, y 1,000
+to 1,920 um), those registers gather on its east edge at about 850 um and
+their logic stays in the centre column. The figures are given below (slack
+in FUNC_S at the slow corner, from placements made before the extraction
+took the technology's cut resistances, so they compare with each other
+only).
+
+===========================================  ===========  ===========  ===========
+Figure                                       Density 0.6  Density 0.4  Region
+===========================================  ===========  ===========  ===========
+setup slack after detailed placement         +1.22 ns     +0.29 ns     +1.33 ns
+setup slack after the trees and repair       +1.34 ns     +1.11 ns     +1.31 ns
+setup slack at global route                  +1.42 ns     +1.25 ns     +1.41 ns
+global route wire length                     3.88 m       4.11 m       3.92 m
+fullest gcell at global route                117%         106%         117%
+congestion total at global route             8            1            8
+cell area west of 900 um, above 1,000 um     11%          21%          7%
+===========================================  ===========  ===========  ===========
+
+The density stays at 0.6 without a region. Spreading costs 0.2 ns after the
+trees and 6% of wire, and the region gains nothing after the trees. The
+fullest gcell lies in the scheduler, and the detailed route clears it. The
+worst setup path of the routed layout lies inside the scheduler as well
+(Section 4.5), with its registers 140 um apart, so spreading the cells
+cannot shorten it.
+
+Every signal pin is placed by script from ordered lists by interface, at
+computed positions on the track grid of its layer, so the pin order is the
+same in every run. Each bus is in bit order, and the groups follow the data
+flow. The floorplan check holds every pin to its list, side and position.
+The edges are given below.
+
+======================  =======  ==============================================  ======================  ==========
+Edge                    Layer    Ports, in order                                 Span (um)               Pitch (um)
+======================  =======  ==============================================  ======================  ==========
+south                   Metal2   dfi_rddata, dfi_rddata_valid, dfi_rddata_en,    x 844.32 to 1,408.80    3.36
+                                 dfi_init_start, dfi_init_complete, dfi_cke,
+                                 dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n,
+                                 dfi_bank, dfi_address, dfi_wrdata_en,
+                                 dfi_wrdata
+west                    Metal3   egr_data, egr_first, egr_last, egr_valid,       y 745.08 to 833.28      2.52
+                                 egr_ready
+notch south face        Metal2   ing_data, ing_valid, ing_line, ing_frame        x 1,909.92 to 2,073.12  4.80
+notch west face         Metal3   smp_clk_s, smp_clk_w                            y 1,180.20 to 1,195.32  15.12
+north segment           Metal2   AXI4-Lite write address, write data, write      x 429.60 to 895.20      4.80
+                                 response, read address and read data
+                                 channels, each valid and ready ahead of its
+                                 payload
+north segment           Metal2   sys_clk, cfg_clk, scan_clk, rst_sys_n,          x 1,000.80 to 1,101.60  4.80
+                                 rst_cfg_n, rst_ing_n, scan_mode, scan_en,
+                                 scan_in, scan_out
+======================  =======  ==============================================  ======================  ==========
+
+The dfi\_ pins are spread evenly between the egress and FIFO macros, 20 um
+clear of each. The egr\_ pins are centred on the upper egress channel,
+where the stream registers are placed. The axi\_ pins end at 900 um, and
+the clock, reset and scan pins start 100 um east of them. The notch pins
+stand 0.3 um inside the notch faces, because the router's check takes the
+notch for an obstruction and marks a pin on its face as a short.
 
 The FIFO channel holds 128 capture flops, hold cells on 232 live SRAM inputs
 and about 1,000 tie cells (33,000 um\ :sup:`2`) and about 1,500 cells of FIFO
@@ -878,6 +962,18 @@ scan_clk    SHIFT   3.466      0.480      2.124      0.306      1.394      0.208
 ==========  ======  =========  =========  =========  =========  =========  =========
 
 The two ing_clk modes differ by 0.017 ns on the routed layout.
+
+Hold is repaired in every mode at the slow and fast corners, with a margin
+of 0.10 ns after the trees and 0.08 ns at global route. The margin at global
+route covers the step from the routing estimate to extracted wires. That
+step costs most at the SRAM inputs, whose hold time is 0.36 ns at the fast
+corner, where the estimate reads up to 0.15 ns more slack than the
+extracted wires give. An SRAM input under 0.25 ns of hold at global route
+therefore gets a delay cell ahead of it, which leaves the worst hold at
+the fast corner at about +0.05 ns once extracted. Hold repair covers the
+removal checks of the reset synchronizers as well, and a removal check
+still under the margin after the trees gets a delay cell ahead of its
+reset pin.
 
 A 96 MHz clock has phases of 5.208 ns, 8 ps above the 5.2 ns rule. The mux
 passes only whole phases of one source, and during a switch it holds

@@ -21,6 +21,33 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
+# ----------------------------------------------------------------------------
+# Removal checks
+# ----------------------------------------------------------------------------
+
+# Hold repair treats removal checks too, but may leave a few endpoints. A
+# reset released between flops on different leaves of a small tree, as at
+# the glitch-free mux's enables, has read -1 ps once extracted. Any removal
+# check still under the margin in any scene gets a delay cell ahead of its
+# reset pin.
+set removal_cell sg13g2_dlygate4sd3_1
+set delayed {}
+foreach mode $modes {
+  foreach corner $corners {
+    set ends [find_timing_paths -path_delay min -scenes ${mode}_$corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $hold_margin]
+    foreach end $ends {
+      if {[$end check_role] ne "removal"} continue
+      set pin [$end pin]
+      if {[get_full_name $pin] in $delayed} continue
+      insert_buffer -buffer_cell $removal_cell -load_pins $pin -buffer_name removal_delay -net_name removal_delay
+      lappend delayed [get_full_name $pin]
+    }
+  }
+}
+puts "cts repair: [llength $delayed] removal checks under $hold_margin ns given a delay cell"
+foreach pin $delayed { puts "cts repair: delay cell ahead of $pin" }
+
 detailed_placement
 check_placement
 global_connect
@@ -48,6 +75,12 @@ foreach mode $modes {
       puts $channel "$scene [dict get {max setup min hold} $side]\n$text"
       close $channel
     }
-    puts [format "cts repair: %-12s setup %7s ns  hold %7s ns" $scene {*}$worst]
+    set removal -
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
+      if {[$end check_role] ne "removal"} continue
+      set slack [expr {[$end slack] * 1e9}]
+      if {$removal eq "-" || $slack < $removal} { set removal [format %.3f $slack] }
+    }
+    puts [format "cts repair: %-12s setup %7s ns  hold %7s ns  removal %7s ns" $scene {*}$worst $removal]
   }
 }

@@ -12,43 +12,6 @@ set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}
 # ----------------------------------------------------------------------------
 
 if {$step eq "global"} {
-  set block  [ord::get_db_block]
-  set die    [$block getDieArea]
-
-  # Notch pins
-  # The router's check takes the notch for an obstruction and marks every
-  # pin that touches an inner face of the L as a short. Each such pin is
-  # moved 0.3 um into the die, more than the spacing of Metal2 and Metal3.
-  set pin_clearance [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set inner_corners {}
-  foreach point [[$block getDieAreaPolygon] getPoints] {
-    lassign $point x y
-    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-      lappend inner_corners $x $y
-    }
-  }
-  set moved_pins 0
-  foreach {corner_x corner_y} $inner_corners {
-    foreach bterm [$block getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          set shift_x 0
-          set shift_y 0
-          if {[$box yMax] == $corner_y && [$box xMin] >= $corner_x} { set shift_y -$pin_clearance }
-          if {[$box xMax] == $corner_x && [$box yMin] >= $corner_y} { set shift_x -$pin_clearance }
-          if {$shift_x == 0 && $shift_y == 0} continue
-          set layer [$box getTechLayer]
-          set bounds [list [expr {[$box xMin] + $shift_x}] [expr {[$box yMin] + $shift_y}] \
-                           [expr {[$box xMax] + $shift_x}] [expr {[$box yMax] + $shift_y}]]
-          odb::dbBox_destroy $box
-          odb::dbBox_create $bpin $layer {*}$bounds
-          incr moved_pins
-        }
-      }
-    }
-  }
-  puts "route: $moved_pins pins moved off the notch faces"
-
   set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 
   # Metal1 holds the rails and the cells' pins, and Metal3 the access to
@@ -67,7 +30,41 @@ if {$step eq "global"} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup_margin 0.05 -hold_margin 0.03
+  # The hold margin covers the step from routing estimates to extracted
+  # wires. At 0.03 ns an SRAM data input read -1 ps at the fast corner once
+  # extracted.
+  repair_timing -setup_margin 0.05 -hold_margin 0.08
+
+  # SRAM inputs
+  # The routing estimate reads hold into the SRAMs (0.36 ns of hold time at
+  # the fast corner) up to 0.15 ns better than the extracted wires do. Every
+  # macro input still under the wider margin in any scene gets a delay cell
+  # ahead of it, where its setup slack leaves room for one.
+  set macro_hold_margin 0.25
+  set macro_setup_room  1.0
+  set macro_delay_cell  sg13g2_dlygate4sd2_1
+  unset_dont_use $macro_delay_cell
+  set block   [ord::get_db_block]
+  set delayed {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set ends [find_timing_paths -path_delay min -scenes ${mode}_$corner -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $macro_hold_margin]
+      foreach end $ends {
+        set pin  [$end pin]
+        set name [get_full_name $pin]
+        if {$name in $delayed} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {[llength $setup] && [[lindex $setup 0] slack] * 1e9 < $macro_setup_room} continue
+        insert_buffer -buffer_cell $macro_delay_cell -load_pins $pin -buffer_name macro_hold -net_name macro_hold
+        lappend delayed $name
+      }
+    }
+  }
+  puts "route: [llength $delayed] SRAM inputs under $macro_hold_margin ns of hold given a delay cell"
+
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt

@@ -2,9 +2,10 @@
 # check_floorplan.tcl    Placed design against the floorplan and scan plan
 # ============================================================================
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (the placed DEF)
-# and CHECK_FLOW (the flow's folder) set. CHECK_MOVE=macro_in_notch first
-# moves a FIFO macro into the notch, and CHECK_MOVE=scan_break cuts one scan
-# flop out of its chain, to show that the check catches each.
+# and CHECK_FLOW (the flow's folder) set. CHECK_STAGE (placed, cts or routed)
+# picks the utilisation window. CHECK_MOVE=macro_in_notch first moves a FIFO
+# macro into the notch, and CHECK_MOVE=scan_break cuts one scan flop out of
+# its chain, to show that the check catches each.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,15 +18,14 @@ set egress_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 # Targets
 # ----------------------------------------------------------------------------
 
-set utilisation_target    52.0
-set utilisation_below      8.0
-set utilisation_above      2.0
-set channel_least        100.0
-set channel_most         140.0
-set corner_reach         300.0
-set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
-set supply_pin_layer     TopMetal1
-set chip_layer           TopMetal2
+set utilisation_target     52.0
+set utilisation_tolerance   1.0
+set channel_least         100.0
+set channel_most          140.0
+set corner_reach          300.0
+set signal_layers         {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer      TopMetal1
+set chip_layer            TopMetal2
 
 # ----------------------------------------------------------------------------
 # Design
@@ -138,6 +138,8 @@ set core_y2 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
 set notch_area [expr {(double([$die xMax]) - [$die xMin]) * ([$die yMax] - [$die yMin]) - [polygon_area $outline]}]
 set core_area  [expr {(double($core_x2) - $core_x1) * ($core_y2 - $core_y1) - $notch_area}]
 
+# Every instance counts but fill (class CORE SPACER): ties, antenna diodes,
+# hold and clock cells are part of the design's area.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -145,15 +147,27 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# The target holds on the routed layout. Earlier stages are judged against it
+# less the growth that follows them: the trees and their repair, and the
+# repairs and antenna diodes of routing.
+array set stage_growth {
+  placed  0.9
+  cts     0.4
+  routed  0.0
+}
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set stage_target [expr {$utilisation_target - $stage_growth($stage)}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set detail [format "%.1f%% of %.3f mm2 (cells %.3f mm2, macros %.3f mm2), target %.0f%%" $utilisation \
-  [expr {$core_area * $to_um * $to_um / 1e6}] [expr {$cell_area * $to_um * $to_um / 1e6}] \
-  [expr {$macro_area * $to_um * $to_um / 1e6}] $utilisation_target]
-if {$utilisation >= $utilisation_target - $utilisation_below && $utilisation <= $utilisation_target + $utilisation_above} {
+set detail [format "%.2f%% of %.3f mm2 (cells %.3f mm2, macros %.3f mm2), %s window %.1f%% to %.1f%%" \
+  $utilisation [expr {$core_area * $to_um * $to_um / 1e6}] [expr {$cell_area * $to_um * $to_um / 1e6}] \
+  [expr {$macro_area * $to_um * $to_um / 1e6}] $stage \
+  [expr {$stage_target - $utilisation_tolerance}] [expr {$stage_target + $utilisation_tolerance}]]
+if {abs($utilisation - $stage_target) <= $utilisation_tolerance} {
   verdict PASS utilisation $detail
 } else {
   verdict FAIL utilisation $detail
@@ -198,16 +212,20 @@ if {[llength $intruders]} {
 # Pin sides
 # ----------------------------------------------------------------------------
 
+# Notch pins stand up to 1 um inside the notch faces, clear of the
+# router's false shorts there.
+set notch_reach [expr {round(1.0 / $to_um)}]
+
 proc pin_side {port} {
-  global die notch_x notch_y
+  global die notch_x notch_y notch_reach
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   if {$box eq ""} { return unplaced }
   if {[$box yMin] == [$die yMin]} { return south }
   if {[$box xMin] == [$die xMin]} { return west }
   if {[$box xMax] == [$die xMax]} { return east }
   if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} { return notch }
-  if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} { return notch }
+  if {$notch_x - [$box xMax] >= 0 && $notch_x - [$box xMax] <= $notch_reach && [$box yMin] >= $notch_y} { return notch }
+  if {$notch_y - [$box yMax] >= 0 && $notch_y - [$box yMax] <= $notch_reach && [$box xMin] >= $notch_x} { return notch }
   return inside
 }
 
@@ -249,6 +267,68 @@ if {[llength $far]} {
   verdict FAIL notch-corner "[llength $far] notch ports beyond $corner_reach um of the inner corner, such as [lrange $far 0 2]"
 } else {
   verdict PASS notch-corner "every notch port within $corner_reach um of the inner corner"
+}
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# The flow's own pin script gives the ordered lists and positions. Each port
+# must sit at its position on its side and layer, and each edge must hold its
+# ports in the listed order.
+set pin_plan_only 1
+set corner_x [expr {$notch_x * $to_um}]
+set corner_y [expr {$notch_y * $to_um}]
+source $flow_dir/pins.tcl
+unset pin_plan_only
+
+set pin_tolerance [expr {round(0.005 / $to_um)}]
+set off_plan {}
+set edge_order {}
+set planned {}
+foreach entry $pin_plan {
+  lassign $entry name side layer x y width height
+  lappend planned $name
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    lappend off_plan "$name missing"
+    continue
+  }
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  if {$box eq ""} {
+    lappend off_plan "$name unplaced"
+    continue
+  }
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set along [expr {$side in {west notch_west} ? $centre_y : $centre_x}]
+  dict lappend edge_order $side [list $name $along]
+  if {[[$box getTechLayer] getName] ne $layer} {
+    lappend off_plan "$name on [[$box getTechLayer] getName], not $layer"
+  } elseif {abs($centre_x - $x / $to_um) > $pin_tolerance || abs($centre_y - $y / $to_um) > $pin_tolerance} {
+    lappend off_plan [format "%s at (%.3f %.3f), planned (%.3f %.3f) on the %s edge" $name \
+      [expr {$centre_x * $to_um}] [expr {$centre_y * $to_um}] $x $y $side]
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {[$port getName] ni $planned} { lappend off_plan "[$port getName] in no list" }
+}
+set out_of_order {}
+dict for {side pins} $edge_order {
+  set listed [lmap pin $pins { lindex $pin 0 }]
+  set placed [lmap pin [lsort -real -index 1 $pins] { lindex $pin 0 }]
+  if {$listed ne $placed} {
+    set first [lsearch -exact -not [lmap a $listed b $placed { expr {$a eq $b} }] 1]
+    lappend out_of_order "$side edge from [lindex $placed $first], where [lindex $listed $first] is listed"
+  }
+}
+if {[llength $off_plan] || [llength $out_of_order]} {
+  set detail "[llength $off_plan] ports off the plan, such as [lrange $off_plan 0 1]"
+  if {[llength $out_of_order]} { append detail ", and the order broken on the [join $out_of_order {, }]" }
+  verdict FAIL pin-order $detail
+} else {
+  verdict PASS pin-order "[llength $pin_plan] ports in listed order at their scripted positions on [dict size $edge_order] edges"
 }
 
 # ----------------------------------------------------------------------------
@@ -352,13 +432,23 @@ foreach net [$block getNets] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $chip_layer} { lappend wrong "[$net getName] strap on $chip_layer" }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} { lappend wrong "[$net getName] wire above Metal5" }
-    }
+}
+
+# Routed signal wires are read from the DEF's NETS section, because this
+# reader gives no access to a wire's shapes.
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+  if {!$in_nets} continue
+  if {[regexp {^END NETS} $line]} break
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    if {$layer ni $signal_layers} { lappend wrong "$net_name wire on $layer" }
   }
 }
+close $channel
 if {[llength $wrong]} {
   verdict FAIL layers "[llength $wrong] shapes on the wrong layer, such as [lrange $wrong 0 2]"
 } else {
