@@ -147,9 +147,9 @@ flow-timing: $(FLOW_BUILD)/timing_func_s.rpt $(FLOW_BUILD)/timing_func_w.rpt
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow
+FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow CHECK_STAGE=placed
 
-.PHONY: flow-check flow-check-cts flow-check-fault flow-check-scan-fault
+.PHONY: flow-check flow-check-cts flow-check-routed flow-check-fault flow-check-scan-fault
 flow-check: $(FLOW_PLACED)
 	$(FLOW_CHECK_ENV) $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
 	  | tee $(FLOW_BUILD)/check_floorplan.txt
@@ -165,9 +165,15 @@ flow-check-fault: $(FLOW_PLACED)
 
 # The same check on the database after the tree and repair.
 flow-check-cts: $(FLOW_BUILD)/4_cts.odb
-	CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_FLOW=flow $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_FLOW=flow CHECK_STAGE=cts $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_floorplan_cts.txt
 	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_floorplan_cts.txt
+
+# The same check on the final routed DEF, where the utilisation target binds.
+flow-check-routed: $(FLOW_BUILD)/6_final.def
+	CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_floorplan_routed.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_floorplan_routed.txt
 
 # The same check with one scan flop cut out of its chain must fail.
 flow-check-scan-fault: $(FLOW_PLACED)
