@@ -29,7 +29,10 @@ if {$step eq "global"} {
   # Timing repair on the routes
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design
+  # Extracted wires read slower than the routing estimate, and one weak
+  # driver on a 450 um net broke the slow corner's slew limit by 30% once
+  # extracted, so slew and load are repaired with margin.
+  repair_design -slew_margin 30 -cap_margin 20
   # The hold margin covers the step from routing estimates to extracted
   # wires. At 0.03 ns an SRAM data input read -1 ps at the fast corner once
   # extracted.

@@ -153,8 +153,10 @@ if {$kind eq "model"} {
     close $target
   }
 }
-read_sdc $sdc_dir/$mode.sdc
+# The parasitics come first, because the port budgets take their reference
+# pin from the mean clock arrival, which needs the extracted wires.
 read_spef $spef
+read_sdc $sdc_dir/$mode.sdc
 
 # ----------------------------------------------------------------------------
 # Routed timing
