@@ -106,7 +106,8 @@
       "+test=ecc",
       "+test=overflow",
       "+test=frames",
-      "+test=scan"
+      "+test=scan",
+      "+test=stray"
     ]
   },
   "spec": "doc/specification.rst",

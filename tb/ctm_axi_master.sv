@@ -177,6 +177,74 @@ module ctm_axi_master (
   endtask
 
   // --------------------------------------------------------------------------
+  // Second write data offered early; the caller stands at a drive point
+  // --------------------------------------------------------------------------
+  // The data of the first write goes first and its address follows gap
+  // cycles later. The data of the second write is valid from the cycle after
+  // the first data was taken, so it waits on the bus while the first write
+  // is still open.
+
+  task automatic write_data_ahead(input logic [7:0] first_address,
+                                  input logic [31:0] first_data,
+                                  input logic [7:0] second_address,
+                                  input logic [31:0] second_data, input int gap);
+    bit first_data_done;
+    bit first_address_done;
+    bit first_answered;
+    bit second_data_done;
+    bit second_address_done;
+    bit second_answered;
+    int waited;
+    first_data_done     = 1'b0;
+    first_address_done  = 1'b0;
+    first_answered      = 1'b0;
+    second_data_done    = 1'b0;
+    second_address_done = 1'b0;
+    second_answered     = 1'b0;
+    waited              = 0;
+    axi_awaddr          = first_address;
+    axi_wdata           = first_data;
+    axi_wstrb           = 4'hf;
+    axi_wvalid          = 1'b1;
+
+    while (!second_answered) begin
+      @(posedge clk);
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        if (first_data_done)
+          second_data_done = 1'b1;
+        first_data_done = 1'b1;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        if (first_address_done)
+          second_address_done = 1'b1;
+        first_address_done = 1'b1;
+      end
+      if (axi_bready && axi_bvalid === 1'b1) begin
+        if (axi_bresp !== 2'b00)
+          error($sformatf("write answered %b", axi_bresp));
+        if (first_answered)
+          second_answered = 1'b1;
+        first_answered = 1'b1;
+      end
+      if (first_data_done)
+        waited++;
+
+      @(negedge drive_clk);
+      axi_wvalid = !second_data_done;
+      axi_wdata  = first_data_done ? second_data : first_data;
+      axi_awaddr = first_answered ? second_address : first_address;
+      if (!first_address_done)
+        axi_awvalid = first_data_done && waited > gap;
+      else
+        axi_awvalid = first_answered && !second_address_done;
+      axi_bready = first_address_done && !second_answered;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Queued accesses
   // --------------------------------------------------------------------------
   // Tests queue their accesses here and one process carries them out, which

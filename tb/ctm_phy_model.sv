@@ -40,6 +40,16 @@ module ctm_phy_model (
   int gap_slack      = 4;
   int init_delay     = 12;
 
+  // Stray beats
+  // stray_percent is the chance of a stray beat in a cycle with no READ
+  // outstanding. stray_after_reset gives beats on the edges after rst_sys_n
+  // rises, bit i at edge i + 1, and stray_in_reset one beat while it is low.
+  // With keep_in_reset the beats in flight at rst_sys_n are still returned.
+  int        stray_percent     = 0;
+  bit [15:0] stray_after_reset = '0;
+  bit        stray_in_reset    = 1'b0;
+  bit        keep_in_reset     = 1'b0;
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -63,6 +73,11 @@ module ctm_phy_model (
   bit        init_start_last = 1'b0;
   longint    beats_returned = 0;
   bit [31:0] random_state   = 32'h5bd1e995;
+
+  int        beats_expected = 0;
+  int        strays_counted = 0;
+  int        strays_ignored = 0;
+  int        beats_in_reset = 0;
 
   initial begin
     dfi_rddata        = '0;
@@ -104,7 +119,10 @@ module ctm_phy_model (
                         dfi_address, dfi_wrdata_en, dfi_wrdata, dfi_rddata_en,
                         beat_valid, beat_data);
 
-    if (beat_valid && rst_n) begin
+    if (rst_n && dfi_cke === 1'b1 && {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} === 4'b0101)
+      beats_expected += 4;
+
+    if (beat_valid && (rst_n || keep_in_reset)) begin
       return_t entry;
       longint  ready;
       ready = cycle + latency_extra;
@@ -177,30 +195,76 @@ module ctm_phy_model (
   // Read data, driven at the falling edge
   // --------------------------------------------------------------------------
 
+  // A beat driven here is sampled at the next rising edge. A stray beat is
+  // sent only while the PHY owes no beat and no READ is on the command pins,
+  // so that it lies outside every READ as the block counts them.
+
   always @(negedge clk) begin
-    bit send;
-    if (!rst_n) begin
+    bit          send;
+    bit          stray;
+    logic [71:0] noise;
+
+    if (!rst_n && !keep_in_reset) begin
       returns.delete();
       last_ready = cycle;
     end
+    if (!rst_n) begin
+      beats_expected = 0;
+      if (returns.size() == 0)
+        last_ready = cycle;
+    end
+
     send = returns.size() > 0 && returns[0].ready <= cycle;
     if (send && gap_percent > 0 && cycle < returns[0].ready + gap_slack &&
         (next_random() % 100) < gap_percent)
       send = 1'b0;
+
+    stray = 1'b0;
+    if (!send) begin
+      if (!rst_n) begin
+        stray = stray_in_reset && reset_cycles >= 4;
+        if (stray)
+          stray_in_reset = 1'b0;
+      end else if (reset_cycles > 0 || run_cycles < 16) begin
+        stray = stray_after_reset[run_cycles];
+        if (stray)
+          stray_after_reset[run_cycles] = 1'b0;
+      end else if (stray_percent > 0 && beats_expected == 0 && returns.size() == 0 &&
+                   {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} !== 4'b0101) begin
+        stray = (next_random() % 100) < stray_percent;
+      end
+    end
+
+    // A beat of a READ from before rst_sys_n that is still returned after it
+    // is a stray beat as well.
     if (send) begin
       return_t entry;
       entry = returns.pop_front();
       dfi_rddata       <= entry.data;
       dfi_rddata_valid <= 1'b1;
       beats_returned++;
+      if (!rst_n)
+        beats_in_reset++;
+      else if (beats_expected == 0)
+        stray = 1'b1;
+      else
+        beats_expected--;
     end else begin
-      logic [71:0] noise;
       noise[31:0]      = next_random();
       noise[63:32]     = next_random();
       noise[71:64]     = 8'(next_random());
       dfi_rddata       <= noise;
-      dfi_rddata_valid <= 1'b0;
+      dfi_rddata_valid <= stray;
     end
+
+    // The third edge after rst_sys_n rises is the first to sample a beat
+    if (stray) begin
+      if (rst_n && run_cycles >= 2)
+        strays_counted++;
+      else
+        strays_ignored++;
+    end
+
     dfi_init_complete <= init_done;
   end
 

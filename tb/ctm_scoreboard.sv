@@ -43,6 +43,13 @@ module ctm_scoreboard (
   int     reset_tail_lines  = 8;
   int     errors            = 0;
 
+  // Ingest release
+  // Samples at the first release_ignored edges after rst_ing_n rises are not
+  // taken. With rearm_at_release the model takes the first frame after that.
+  int     release_ignored   = 0;
+  bit     rearm_at_release  = 1'b0;
+  int     release_edges     = 0;
+
   int     apertures_closed  = 0;
   int     apertures_output  = 0;
   int     frames_accepted   = 0;
@@ -262,8 +269,16 @@ module ctm_scoreboard (
         lines_cut       = 0;
         lines_damaged   = 0;
         samples_dropped = 0;
-      end else if (ing_valid === 1'b1) begin
-        accept(ing_data, ing_line, ing_frame);
+        release_edges   = 0;
+      end else begin
+        if (release_edges < 1_000_000)
+          release_edges++;
+        if (release_edges == 1 && rearm_at_release) begin
+          arm();
+          rearm_at_release = 1'b0;
+        end
+        if (ing_valid === 1'b1 && release_edges > release_ignored)
+          accept(ing_data, ing_line, ing_frame);
       end
     end
   end

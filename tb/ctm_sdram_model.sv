@@ -124,7 +124,9 @@ module ctm_sdram_model;
   localparam int COVER_ACT_ACT      = 3;
   localparam int COVER_REFRESH_HITS = 4;
   localparam int COVER_WRITE_READ   = 5;
-  localparam int COVER_COUNT        = 6;
+  localparam int COVER_ACT_PRE      = 6;
+  localparam int COVER_ACT_REOPEN   = 7;
+  localparam int COVER_COUNT        = 8;
 
   // A READ counts as a read-out starting right behind its writes when its row
   // was written in the same activation no more than this many cycles before.
@@ -138,7 +140,9 @@ module ctm_sdram_model;
     "READ then WRITE to another bank at CL + 5",
     "ACTIVE then ACTIVE to another bank at t_rrd",
     "refresh with rows open, the same row opened after it",
-    "WRITE then READ of its open row within 256 cycles"
+    "WRITE then READ of its open row within 256 cycles",
+    "ACTIVE then PRECHARGE of its bank at t_ras",
+    "ACTIVE then ACTIVE of its bank at t_rc"
   };
 
   longint last_act_bank    = 0;
@@ -286,6 +290,8 @@ module ctm_sdram_model;
     // Near misses
     if (cycle - pre_at[bank] == rp())
       cover_hits[COVER_PRE_ACT]++;
+    if (cycle - act_at[bank] == rc())
+      cover_hits[COVER_ACT_REOPEN]++;
     if (last_act != NEVER && last_act_bank != bank && cycle - last_act == rrd())
       cover_hits[COVER_ACT_ACT]++;
     if (refresh_reopen[bank] && last_refresh > last_prea && row == refresh_row[bank])
@@ -407,6 +413,8 @@ module ctm_sdram_model;
     if (cycle - last_read_at[bank] < 4)
       error($sformatf("PRECHARGE bank %0d cuts the read burst of cycle %0d", bank,
                       last_read_at[bank]));
+    if (cycle - act_at[bank] == ras())
+      cover_hits[COVER_ACT_PRE]++;
     bank_active[bank] = 1'b0;
     idle_at[bank]     = cycle + rp();
     pre_at[bank]      = cycle;

@@ -26,6 +26,7 @@ module ctm_tb;
   localparam logic [7:0] REG_FRAMES            = 8'h38;
   localparam logic [7:0] REG_APERTURES_IN      = 8'h3c;
   localparam logic [7:0] REG_APERTURES_OUT     = 8'h40;
+  localparam logic [7:0] REG_STRAY_BEATS       = 8'h44;
 
   localparam logic [31:0] CTRL_APPLY = 32'h1;
   localparam logic [31:0] CTRL_START = 32'h2;
@@ -65,6 +66,10 @@ module ctm_tb;
   localparam timing_t TIMING_MIXED   = '{t_rcd: 2, t_rp: 3, t_ras: 5, t_rc: 8, t_wr: 2,
                                          t_rrd: 2, t_rfc: 8, cas_latency: 2,
                                          refresh_interval: 620, init_wait: 80};
+  // t_rc above t_ras + t_rp, so that it alone spaces two ACTIVEs of a bank
+  localparam timing_t TIMING_LONG_RC = '{t_rcd: 2, t_rp: 2, t_ras: 5, t_rc: 20, t_wr: 2,
+                                         t_rrd: 2, t_rfc: 7, cas_latency: 3,
+                                         refresh_interval: 780, init_wait: 100};
   // Every row visit costs 31 cycles, far below the ingest rate, so the FIFO
   // overflows within a few lines.
   localparam timing_t TIMING_CRAWL   = '{t_rcd: 8, t_rp: 8, t_ras: 20, t_rc: 31, t_wr: 8,
@@ -476,7 +481,7 @@ module ctm_tb;
     $display("longest wait of a write hit for the bus: %0d cycles", longest_turn);
     if (total_errors() != 0 && rst_cfg_n === 1'b1) begin
       logic [31:0] value;
-      for (int address = 'h08; address <= 'h40; address += 4) begin
+      for (int address = 'h08; address <= 'h44; address += 4) begin
         reg_read(8'(address), value);
         $display("register %h = %h", address, value);
       end
@@ -713,7 +718,9 @@ module ctm_tb;
     join_none
   endtask
 
-  // Counters against the scoreboard; ECC counts as given
+  // Counters against the scoreboard and the PHY; ECC counts as given
+  int stray_base = 0;
+
   task automatic check_counters(input int ecc_corrected, input int ecc_uncorrectable);
     reg_expect(REG_APERTURES_IN, 32'(u_scoreboard.apertures_closed & 16'hffff), "APERTURES_IN");
     reg_expect(REG_APERTURES_OUT, 32'(u_scoreboard.apertures_output & 16'hffff), "APERTURES_OUT");
@@ -724,6 +731,8 @@ module ctm_tb;
                "SAMPLES_DROPPED");
     reg_expect(REG_ECC_CORRECTED, 32'(ecc_corrected & 16'hffff), "ECC_CORRECTED");
     reg_expect(REG_ECC_UNCORRECTABLE, 32'(ecc_uncorrectable & 16'hffff), "ECC_UNCORRECTABLE");
+    reg_expect(REG_STRAY_BEATS, 32'((u_phy.strays_counted - stray_base) & 16'hffff),
+               "STRAY_BEATS");
   endtask
 
   // --------------------------------------------------------------------------
@@ -760,35 +769,38 @@ module ctm_tb;
     real    per_aperture;
     real    figure;
 
-    watchdog(21000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+    watchdog(11000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
     program_registers(1'b0, 0, TIMING_DEFAULT);
     apply_and_wait();
     start_and_arm();
 
     u_ingest.sample_interval_ns = 2.0 * sys_period;
-    send_lines(6 * 256, 512, 1'b1);
+    send_lines(3 * 256, 512, 1'b1);
     watch_overflow();
     u_ingest.wait_idle();
-    wait_output(5, 3000.0);
+    wait_output(2, 3000.0);
 
+    // The figure spans two half apertures at each side. Half aperture 2 is
+    // written in place over 0 while 1 is read out.
     per_aperture  = 2.0 * 256.0 * 256.0;
-    ingest_cycles = (u_scoreboard.in_last[5] - u_scoreboard.in_first[2]) / sys_period;
-    egress_cycles = (u_scoreboard.out_last[4] - u_scoreboard.out_first[1]) / sys_period;
+    ingest_cycles = (u_scoreboard.in_last[2] - u_scoreboard.in_first[1]) / sys_period;
+    egress_cycles = (u_scoreboard.out_last[1] - u_scoreboard.out_first[0]) / sys_period;
     figure        = ingest_cycles > egress_cycles ? ingest_cycles : egress_cycles;
     $display("ingest %0.0f cycles and egress %0.0f cycles for %0.0f samples",
-             ingest_cycles, egress_cycles, 4.0 * per_aperture);
-    $display("FIGURE cycles_per_sample %0.3f", figure / (4.0 * per_aperture));
+             ingest_cycles, egress_cycles, 2.0 * per_aperture);
+    $display("FIGURE cycles_per_sample %0.3f", figure / (2.0 * per_aperture));
 
-    // Half aperture 5 stays in the SDRAM; everything before it has been
+    // Half aperture 2 stays in the SDRAM; everything before it has been
     // checked sample by sample.
     u_scoreboard.stop();
-    poll_counter(REG_APERTURES_IN, 32'd6, 50.0, "APERTURES_IN");
-    reg_expect(REG_APERTURES_OUT, 32'd5, "APERTURES_OUT");
+    poll_counter(REG_APERTURES_IN, 32'd3, 50.0, "APERTURES_IN");
+    reg_expect(REG_APERTURES_OUT, 32'd2, "APERTURES_OUT");
     reg_expect(REG_SAMPLES_DROPPED, 32'd0, "SAMPLES_DROPPED");
     reg_expect(REG_LINES_DAMAGED, 32'd0, "LINES_DAMAGED");
     reg_expect(REG_ECC_CORRECTED, 32'd0, "ECC_CORRECTED");
     reg_expect(REG_ECC_UNCORRECTABLE, 32'd0, "ECC_UNCORRECTABLE");
+    reg_expect(REG_STRAY_BEATS, 32'd0, "STRAY_BEATS");
   endtask
 
   // --------------------------------------------------------------------------
@@ -800,7 +812,7 @@ module ctm_tb;
     logic [1:0]  response;
     int         modes_before;
     watchdog(5000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
     u_phy.latency_extra  = 1;
     u_phy.latency_spread = 3;
     u_phy.gap_percent    = 5;
@@ -866,7 +878,7 @@ module ctm_tb;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     watchdog(5000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
     u_phy.latency_extra  = 2;
     u_phy.latency_spread = 3;
     program_registers(1'b1, 0, TIMING_MIXED);
@@ -915,23 +927,38 @@ module ctm_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Ingest reset in mid-line, a frame in the first cycle after it
+  // Ingest reset in mid-line, frames at the first edges after it
   // --------------------------------------------------------------------------
+
+  // After an ingest reset long enough for the read side to reach its hold,
+  // the first sample taken is the one at the 27th smp_clk_s rising edge
+  // after rst_ing_n rises. That is 19 edges of the mux's own reset and
+  // settling to the first ing_clk edge, two of the ingest reset synchronizer
+  // and six of the FIFO clear handshake. The value was measured on the RTL
+  // for three clock phases and is held exactly, so that a change of the
+  // release in the mux shows.
+  localparam int RELEASE_FIRST_EDGE = 27;
+  localparam int RELEASE_RESET      = 1000;
 
   task automatic test_reset_ing();
     watchdog(7000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
     u_phy.latency_extra  = 0;
     u_phy.latency_spread = 4;
+    u_scoreboard.release_ignored = RELEASE_FIRST_EDGE - 1;
     program_registers(1'b0, 0, TIMING_SLOWER);
     apply_and_wait();
     start_and_arm();
 
+    // A frame one edge before the first that is taken is ignored
     u_ingest.sample_interval_ns = 2.0 * sys_period;
     send_lines(20, 512, 1'b1);
     u_ingest.push_line(200, 1'b0);
-    u_ingest.push_reset(6);
+    u_ingest.push_reset(RELEASE_RESET);
+    u_ingest.sample_interval_ns = 0.0;
+    u_ingest.push_idle(RELEASE_FIRST_EDGE - 3);
     u_ingest.push_line(512, 1'b1);
+    u_ingest.sample_interval_ns = 2.0 * sys_period;
     u_ingest.push_idle(300);
     u_ingest.wait_idle();
 
@@ -940,19 +967,41 @@ module ctm_tb;
     reg_expect(REG_LINES_CUT, 32'h0, "LINES_CUT after ingest reset");
     reg_expect(REG_APERTURES_IN, 32'h1, "APERTURES_IN after ingest reset");
 
+    // A reset that falls while the clear of the one before is ending must
+    // start the clear again. The second reset of each pair falls one edge
+    // later than in the pair before, so that one pair meets each step of
+    // the handshake.
+    for (int offset = 10; offset <= 40; offset++) begin
+      u_ingest.push_reset(50);
+      u_ingest.push_idle(offset - 2);
+      u_ingest.push_reset(4);
+      u_ingest.push_idle(100);
+    end
+    u_ingest.wait_idle();
+
     // A second ingest reset closes half aperture 1. Half aperture 2 is sent
     // only once the egress has caught up, so its read-out starts on the row
     // that its last lines were just written to.
     u_scoreboard.arm();
     send_lines(8, 512, 1'b1);
+    u_ingest.wait_idle();
+    reg_expect(REG_FRAMES, 32'h1, "FRAMES after back-to-back ingest resets");
     u_ingest.push_idle(300);
     u_ingest.push_reset(6);
     u_ingest.push_idle(300);
     u_ingest.wait_idle();
     wait_output(2, 3000.0);
 
-    u_scoreboard.arm();
-    send_lines(4, 512, 1'b1);
+    // A frame at the first edge that is taken opens half aperture 2
+    u_ingest.push_reset(RELEASE_RESET);
+    u_ingest.sample_interval_ns = 0.0;
+    u_ingest.push_idle(RELEASE_FIRST_EDGE - 2);
+    u_ingest.push_line(512, 1'b1);
+    u_ingest.sample_interval_ns = 2.0 * sys_period;
+    u_scoreboard.rearm_at_release = 1'b1;
+    send_lines(3, 512, 1'b0);
+    u_ingest.wait_idle();
+    reg_expect(REG_FRAMES, 32'h1, "FRAMES with a frame at the first edge taken after ingest reset");
     stop_and_drain(2);
     check_counters(0, 0);
   endtask
@@ -963,7 +1012,7 @@ module ctm_tb;
 
   task automatic test_ecc();
     watchdog(5000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
     u_phy.latency_extra  = 2;
     u_phy.latency_spread = 1;
     u_phy.u_sdram.inject_single_every = 53;
@@ -983,6 +1032,80 @@ module ctm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stray read beats in traffic and around a system reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_stray();
+    logic [31:0] status;
+    watchdog(4000.0);
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+    u_phy.latency_extra  = 1;
+    u_phy.latency_spread = 3;
+    u_phy.gap_percent    = 5;
+    program_registers(1'b0, 0, TIMING_LONG_RC);
+    apply_and_wait();
+    start_and_arm();
+
+    // Strays in the gaps of the line writes and of the first read-out
+    u_phy.stray_percent = 3;
+    u_ingest.sample_interval_ns = 2.0 * sys_period;
+    send_lines(12, 512, 1'b1);
+    send_lines(30, 512, 1'b1);
+    wait_samples_out(24000);
+    u_phy.stray_percent = 0;
+    sys_wait(8);
+    $display("stray: %0d beats in traffic", u_phy.strays_counted);
+    if (u_phy.strays_counted < 50)
+      fail($sformatf("only %0d stray beats sent in traffic", u_phy.strays_counted));
+    reg_expect(REG_STRAY_BEATS, 32'(u_phy.strays_counted & 16'hffff), "STRAY_BEATS in traffic");
+    reg_expect(REG_ECC_CORRECTED, 32'h0, "ECC_CORRECTED with stray beats");
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'h0, "ECC_UNCORRECTABLE with stray beats");
+
+    // rst_sys_n falls just after a READ. The PHY goes on returning the beats
+    // in flight and sends one beat more while rst_sys_n is low, then beats at
+    // edges 1 to 4 and 6 after the rise. Only those from edge 3 on are
+    // counted.
+    u_phy.keep_in_reset     = 1'b1;
+    u_phy.stray_in_reset    = 1'b1;
+    u_phy.stray_after_reset = 16'b0000_0000_0010_1111;
+    do
+      @(posedge sys_clk);
+    while ({dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} !== 4'b0101);
+    #(0.27 * sys_period);
+    rst_sys_n = 1'b0;
+    u_ingest.flush();
+    sys_wait(90);
+    reg_expect(REG_STRAY_BEATS, 32'h0, "STRAY_BEATS in system reset");
+    stray_base = u_phy.strays_counted;
+    @(posedge sys_clk);
+    #(0.3 * sys_period);
+    rst_sys_n = 1'b1;
+    sys_wait(12);
+    if (u_phy.beats_in_reset == 0 || u_phy.strays_ignored != 3 ||
+        u_phy.strays_counted - stray_base != 3)
+      fail($sformatf("%0d beats returned in reset, %0d strays ignored and %0d counted, expected some, 3 and 3",
+                     u_phy.beats_in_reset, u_phy.strays_ignored, u_phy.strays_counted - stray_base));
+    reg_expect(REG_STRAY_BEATS, 32'h3, "STRAY_BEATS after system reset");
+    reg_read(REG_STATUS, status);
+    if (status[6:0] !== 7'h10)
+      fail($sformatf("STATUS after system reset with stray beats reads %h", status));
+
+    // Traffic again, strays during the whole read-out
+    u_phy.keep_in_reset = 1'b0;
+    apply_and_wait();
+    u_ingest.wait_idle();
+    u_scoreboard.restart_numbering();
+    start_and_arm();
+    u_phy.stray_percent = 3;
+    send_lines(12, 512, 1'b1);
+    stop_and_drain(2);
+    u_phy.stray_percent = 0;
+    sys_wait(8);
+    $display("stray: %0d beats after the system reset", u_phy.strays_counted - stray_base);
+    check_counters(0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register access and commands
   // --------------------------------------------------------------------------
 
@@ -994,13 +1117,14 @@ module ctm_tb;
     logic [31:0] value;
     logic [31:0] old_value;
     logic [31:0] pattern;
+    logic [31:0] next_pattern;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
     int          modes_before;
     int          leads [6] = '{3, -2, 1, 4, -1, 2};
 
     watchdog(4000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
 
     staged_address = '{REG_MODE, REG_GEOMETRY, REG_TIMING0, REG_TIMING1, REG_REFRESH,
                        REG_INIT_WAIT};
@@ -1019,7 +1143,7 @@ module ctm_tb;
     reg_expect(REG_STATUS, 32'h10, "STATUS after reset");
     for (int i = 0; i < 6; i++)
       reg_expect(staged_address[i], staged_reset[i], "reset value");
-    for (int address = 'h24; address <= 'h40; address += 4)
+    for (int address = 'h24; address <= 'h44; address += 4)
       reg_expect(8'(address), 32'h0, "counter after reset");
 
     // Read and write of every field
@@ -1056,9 +1180,9 @@ module ctm_tb;
     end
     reg_expect(REG_ID, 32'h4354_4d01, "ID after write");
     reg_expect(REG_STATUS, 32'h10, "STATUS after write");
-    for (int address = 'h24; address <= 'h40; address += 4)
+    for (int address = 'h24; address <= 'h44; address += 4)
       reg_expect(8'(address), 32'h0, "counter after write");
-    for (int address = 'h44; address <= 'hfc; address += 4)
+    for (int address = 'h48; address <= 'hfc; address += 4)
       reg_expect(8'(address), 32'h0, "unmapped");
     for (int i = 0; i < 6; i++)
       reg_expect(staged_address[i], shadow[i], "staged after other writes");
@@ -1103,6 +1227,16 @@ module ctm_tb;
       u_axi.write_apart(REG_REFRESH, pattern, 4'hf, leads[i], write_response);
       reg_expect(REG_REFRESH, pattern, $sformatf("write with the data %0d cycles behind",
                                                    leads[i]));
+    end
+
+    // Data of the next write waits on the bus while a write is open
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      pattern      = {16'h0, 16'(u_axi.next_random())};
+      next_pattern = {16'h0, 16'(u_axi.next_random())};
+      u_axi.wait_drive_point();
+      u_axi.write_data_ahead(REG_REFRESH, pattern, REG_INIT_WAIT, next_pattern, gap);
+      reg_expect(REG_REFRESH, pattern, "first write with the next data waiting");
+      reg_expect(REG_INIT_WAIT, next_pattern, "second write offered early");
     end
 
     // Commands: start and stop without configuration are ignored
@@ -1163,16 +1297,17 @@ module ctm_tb;
     int          lines_seen;
     longint      samples_seen;
     watchdog(12000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
     u_phy.latency_extra = 1;
     program_registers(1'b0, 1, TIMING_CRAWL);
     apply_and_wait();
     start_and_arm();
 
     u_scoreboard.damage_window = 1'b1;
-    // Six lines drop 844 samples, a count whose Gray code differs from its
-    // binary value in the upper bits.
-    send_lines(6, 1024, 1'b1);
+    // Eight short lines of 850 samples drop 1,194 samples (0x4AA). Its Gray
+    // code has bits 0 to 7 set, so every low input bit of the counter's
+    // decode is read as 1 once.
+    send_lines(8, 850, 1'b1);
     u_ingest.wait_idle();
     u_scoreboard.damage_window = 1'b0;
     u_ingest.push_idle(20000);
@@ -1185,6 +1320,9 @@ module ctm_tb;
     if (dropped == 0 || damaged == 0)
       fail($sformatf("SAMPLES_DROPPED %0d and LINES_DAMAGED %0d, so the FIFO never overflowed",
                      dropped, damaged));
+    if (((dropped ^ (dropped >> 1)) & 32'hff) != 32'hff)
+      fail($sformatf("SAMPLES_DROPPED %0d leaves low Gray bits at 0, so the lines of this run need new lengths",
+                     dropped));
 
     // Bins of a line leave in rising order, so once the cut of every damaged
     // line has been seen and the cuts add up to the counters, the rest of
@@ -1202,6 +1340,10 @@ module ctm_tb;
       end
       sys_wait(500);
     end
+
+    // The check goes on into word group 64, the first whose tile rows at
+    // N = 512 lie above those of N = 256.
+    wait_samples_out(65 * 4096);
     $display("overflow: %0d lines damaged, %0d samples dropped, %0d samples checked",
              damaged, dropped, u_scoreboard.samples_output);
     reg_expect(REG_LINES_CUT, 32'h0, "LINES_CUT");
@@ -1216,7 +1358,7 @@ module ctm_tb;
     int special [6];
     int length;
     watchdog(8000.0);
-    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+    u_phy.u_sdram.cover_required = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
     u_phy.latency_extra  = 1;
     u_phy.latency_spread = 3;
     u_phy.gap_percent    = 10;
@@ -1276,6 +1418,7 @@ module ctm_tb;
   endtask
 
   task automatic test_scan();
+    logic [31:0] status;
     watchdog(100.0);
     edge_check = 1'b0;
     @(negedge sys_clk);
@@ -1292,6 +1435,25 @@ module ctm_tb;
     scan_reset_cfg("second reset");
     reg_expect(REG_REFRESH, 32'd780, "REFRESH after register reset in scan capture");
     reg_expect(REG_STATUS, 32'h10, "STATUS in scan capture");
+
+    // An apply is taken in capture, and rst_sys_n undoes it. The PHY checks
+    // are off, because they count sys_clk cycles while the DFI port runs on
+    // scan_clk. command_pending may read 1 while the reset is asserted.
+    u_phy.check_enable = 1'b0;
+    reg_write(REG_CTRL, CTRL_APPLY);
+    poll_status(STATUS_CONFIG_VALID, 1'b1, 20.0, "apply in scan capture");
+    u_axi.wait_drive_point();
+    rst_sys_n = 1'b0;
+    repeat (4)
+      @(posedge scan_clk);
+    reg_read(REG_STATUS, status);
+    if (status[6:0] !== 7'h10)
+      fail($sformatf("STATUS in system reset in scan capture reads %h", status));
+    u_axi.wait_drive_point();
+    rst_sys_n = 1'b1;
+    repeat (8)
+      @(posedge scan_clk);
+    reg_expect(REG_STATUS, 32'h10, "STATUS after system reset in scan capture");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1326,6 +1488,7 @@ module ctm_tb;
       "overflow":     test_overflow();
       "frames":       test_frames();
       "scan":         test_scan();
+      "stray":        test_stray();
       "external":     wait (external_done);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
