@@ -18,9 +18,11 @@ array set insertion_target {
   ing  3.0
 }
 array set domain_clock {
-  sys  sys_clk
-  cfg  cfg_clk
-  ing  ing_clk
+  sys    sys_clk
+  cfg    cfg_clk
+  ing    ing_clk
+  strip  smp_clk_s
+  wide   smp_clk_w
 }
 
 set chain_cell   sg13g2_inv_2
@@ -95,7 +97,7 @@ proc clock_figures {} {
   # In shift every domain runs on scan_clk, and its sinks are those of its
   # own clock in function.
   global domain_clock
-  foreach domain {sys cfg ing} {
+  foreach domain {sys cfg ing strip wide} {
     set times {}
     foreach pin $::sinks_of($domain_clock($domain)) {
       set time [rising_arrival shift_slow scan_clk $pin]
@@ -211,7 +213,7 @@ set_thread_count $::env(ROUTE_THREADS)
 extract_slow
 set before [clock_figures]
 set figures $before
-array set added_pairs {sys 0 cfg 0 ing 0}
+array set added_pairs {sys 0 cfg 0 ing 0 strip 0 wide 0}
 array set removed_pairs {sys_scan 0 cfg_scan 0 ing_scan 0}
 
 # ----------------------------------------------------------------------------
@@ -249,6 +251,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts [format "clock eco: round %d %-3s shift mean %.3f ns, branch pairs of %.3f ns, change %+d" \
       $round $domain $shift_now $delay [expr {-$cut}]]
     if {$cut > 0} { dict set trim ${domain}_scan $cut }
+  }
+
+  # The glitch-free mux's own flops have no functional target. Their chains
+  # stand behind the sample clock roots' shift-mode muxes, and the routed
+  # wires leave them early in shift, so they take pairs up to the mean of all
+  # scan_clk sinks.
+  foreach domain {strip wide} {
+    set shift_now [dict get $figures shift_slow $domain]
+    set delay [pair_delay $domain shift_slow scan_clk]
+    set change [expr {round(($shift_all - $shift_now) / $delay)}]
+    puts [format "clock eco: round %d %-5s shift mean %.3f ns, pairs of %.3f ns, change %+d" \
+      $round $domain $shift_now $delay $change]
+    if {$change > 0} { dict set plan $domain $change }
   }
   if {![dict size $plan] && ![dict size $trim]} break
 
@@ -338,6 +353,10 @@ foreach {scene clock domain} {
 foreach domain {sys cfg ing} {
   puts [format "clock eco: %-8s %-6s %6s %10.3f %10.3f %10s %10s" $domain_clock($domain) shift \
     [format %+d [expr {-$removed_pairs(${domain}_scan)}]] [dict get $before shift_slow $domain] [dict get $figures shift_slow $domain] - -]
+}
+foreach domain {strip wide} {
+  puts [format "clock eco: %-8s %-6s %6s %10.3f %10.3f %10s %10s" $domain_clock($domain) shift \
+    +$added_pairs($domain) [dict get $before shift_slow $domain] [dict get $figures shift_slow $domain] - -]
 }
 puts "clock eco: $antenna_count antenna violations, [expr {$drc_count ? "router violations left" : "0 router violations"}]"
 if {$antenna_count || $drc_count} { error "clock eco: violations left" }
