@@ -55,9 +55,10 @@ The findings of the first review are listed below.
      - Switch from wide to strip with the select changing at 20 ns. ing_clk
        is high from 41.67 to 51.67 ns, then low for 0.42 ns.
      - serious
-     - Cross-coupled glitch-free mux, each enable waiting for the other
-       side's to fall, with its flops reset through synchronizers on each
-       sample clock.
+     - Glitch-free mux, each side enabling its gate only once the other's
+       is closed, with its flops reset through synchronizers on each sample
+       clock. The cross-coupled form was replaced by a single ownership
+       token after case L1.
      - mux test in both directions over a sweep of phase offsets
    * - R5
      - Write pointer 1000, read pointer 990, rst_ing_n alone. The Gray value
@@ -183,3 +184,89 @@ way. The four findings are listed below.
        0, and nothing is accepted until a new apply. rst_ing_n does not
        touch them.
      - reset_sys and reset_ing, each with a geometry other than the default
+
+3. Review of the signed-off layout
+==================================
+
+The routed layout that first passed sign-off was reviewed as a whole: the
+documents, the constraints, the flow scripts, the run records, the layout
+and congestion pictures and the worst paths. The six findings are listed
+below. The first two changed the RTL after its freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - rst_sys_n asserted 8 to 24 ns before the release of rst_ing_n while
+       the mux switches to wide. Each side samples the select on its own,
+       the strip side sees strip and the wide side still sees wide, and
+       both gates open for 16.4 ns. ing_clk carries the OR of the two
+       sample clocks, with a low phase of 0.779 ns.
+     - high
+     - One ownership token. The strip side holds it after reset and is the
+       only side that reads the select. It grants the token a cycle after
+       its own gate has closed, and takes it back only after the wide side
+       has acknowledged and withdrawn. The recovery from a stopped sample
+       clock (both resets, the stopped clock resting low) is specified.
+     - mux test: 354 cases, with rst_sys_n swept from 60 ns before to
+       160 ns after the release of rst_ing_n in both directions and 14
+       stopped-clock recoveries. The overlap check fails in 9 cases on the
+       old RTL.
+   * - L2
+     - One read beat from the PHY with no READ outstanding, or one in
+       flight at rst_sys_n. It is written at a stale tag and pops the tag
+       FIFO early, so every later tile is misplaced until the next reset.
+     - medium
+     - A beat is taken only while a READ is outstanding. Any other beat is
+       dropped without touching the tag FIFO and counted in the new
+       register STRAY_BEATS (0x44).
+     - stray (mid-traffic, during and after rst_sys_n), reference model
+       with its stray fault case
+   * - L3
+     - Sign-off's worst hold slack was +12 ps at the fast corner, and the
+       hand-off views' own timing read -1 ps, so a chip timed flat with
+       the handed SPEF would show a miss. The flow extracted with cut
+       resistances a tenth of the technology's, read the constraints
+       before the parasitics, and repaired hold at global route with a
+       30 ps margin, which the SRAM inputs lost once extracted.
+     - medium
+     - The extraction takes the technology's cut resistances, every view
+       is written in a session of one mode and one corner with the
+       parasitics read first, hold is repaired with a margin of 80 ps at
+       global route, and every SRAM input under 250 ps of hold there gets
+       a delay cell. A removal check still under the margin after the
+       trees gets a delay cell ahead of its reset pin.
+     - sign-off slack and the views' own timing in every mode at both
+       corners (run of record)
+   * - L4
+     - Four mutants survived and 26 of 30 was exactly the bar, so an
+       edit that moved the draw could fail the check.
+     - medium
+     - A test for each survivor where its effect reaches a port, and a
+       second draw answered the same way. The design was not changed.
+     - the bench runs, mutant draws with the default seed and seed 2
+   * - L5
+     - The floorplan check accepted 44% to 54% against the 52% target.
+       The plan put the address generator, register file and clock unit in
+       the west upper part, but the layout had all logic in one central
+       column and the axi\_ pins packed at 850 to 900 um.
+     - medium
+     - Utilisation is held to 52% +- 1 point on the routed layout. Pins
+       are placed by script from ordered lists. The specification
+       (Section 6.2) describes the placement as built, after two other
+       placements gained nothing after the trees.
+     - floorplan check on the routed layout (fails on an outline 200 um
+       wider), pin-order item (fails on two swapped pins)
+   * - L6
+     - A pending row stood for the cell limit of the locked limits, under
+       which nothing failed.
+     - low
+     - Row removed. The size target is the logic cell count against about
+       31,000.
+     - sign-off run of record
