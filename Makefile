@@ -14,7 +14,7 @@ $(shell mkdir -p build)
 include tools/flow.mk
 include tools/route.mk
 
-.PHONY: all ci bench early model mux xreset long scan-flush clock-report-routed signoff signoff-run signoff-scripts clean
+.PHONY: all ci bench early model mux xreset long scan-flush integration clock-report-routed signoff signoff-run signoff-scripts clean
 
 all: flow-place
 
@@ -53,7 +53,7 @@ long:
 # The whole layout to GDS and the hand-off views, the sign-off command in
 # every mode, then the project's own scripts. Every script runs even when an
 # earlier one fails, and the target fails at the end if any did.
-SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long
+SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
 signoff: route views
 	$(MAKE) -k signoff-run signoff-scripts
@@ -69,6 +69,11 @@ signoff-scripts:
 
 scan-flush: views
 	tests/scan/run.sh $(VIEWS)/$(FLOW_TOP).v
+
+# The hand-off SDCs against the project's, and a small top that reads the
+# hand-off views, with the sign-off command's parasitics where a run left them.
+integration: views
+	tests/integration/run.sh $(VIEWS) $(wildcard $(SIGNOFF_OUT)/full/parasitics)
 
 # The clock targets on the routed layout, with extracted wires at each corner.
 clock-report-routed: $(FLOW_BUILD)/6_final.def $(foreach corner,slow typ fast,$(VIEWS)/$(FLOW_TOP)_$(corner).spef)
