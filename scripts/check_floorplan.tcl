@@ -4,8 +4,9 @@
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (the placed DEF)
 # and CHECK_FLOW (the flow's folder) set. CHECK_STAGE (placed, cts or routed)
 # picks the utilisation window. CHECK_MOVE=macro_in_notch first moves a FIFO
-# macro into the notch, and CHECK_MOVE=scan_break cuts one scan flop out of
-# its chain, to show that the check catches each.
+# macro into the notch, CHECK_MOVE=scan_break cuts one scan flop out of its
+# chain, and CHECK_MOVE=pin_swap swaps two pins, to show that the check
+# catches each.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -281,6 +282,20 @@ set corner_x [expr {$notch_x * $to_um}]
 set corner_y [expr {$notch_y * $to_um}]
 source $flow_dir/pins.tcl
 unset pin_plan_only
+
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "pin_swap"} {
+  set swapped {}
+  foreach name {dfi_wrdata[3] dfi_wrdata[4]} {
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    lappend swapped [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_destroy $box
+  }
+  lassign $swapped first second
+  odb::dbBox_create [lindex $first 0] {*}[lrange $second 1 end]
+  odb::dbBox_create [lindex $second 0] {*}[lrange $first 1 end]
+  puts "swapped the pins of dfi_wrdata\[3\] and dfi_wrdata\[4\]"
+}
 
 set pin_tolerance [expr {round(0.005 / $to_um)}]
 set off_plan {}
