@@ -149,7 +149,7 @@ flow-timing: $(FLOW_BUILD)/timing_func_s.rpt $(FLOW_BUILD)/timing_func_w.rpt
 
 FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow CHECK_STAGE=placed
 
-.PHONY: flow-check flow-check-cts flow-check-routed flow-check-fault flow-check-scan-fault
+.PHONY: flow-check flow-check-cts flow-check-routed flow-check-fault flow-check-pin-fault flow-check-scan-fault
 flow-check: $(FLOW_PLACED)
 	$(FLOW_CHECK_ENV) $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
 	  | tee $(FLOW_BUILD)/check_floorplan.txt
@@ -174,6 +174,14 @@ flow-check-routed: $(FLOW_BUILD)/6_final.def
 	CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_floorplan_routed.txt
 	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_floorplan_routed.txt
+
+# The same check with two pins swapped must fail.
+flow-check-pin-fault: $(FLOW_PLACED)
+	$(FLOW_CHECK_ENV) CHECK_MOVE="pin_swap" $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(FLOW_BUILD)/check_pin_fault.txt
+	@grep -q '^FAIL pin-order' $(FLOW_BUILD)/check_pin_fault.txt
+	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(FLOW_BUILD)/check_pin_fault.txt
+	@echo "floorplan check failed on the swapped pins, as it must"
 
 # The same check with one scan flop cut out of its chain must fail.
 flow-check-scan-fault: $(FLOW_PLACED)
@@ -265,4 +273,4 @@ $(FLOW_BUILD)/3_2_detail_place.v: $(FLOW_PLACED)
 # ----------------------------------------------------------------------------
 
 .PHONY: flow-ci
-flow-ci: flow-gates flow-timing flow-check flow-check-fault flow-check-scan-fault flow-equiv
+flow-ci: flow-gates flow-timing flow-check flow-check-fault flow-check-pin-fault flow-check-scan-fault flow-equiv
