@@ -344,13 +344,15 @@ data cycles. The workload figure measures whether they do.
 The testbench measures the figure in the workload run: N = 256, refresh at
 the default interval, default timing, the ingest in strip mode offered one
 sample every two sys_clk cycles on average (lines of 2N samples back to
-back, frames of six half apertures), and the egress always ready. The
-ingest figure is the number of sys_clk cycles from the first sample of half
-aperture 2 to the last sample of half aperture 5 taken at the ingest,
-divided by the samples in them. The egress figure is the number of cycles
-from the first to the last output sample of half apertures 1 to 4, divided
-by the samples in them. Each figure is taken from the difference of the two
-sample times. The run ends after the output of half aperture 4. The bench
+back, three half apertures), and the egress always ready. Half aperture 2
+is written in place over half aperture 0 while half aperture 1 is read
+out. The ingest figure is the number of sys_clk cycles from the first
+sample of half aperture 1 to the last sample of half aperture 2 taken at
+the ingest, divided by the samples in them. The egress figure is the number
+of cycles from the first to the last output sample of half apertures 0 and
+1, divided by the samples in them. Each figure is taken from the difference
+of the two sample times. The run ends after the output of half aperture 1,
+and covers more than 1,000 refreshes. The bench
 prints ``FIGURE cycles_per_sample X`` with X the larger of the two, to three
 decimals, and fails on any lost, duplicated or wrong sample. The limit is
 2.0, and the workload run measured 2.000 at QUEUE_DEPTH = 37. Where a run
