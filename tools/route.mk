@@ -59,14 +59,27 @@ $(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
 	@grep '^clock eco:' $(FLOW_BUILD)/5_3_clock_eco.log | tail -10
 
 # ----------------------------------------------------------------------------
+# Slew and load repair on extracted wires
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/repair_eco.sig: $(FLOW_BUILD)/5_3_clock_eco.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/eco_repair.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_4_repair.odb: $(FLOW_BUILD)/repair_eco.sig
+	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_3_clock_eco.odb \
+	  $(FLOW_PNR) -exit flow/eco_repair.tcl > $(FLOW_BUILD)/5_4_repair.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_4_repair.log; exit 1; }
+	@grep '^repair eco:' $(FLOW_BUILD)/5_4_repair.log
+
+# ----------------------------------------------------------------------------
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/finish.sig: $(FLOW_BUILD)/5_3_clock_eco.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/finish.tcl,$(FLOW_THREADS))
+$(FLOW_BUILD)/finish.sig: $(FLOW_BUILD)/5_4_repair.odb flow-force
+	$(call flow_signature,$(FLOW_BUILD)/5_4_repair.odb $(FLOW_SCRIPTS) flow/finish.tcl,$(FLOW_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.sig
-	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/5_3_clock_eco.odb \
+	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/5_4_repair.odb \
 	  $(FLOW_PNR) -exit flow/finish.tcl > $(FLOW_BUILD)/6_final.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/6_final.log; exit 1; }
 
@@ -81,10 +94,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
 	  || { tail -20 $(FLOW_BUILD)/6_final_gds.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/6_final_gds.log
 
-.PHONY: route-global route-detail route-clock route-final route-gds route
+.PHONY: route-global route-detail route-clock route-repair route-final route-gds route
 route-global: $(FLOW_BUILD)/5_1_global_route.odb
 route-detail: $(FLOW_BUILD)/5_2_route.odb
 route-clock:  $(FLOW_BUILD)/5_3_clock_eco.odb
+route-repair: $(FLOW_BUILD)/5_4_repair.odb
 route-final:  $(FLOW_BUILD)/6_final.odb
 route-gds:    $(FLOW_BUILD)/6_final.gds
 route:        route-gds
