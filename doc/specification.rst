@@ -347,12 +347,12 @@ sample every two sys_clk cycles on average (lines of 2N samples back to
 back, three half apertures), and the egress always ready. Half aperture 2
 is written in place over half aperture 0 while half aperture 1 is read
 out. The ingest figure is the number of sys_clk cycles from the first
-sample of half aperture 1 to the last sample of half aperture 2 taken at
+sample of half aperture 0 to the last sample of half aperture 1 taken at
 the ingest, divided by the samples in them. The egress figure is the number
 of cycles from the first to the last output sample of half apertures 0 and
-1, divided by the samples in them. Each figure is taken from the difference
-of the two sample times. The run ends after the output of half aperture 1,
-and covers more than 1,000 refreshes. The bench
+1, divided by the samples in them, and spans the in-place rewrite. Each
+figure is taken from the difference of the two sample times. The run ends
+once half aperture 1 has left. The bench
 prints ``FIGURE cycles_per_sample X`` with X the larger of the two, to three
 decimals, and fails on any lost, duplicated or wrong sample. The limit is
 2.0, and the workload run measured 2.000 at QUEUE_DEPTH = 37. Where a run
@@ -1102,7 +1102,7 @@ whole sequence and the run must stay under five minutes.
 
 The self-checking testbench contains its own PHY and SDRAM model, which
 fails a run on any illegal command or timing, and a scoreboard that fails it
-on a lost, duplicated, stale or wrong sample. Its nine runs are listed
+on a lost, duplicated, stale or wrong sample. Its eleven runs are listed
 below.
 
 ============  ===================================================================
@@ -1120,7 +1120,14 @@ frames        N = 256 with short, exact and long lines, a frame ending in mid ha
               aperture, frames back to back, the in-place rewrite with the egress
               paced at the input rate, and random egress back-pressure
 scan          scan_mode 1 and scan_en 0 with scan_clk on every root, rst_cfg_n
-              alone resetting the register file without its synchronizer
+              alone resetting the register file without its synchronizer, an
+              apply and rst_sys_n in capture mode
+stray         read beats with no READ outstanding in mid-traffic, beats in
+              flight across rst_sys_n, one while it is low and more in the
+              cycles after its release, STRAY_BEATS checked to the beat
+dropped       FUNC_W with smp_clk_s stopped low across rst_ing_n, then a line
+              with a frame mark dropped whole by a full descriptor FIFO, whose
+              mark moves to the next line taken
 ============  ===================================================================
 
 The outputs of the sys_clk and cfg_clk domains must change only at the
@@ -1162,22 +1169,45 @@ reset through the first in-place rewrite and into half aperture 3, with the
 egress paced at the input rate. It passed in 651 s, with 27.3 million
 samples in and 18.9 million checked at the output.
 
+The mux test runs the ingest clock mux under traffic in 354 cases: 12
+switches in both directions at different phases of the two sample clocks,
+164 cases in each direction with rst_ing_n pulsed during a switch and
+rst_sys_n asserted from 60 ns before to 160 ns after its release, and 14
+cases that stop one sample clock in mid-switch and carry out the recovery
+of Section 4.1.1. Every case checks that the two gate enables are never 1
+together, that no ing_clk phase is shorter than 5.2 ns, that ing_clk
+restarts on the 19th smp_clk_s edge after rst_ing_n, and that every sample
+leaves the egress once after the restart.
+
 A four-state reset run of the simulator starts the block from unknown state
 and checks that no control output is unknown after reset. dfi_wrdata and
 axi_rdata are qualified by dfi_wrdata_en and axi_rvalid, and are not
 checked.
 
-The sign-off mutant run makes 30 mutants over all modules, and the bench
-catches 26 of them, which meets the bar of 26. The four survivors are
-listed below.
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic. The bench catches 28 of 30 and 20 of 20 in the default draw,
+and 26 of 30 and 19 of 20 in the draw of seed 2, against bars of 26 and 14.
+The survivors are listed below.
 
 ==============================================  ================================================
 Survivor                                        Why it is not caught
 ==============================================  ================================================
-bit 3 of the queue's same-row bank compare      needs a rewrite that overtakes queued bank 3
-                                                reads, which no run reaches
-a Gray decode bit of SAMPLES_DROPPED            not analysed
-the reset synchronizer of the strip side of     releases one sample clock earlier, and no port
-the mux                                         behaviour fixed by the specification changes
-the test enable of the wide clock gate          acts only with scan_en 1
+bit 3 of the queue's same-row bank compare      reorders a read and a write of one row on bank
+(default draw), same-row compare (seed 2)       3, which needs a read to wait about 510 cycles
+                                                while the interlock binds. No run reaches it,
+                                                and the two go to different columns
+test enable of the wide clock gate stuck at 0   the gated clock feeds only the ingest root,
+(default draw)                                  which selects scan_clk whenever scan_mode is 1,
+                                                and scan_en is 1 only in SHIFT
+read-map row select (seed 2)                    changes only N = 2048 from line 256 or word
+                                                group 64 on, about 11 s more bench time
+read-word bit in layout A (seed 2)              the read tag follows the same bit, so every
+                                                beat still lands at its own address. Only the
+                                                order of bursts at the DFI changes, which the
+                                                scheduler may choose
+bit 12 of the LINES_CUT Gray code (seed 2)      rises first at 4,096 cut lines, about 23 s of
+                                                bench time
+FIFO clear read side to RUN for REQUEST         needs a second rst_ing_n at the end of the
+(seed 2)                                        clear handshake, and the late hold is hidden
+                                                by the mux's restart after rst_ing_n
 ==============================================  ================================================
