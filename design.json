@@ -107,7 +107,8 @@
       "+test=overflow",
       "+test=frames",
       "+test=scan",
-      "+test=stray"
+      "+test=stray",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",

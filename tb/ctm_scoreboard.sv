@@ -50,6 +50,12 @@ module ctm_scoreboard (
   bit     rearm_at_release  = 1'b0;
   int     release_edges     = 0;
 
+  // Line start number drop_whole_line (counted in line_starts) finds the
+  // descriptor FIFO full. It is lost whole, and its frame mark moves to the
+  // next line taken.
+  longint drop_whole_line   = -1;
+  longint line_starts       = 0;
+
   int     apertures_closed  = 0;
   int     apertures_output  = 0;
   int     frames_accepted   = 0;
@@ -93,6 +99,8 @@ module ctm_scoreboard (
   bit          line_open    = 1'b0;
   bit          line_full    = 1'b0;
   bit          cut_counted  = 1'b0;
+  bit          line_lost    = 1'b0;
+  bit          frame_moved  = 1'b0;
   int          line_mark    = GROUP_NONE;
   int unsigned current [$];
 
@@ -171,8 +179,10 @@ module ctm_scoreboard (
   endfunction
 
   function automatic void arm();
-    armed    = 1'b1;
-    in_frame = 1'b0;
+    armed       = 1'b1;
+    in_frame    = 1'b0;
+    line_lost   = 1'b0;
+    frame_moved = 1'b0;
   endfunction
 
   // Stop: the line in progress is closed as a short line, then the half
@@ -240,11 +250,24 @@ module ctm_scoreboard (
     end
     if (line_mark_in) begin
       end_line();
-      if (frame_mark_in) begin
-        close_aperture();
+      line_starts++;
+      line_lost = line_starts == drop_whole_line;
+      if (frame_mark_in)
         frames_accepted++;
+      if (line_lost) begin
+        frame_moved |= frame_mark_in;
+        lines_damaged++;
+        samples_dropped++;
+        return;
+      end
+      if (frame_mark_in || frame_moved) begin
+        close_aperture();
+        frame_moved = 1'b0;
       end
       begin_line();
+    end else if (line_lost) begin
+      samples_dropped++;
+      return;
     end else if (!line_open) begin
       if (line_full && !cut_counted) begin
         lines_cut++;

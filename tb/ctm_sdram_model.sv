@@ -72,6 +72,7 @@ module ctm_sdram_model;
 
   typedef struct packed {
     longint      due;
+    bit          written;
     logic [71:0] data;
   } beat_t;
   beat_t beats [$];
@@ -355,7 +356,8 @@ module ctm_sdram_model;
       int unsigned key;
       key = location(bank, bank_row[bank], (column & ~3) + beat);
       entry.due = cycle + mode_cl + longint'(beat);
-      if (storage.exists(key)) begin
+      entry.written = storage.exists(key);
+      if (entry.written) begin
         entry.data = storage[key];
       end else begin
         entry.data[31:0]  = next_random();
@@ -606,7 +608,12 @@ module ctm_sdram_model;
       if (entry.due != cycle)
         error("read beat schedule slipped");
       beat_valid = 1'b1;
-      beat_data  = corrupt(entry.data);
+      // Unwritten locations return noise on masked beats, whose ECC events
+      // are not counted, so they are never corrupted. An if statement keeps
+      // the call, which counts beats, off the unwritten ones.
+      beat_data = entry.data;
+      if (entry.written)
+        beat_data = corrupt(entry.data);
     end
   endfunction
 

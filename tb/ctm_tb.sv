@@ -86,6 +86,9 @@ module ctm_tb;
   real  strip_phase   = 0.0;
   real  wide_phase    = 0.0;
 
+  // smp_clk_s comes to rest low while strip_stopped is set
+  bit   strip_stopped = 1'b0;
+
   logic sys_clk   = 1'b0;
   logic cfg_clk   = 1'b0;
   logic smp_clk_s = 1'b0;
@@ -175,7 +178,8 @@ module ctm_tb;
     #(0.001);
     #(strip_phase);
     forever begin
-      smp_clk_s = ~smp_clk_s;
+      if (!strip_stopped || smp_clk_s)
+        smp_clk_s = ~smp_clk_s;
       #(5.208);
     end
   end
@@ -778,23 +782,25 @@ module ctm_tb;
     u_ingest.sample_interval_ns = 2.0 * sys_period;
     send_lines(3 * 256, 512, 1'b1);
     watch_overflow();
-    u_ingest.wait_idle();
-    wait_output(2, 3000.0);
+    wait_output(2, 8000.0);
 
-    // The figure spans two half apertures at each side. Half aperture 2 is
-    // written in place over 0 while 1 is read out.
+    // The figure spans half apertures 0 and 1 at each side. Half aperture 2
+    // is written in place over 0 while 1 is read out, and the run ends once
+    // 1 has left, with 2 still coming in.
     per_aperture  = 2.0 * 256.0 * 256.0;
-    ingest_cycles = (u_scoreboard.in_last[2] - u_scoreboard.in_first[1]) / sys_period;
+    ingest_cycles = (u_scoreboard.in_last[1] - u_scoreboard.in_first[0]) / sys_period;
     egress_cycles = (u_scoreboard.out_last[1] - u_scoreboard.out_first[0]) / sys_period;
     figure        = ingest_cycles > egress_cycles ? ingest_cycles : egress_cycles;
     $display("ingest %0.0f cycles and egress %0.0f cycles for %0.0f samples",
              ingest_cycles, egress_cycles, 2.0 * per_aperture);
     $display("FIGURE cycles_per_sample %0.3f", figure / (2.0 * per_aperture));
 
-    // Half aperture 2 stays in the SDRAM; everything before it has been
-    // checked sample by sample.
+    // Half aperture 2 stays open; everything before it has been checked
+    // sample by sample.
+    u_ingest.flush();
+    u_ingest.wait_idle();
     u_scoreboard.stop();
-    poll_counter(REG_APERTURES_IN, 32'd3, 50.0, "APERTURES_IN");
+    reg_expect(REG_APERTURES_IN, 32'd2, "APERTURES_IN");
     reg_expect(REG_APERTURES_OUT, 32'd2, "APERTURES_OUT");
     reg_expect(REG_SAMPLES_DROPPED, 32'd0, "SAMPLES_DROPPED");
     reg_expect(REG_LINES_DAMAGED, 32'd0, "LINES_DAMAGED");
@@ -1023,7 +1029,10 @@ module ctm_tb;
     apply_and_wait();
     start_and_arm();
 
-    send_lines(256, 512, 1'b1);
+    // 64 lines give 16,384 written words, over four times the beats that the
+    // injections need. Only written words are corrupted, so every injection
+    // falls on a beat that the decoder counts.
+    send_lines(64, 512, 1'b1);
     stop_and_drain(2);
     if (u_phy.u_sdram.injected_single != 72 || u_phy.u_sdram.injected_double != 24)
       fail($sformatf("injected %0d single and %0d double errors, expected 72 and 24",
@@ -1400,6 +1409,69 @@ module ctm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Ingest reset with smp_clk_s stopped, and a frame line dropped whole
+  // --------------------------------------------------------------------------
+
+  // Descriptor entries held when each line of a burst begins, with the read
+  // side still padding the first line: one per line after the first, so the
+  // eighth line of the burst finds six held and is dropped.
+  localparam int DROPPED_LINE = 8;
+
+  task automatic test_dropped();
+    watchdog(1000.0);
+    u_phy.u_sdram.cover_required = '{default: 1'b0};
+    program_registers(1'b1, 0, TIMING_QUICK);
+    apply_and_wait();
+    start_and_arm();
+
+    // rst_ing_n clears the strip side of the mux at once even with its clock
+    // stopped. The wide side then never sees a grant, so ing_clk stays off
+    // and a frame line offered on smp_clk_w is not taken.
+    u_scoreboard.stop();
+    strip_stopped = 1'b1;
+    wait (smp_clk_s === 1'b0);
+    u_ingest.push_idle(20);
+    u_ingest.push_reset(8);
+    u_ingest.push_idle(60);
+    u_ingest.push_line(16, 1'b1);
+    u_ingest.push_idle(40);
+    u_ingest.wait_idle();
+    reg_expect(REG_FRAMES, 32'h0, "FRAMES after an ingest reset with smp_clk_s stopped");
+    reg_expect(REG_SAMPLES_DROPPED, 32'h0,
+               "SAMPLES_DROPPED after an ingest reset with smp_clk_s stopped");
+
+    // The strip side then settles, grants again and the ingest restarts
+    strip_stopped = 1'b0;
+    u_ingest.wait_cycles(200);
+
+    // One-sample lines fill the descriptor FIFO while the read side pads
+    // the first of them. The frame mark of the line dropped whole moves to
+    // the next line taken, which closes half aperture 0. That line has two
+    // samples so that its first word reaches the write stage without
+    // waiting for the line to end.
+    u_scoreboard.arm();
+    u_scoreboard.drop_whole_line = u_scoreboard.line_starts + DROPPED_LINE;
+    u_ingest.push_line(1, 1'b1);
+    u_ingest.push_idle(60);
+    for (int line = 2; line < DROPPED_LINE; line++) begin
+      u_ingest.push_line(1, 1'b0);
+      u_ingest.push_idle(3);
+    end
+    u_ingest.push_line(2, 1'b1);
+    u_ingest.push_idle(2000);
+    u_ingest.push_line(2, 1'b0);
+    u_ingest.push_idle(20);
+    u_ingest.wait_idle();
+    poll_counter(REG_APERTURES_IN, 32'd1, 50.0, "APERTURES_IN after a frame line dropped whole");
+    reg_expect(REG_FRAMES, 32'd2, "FRAMES with a frame line dropped whole");
+    reg_expect(REG_LINES_DAMAGED, 32'd1, "LINES_DAMAGED with a line dropped whole");
+    reg_expect(REG_SAMPLES_DROPPED, 32'd2, "SAMPLES_DROPPED with a line dropped whole");
+    if (u_scoreboard.apertures_closed != 1)
+      fail($sformatf("scoreboard closed %0d half apertures, expected 1",
+                     u_scoreboard.apertures_closed));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register-file reset in scan capture
   // --------------------------------------------------------------------------
   // With scan_mode 1 and scan_en 0 every root carries scan_clk and the reset
@@ -1489,6 +1561,7 @@ module ctm_tb;
       "frames":       test_frames();
       "scan":         test_scan();
       "stray":        test_stray();
+      "dropped":      test_dropped();
       "external":     wait (external_done);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -21,7 +21,7 @@ for word in "$@"; do
   esac
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload registers reset_sys reset_cfg reset_ing ecc overflow frames scan stray)
+  runs=(workload registers reset_sys reset_cfg reset_ing ecc overflow frames scan stray dropped)
 fi
 
 mkdir -p "$build/logs"
