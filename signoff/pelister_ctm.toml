@@ -154,3 +154,25 @@ scheme = "reset"
 from   = ["rst_sys_n", "rst_cfg_n", "rst_ing_n"]
 modes  = ["FUNC_S", "FUNC_W"]
 reason = "each reset enters its domains only through their reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each committed view must equal the one that make views has just written
+# from the routed layout.
+[[rebuilt]]
+committed = "handoff/pelister_ctm.lef"
+built     = "build/flow/views/pelister_ctm.lef"
+
+[[rebuilt]]
+committed = "handoff/pelister_ctm_func_*.lib"
+built     = "build/flow/views/pelister_ctm_func_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pelister_ctm_*.sdc"
+built     = "build/flow/views/pelister_ctm_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins_*.txt"
+built     = "build/flow/views/pins_*.txt"
