@@ -1,0 +1,436 @@
+===============================
+Pelister-CTM chip integration
+===============================
+
+Pelister-CTM is one flat, hardened block (``pelister_ctm``) in IHP SG13G2,
+closed at 100 MHz at the slow corner with 5% OCV in the modes FUNC_S, FUNC_W
+and SHIFT from one routed database. The chip places it as a macro on an
+L-shaped outline, times it from the hand-off views and feeds it from
+TopMetal2. This document gives what the chip must provide and what it may
+rely on. Ports, protocols and registers are given in the Pelister-CTM
+interface document, and the function in the Pelister-CTM specification.
+
+Figures are from the release layout, signed off in run 33, unless a
+table names another run.
+
+1. Abstract
+===========
+
+1.1 Outline and pins
+--------------------
+
+The block is a rectangle of 2,910 by 1,940 um from whose north-east corner
+a notch of 1,020 by 775 um is taken for the digitizer receive block. Its
+origin is the south-west corner. The abstract's SIZE is the bounding
+rectangle, and its outline is the L given below.
+
+==============  ===============================================================
+Item            Value
+==============  ===============================================================
+outline         (0, 0), (0, 1940), (1890, 1940), (1890, 1165), (2910, 1165),
+                (2910, 0) um
+notch faces     west face x = 1,890 um (y 1,165 to 1,940), south face
+                y = 1,165 um (x 1,890 to 2,910)
+notch pins      ing\_ pins on the south face, smp_clk_s and smp_clk_w on the
+                west face near the inner corner
+other pins      dfi\_ south edge, egr\_ west edge, axi\_, sys_clk, cfg_clk,
+                scan_clk, scan\_ and rst\_ north edge
+signal layers   Metal2 and Metal3 pins, Metal1 to Metal5 used inside
+==============  ===============================================================
+
+Each pin on a notch face is drawn 0.3 um inside the face (for example
+ing_valid on Metal2 from y = 1,163.7 to 1,164.7 um), so that the router's
+check does not read the outside of the L as a short against the pin. The
+receive block must connect to these pins 0.3 um inside the face. Pins on
+the outer edges touch the edge.
+
+1.2 Obstructions
+----------------
+
+The abstract obstructs Metal1 to TopMetal1 with the L polygon, and carries
+the same polygon on the OVERLAP layer. The notch and TopMetal2 are free, so
+the receive block may be placed in the notch and the chip may route
+TopMetal2 anywhere over the block. Pin access is through the pin shapes
+only.
+
+1.3 Supply pins
+---------------
+
+The supply pins VDD and VSS are the block's vertical TopMetal1 straps, as
+listed below. They run from y = 11.12 um to 1,928 um west of the notch and
+to 1,163.36 um under it.
+
+=========  ==========  ==============  ===============================================
+Net        Width (um)  Pitch (um)      Left edges (um)
+=========  ==========  ==============  ===============================================
+VSS        4.0         75.44           57.865 + n x 75.44, n = 0 to 37
+VDD        4.0         75.44           95.585 + n x 75.44, n = 0 to 37
+VDD        4.0         single          2,162.86, in two pieces (y 11.12 to 408.87 and
+                                       505.89 to 915.39) in the gap between the FIFO
+                                       macro columns
+=========  ==========  ==============  ===============================================
+
+The chip joins the straps from TopMetal2 with vias on each strap. The block
+has no Metal5 core grid, and its Metal5 straps over the SRAMs are internal.
+
+2. Clocks
+=========
+
+2.1 Roots
+---------
+
+The block has five clock ports, listed below with their periods.
+
+==========  ===========  ============================================================
+Clock       Period (ns)  Relation
+==========  ===========  ============================================================
+sys_clk     10.0         main clock
+cfg_clk     20.0         sys_clk divided by 2 in the chip's clock block, rising edges
+                         aligned with those of sys_clk
+smp_clk_s   10.416       strip-mode sample clock, asynchronous to every other clock
+smp_clk_w   16.666       wide-swath sample clock, asynchronous to every other clock
+scan_clk    40.0         SHIFT only, reaches every root through its shift-mode mux
+==========  ===========  ============================================================
+
+cfg_clk enters on its own port. The hand-off SDC declares it with the same
+time origin as sys_clk, so every path between the two is timed over one
+sys_clk period. The chip must deliver the two with their rising edges
+aligned at the block's pins, within the skew that its own tree allows for
+synchronous clocks.
+
+ing_clk is generated inside the block by the glitch-free mux from
+smp_clk_s (FUNC_S) or smp_clk_w (FUNC_W). Both sample clocks must keep
+running while the ingest select changes. A switch waits for the clock that
+must answer, and if that clock stops, ing_clk stays stopped until the
+recovery of Section 3. A sample clock that stops must rest low, because a
+clock gate holds its state while its clock is high.
+
+2.2 Insertion delay
+-------------------
+
+The chip's tree must give its registers on sys_clk and cfg_clk the block's
+insertion, so that the port budgets of Section 4 and the compressors'
+interfaces meet. The mean insertion of each domain on the routed layout,
+with extracted wires, is given below (clock report of run 33).
+
+==========  ======  ==========  ==========  ==========
+Clock       Mode    Slow (ns)   Typ (ns)    Fast (ns)
+==========  ======  ==========  ==========  ==========
+sys_clk     FUNC_S  2.654       1.643       1.089
+cfg_clk     FUNC_S  2.737       1.781       1.241
+ing_clk     FUNC_S  3.002       1.912       1.301
+ing_clk     FUNC_W  2.984       1.901       1.295
+scan_clk    SHIFT   3.132       1.929       1.276
+==========  ======  ==========  ==========  ==========
+
+sys_clk and cfg_clk have the same insertion in FUNC_W as in FUNC_S. The
+timing models carry the clock tree as min and max clock tree paths on each
+clock pin, at the smallest input slew, as below. The spread on the selected
+sample clock covers the mux's own flops and the ing_clk sinks, and the
+other sample clock reaches only the mux's flops.
+
+==========  ======  =============  =============  =============
+Clock pin   Mode    Slow (ns)      Typ (ns)       Fast (ns)
+==========  ======  =============  =============  =============
+sys_clk     both    2.574 / 2.720  1.586 / 1.691  1.050 / 1.124
+cfg_clk     both    2.700 / 2.715  1.760 / 1.771  1.227 / 1.238
+smp_clk_s   FUNC_S  2.623 / 3.075  1.663 / 1.957  1.135 / 1.327
+smp_clk_w   FUNC_W  2.659 / 3.051  1.689 / 1.943  1.155 / 1.319
+==========  ======  =============  =============  =============
+
+3. Resets
+=========
+
+The three resets are active low and asynchronous at the pins. All three
+must be asserted together at power-up, so that they overlap, and each must
+be held low for at least four cycles of its domain's clock (for rst_ing_n,
+four cycles of the slower sample clock, with both sample clocks running).
+After power-up each reset may be asserted alone, with the effects below.
+
+==========  =====================================================================
+Reset       Effect when asserted alone
+==========  =====================================================================
+rst_sys_n   resets the sys_clk logic and the working copies. The DFI is
+            deselected with dfi_cke 0, and an apply with the full SDRAM
+            initialisation is needed before the next start
+rst_cfg_n   resets the register file alone. Traffic and the working copies are
+            untouched
+rst_ing_n   resets the ingest port, the FIFO write side and the glitch-free
+            mux. ing_clk stops while it is asserted
+==========  =====================================================================
+
+If a sample clock stops during a switch of the ingest clock, ing_clk can
+stay stopped. The chip recovers by asserting rst_sys_n and rst_ing_n so
+that they overlap, in either order, with the stopped clock still stopped
+and resting low, and by releasing them in either order. ing_clk then runs
+from smp_clk_s, and software applies the configuration again and starts.
+smp_clk_s itself must run for the recovery. The Pelister-CTM
+specification, Section 4.1.1, gives the procedure and its timing.
+
+Each reset reaches its synchronizers under a maximum delay of 10 ns from
+the pin, and has no hold requirement (Section 5.3). In SHIFT the
+synchronizers are bypassed.
+
+4. Port budgets
+===============
+
+A delay range from 0 is counted from the mean clock arrival at the block's
+port registers. The ingest delay is the digitizer's fixed launch offset
+after the sample clock at the pin, so its minimum equals its maximum. Every
+input, clocks included, is taken as driven by sg13g2_buf_4. The budgets in
+FUNC_S and FUNC_W are given below.
+
+=========  ==========  ==========  ===========  ============  ========
+Ports      Clock       Input (ns)  Output (ns)  Counted from  Load
+=========  ==========  ==========  ===========  ============  ========
+dfi\_      sys_clk     0 to 4.0    0 to 4.0     mean arrival  20 fF
+egr\_      sys_clk     0 to 5.0    0 to 5.0     mean arrival  50 fF
+axi\_      cfg_clk     0 to 9.0    0 to 9.0     mean arrival  50 fF
+scan\_     sys_clk     0 to 4.0    0 to 4.0     mean arrival  50 fF
+ing\_      smp_clk_s   3.6                      clock pin
+ing\_      smp_clk_w   5.8                      clock pin
+=========  ==========  ==========  ===========  ============  ========
+
+The DFI load is about 100 um of wire to the adjoining PHY. The egress, AXI
+and scan loads are the wire to the chip's first repeater, at most about
+270 um. A longer net must be repeated by the chip. In SHIFT every input
+other than the clocks, scan_mode and scan_en has a budget of 0 to 10 ns and
+every output 0 to 10 ns, on scan_clk.
+
+5. Timing views and constraints
+===============================
+
+5.1 Timing models
+-----------------
+
+The timing models are single Liberty cells of the routed block, one for
+each functional mode and corner, and each was written in a session with
+only that corner loaded. They are listed below.
+
+==============================  ======  ======  =================================
+File                            Mode    Corner  Libraries of the corner
+==============================  ======  ======  =================================
+pelister_ctm_func_s_slow.lib    FUNC_S  slow    slow_1p08V_125C
+pelister_ctm_func_s_typ.lib     FUNC_S  typ     typ_1p20V_25C
+pelister_ctm_func_s_fast.lib    FUNC_S  fast    fast_1p32V_m40C, SRAMs m55C
+pelister_ctm_func_w_slow.lib    FUNC_W  slow    slow_1p08V_125C
+pelister_ctm_func_w_typ.lib     FUNC_W  typ     typ_1p20V_25C
+pelister_ctm_func_w_fast.lib    FUNC_W  fast    fast_1p32V_m40C, SRAMs m55C
+==============================  ======  ======  =================================
+
+A model holds the setup and hold checks of every input against its clock
+pin, the clock-to-output arcs, the clock tree paths of Section 2.2, the pin
+loads and the limits. It was written without the input driving cell, so
+the chip's own driver is counted once. Each arc is given twice, and the
+timing group with ``sdf_cond : "1'b1"`` holds the early (min) times. The
+internal crossings and the reset exceptions are not in a model, because
+they do not reach a port.
+
+SHIFT has no model. The chip times scan from the block's netlist with the
+SHIFT hand-off SDC and the SPEF, as it does for a flat check of any mode.
+
+5.2 Hand-off SDC
+----------------
+
+Each mode has one SDC that stands alone (pelister_ctm_func_s.sdc,
+pelister_ctm_func_w.sdc, pelister_ctm_shift.sdc). It is generated from the
+project's constraints on the routed layout, with every computed value
+written out as a plain command, and it keeps each constraint's written
+reason as a comment above it. Clocks are propagated.
+
+The project's constraints count the port budgets from the mean clock
+arrival by a helper of the sign-off installation, which the chip does not
+have. The hand-off SDC replaces each call with the form
+``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the
+register whose arrival lies nearest the mean at the slow, typical and fast
+corners. The reference pin follows the layout, so the budget keeps its
+meaning at every corner. The pins chosen on the release layout are listed
+below.
+
+==========  ======  =============================================================
+Clock       Modes   Reference pin
+==========  ======  =============================================================
+sys_clk     FUNC_*  ``u_sdram_ctrl.u_queue.stored_col[320]$_DFFE_PP_/CLK``
+cfg_clk     FUNC_*  ``u_regfile.staged_init_wait[9]$_DFFE_PP_/CLK``
+scan_clk    SHIFT   ``u_sdram_ctrl.u_queue.stored_payload[812]$_DFFE_PP_/CLK``
+==========  ======  =============================================================
+
+With the block's netlist, Liberty and SPEF, each hand-off SDC reads without
+a warning and gives the same worst slack as the project's constraints
+within 1 ps (run 33).
+
+At the chip, the block is a model, and only the hand-off SDC's clocks,
+uncertainties, derates and case analysis on ports apply. Its lines on inner
+pins, on ing_clk and the port budgets belong to the block. The chip's own
+SDC takes the clock definitions of the mode whose model it reads.
+
+5.3 Exceptions
+--------------
+
+Every exception of the hand-off is listed below by mode with its reason.
+Each crossing bound is the shortest period in the block, so that the bits
+of a Gray word or a handshake arrive within one period of either clock.
+
+======  ===========================================================  ==============================================
+Mode    Exception                                                    Reason
+======  ===========================================================  ==============================================
+FUNC_*  case analysis scan_mode 0, scan_en 0                         scan off. The root muxes pass the functional
+                                                                     clocks and the clock gates follow their enables
+FUNC_S  case analysis strip gate GATE 1, wide gate GATE 0            ing_clk has one source in each mode
+FUNC_W  case analysis strip gate GATE 0, wide gate GATE 1            ing_clk has one source in each mode
+FUNC_S  generated clock ing_clk from smp_clk_s, -combinational, on   output of the glitch-free mux (OR of the two
+        ``u_clock_reset.u_ing_mux.u_output.u_cell/X``                gated sample clocks)
+FUNC_W  generated clock ing_clk from smp_clk_w, as above             as above
+FUNC_*  max delay 10 ns from rst\_*, hold false                      asynchronous assertion, release through each
+                                                                     domain's synchronizer
+FUNC_*  max delay 10 ns, hold false: ing_clk to sys_clk              FIFO write pointers, stop flag and clear
+                                                                     handshake into the read side
+FUNC_*  max delay 10 ns, hold false: sys_clk to ing_clk              FIFO read pointers, run flag, clear handshake
+                                                                     and the static page size
+FUNC_*  max delay 10 ns, hold false: ing_clk to cfg_clk              Gray event counters into the register file
+FUNC_*  max delay 10 ns, hold false: sys_clk to smp_clk_s            ingest select into the strip side of the mux
+FUNC_*  max delay 10 ns, hold false: smp_clk_s to smp_clk_w          grant of the mux into its wide side
+FUNC_*  max delay 10 ns, hold false: smp_clk_w to smp_clk_s          acknowledge of the mux into its strip side
+FUNC_*  max delay 10 ns, hold false: smp_clk_s to sys_clk            strip enable, read as the mux's state
+FUNC_*  max delay 10 ns, hold false: smp_clk_w to sys_clk            wide enable, read as ing_clk_source
+SHIFT   case analysis scan_mode 1                                    the shift-mode muxes select scan_clk and the
+                                                                     synchronizers are bypassed
+SHIFT   case analysis scan_en 1                                      shift, which also opens both mux clock gates
+======  ===========================================================  ==============================================
+
+Every maximum delay ignores clock latency. SHIFT has no other exception.
+
+5.4 Parasitics
+--------------
+
+The SPEF of each corner comes from one extraction with the kit's rules
+(IHP_rcx_patterns.rules), with the via resistances of the technology LEF.
+The slow corner scales the capacitance by 1.12 and the fast corner by 0.88,
+through the unit of the file. This is the method of the sign-off
+extraction, but the router's extractor gives 2.4% more capacitance and
+0.5% less resistance than the one that sign-off runs. The totals and the
+worst slack with each set are given below (run 33).
+
+===========  ==================  ==================  ==================  ==================
+Corner       Hand-off C (pF)     Sign-off C (pF)     Hand-off R (kohm)   Sign-off R (kohm)
+===========  ==================  ==================  ==================  ==================
+slow         478.8               467.6               8,236               8,275
+typ          427.5               417.5               8,236               8,275
+fast         376.2               367.4               8,236               8,275
+===========  ==================  ==================  ==================  ==================
+
+The worst slack of each mode with the two sets, both read with the
+hand-off SDC, is given below.
+
+======  ===========================  ===========================
+Mode    Setup, slow (ns)             Hold, fast (ns)
+        hand-off / sign-off SPEF     hand-off / sign-off SPEF
+======  ===========================  ===========================
+FUNC_S  +1.334 / +1.332              +0.031 / +0.032
+FUNC_W  +1.334 / +1.332              +0.031 / +0.032
+SHIFT   +16.407 / +16.400            +0.031 / +0.032
+======  ===========================  ===========================
+
+The two sets agree within 7 ps of setup and 1 ps of hold on this layout.
+Sign-off is judged on its own extraction.
+
+6. Hand-off files
+=================
+
+The hand-off files and how each is made are given below. ``make views``
+builds them from the routed database into the views folder, and
+``make handoff`` copies those that are committed into ``handoff/``. Each
+committed view is proved equal to the one just built by the sign-off
+check of rebuilt views, and the same database gives the same bytes.
+
+==============================  =========  ======================================================
+File                            Committed  Made by
+==============================  =========  ======================================================
+6_final.gds                     no         merge of the routed DEF with the cells' GDS
+pelister_ctm.lef                yes        abstract of the routed block, obstructions redrawn
+                                           as the L
+pelister_ctm.v                  no         routed netlist without fill cells
+pelister_ctm_CORNER.spef        no         extraction of Section 5.4, slow, typ and fast
+pelister_ctm_MODE_CORNER.lib    yes        timing model of Section 5.1
+pelister_ctm_MODE.sdc           yes        hand-off SDC of Section 5.2, by scripts/handoff_sdc.tcl
+pins_EDGE.txt                   yes        pin table of each edge and notch face, from the
+                                           routed DEF by scripts/pin_table.py
+==============================  =========  ======================================================
+
+The files in ``handoff/`` were made from the release layout.
+
+7. Supply and IR drop
+=====================
+
+The block takes 3% of the supply as static IR drop on each rail, as its
+share of the chip's budget. With the grid fed over every TopMetal1 strap,
+the drop on the workload was 0.055% on VDD and 0.037% on VSS at 50.0 mW
+(run 33). The chip's own drop to the straps adds to this.
+
+8. PHY obligations
+==================
+
+The block's DFI port relies on the PHY for the rules below.
+
+=====================================  ======================================================
+Rule                                   Note
+=====================================  ======================================================
+exactly four beats for every READ      returned in issue order with dfi_rddata_valid, gaps
+                                       allowed, no back-pressure
+last beat within 60 cycles of READ     counted from the READ on the command pins, so that
+                                       the 16-entry tag FIFO never overflows
+no beat while no READ is outstanding   a stray beat is dropped and counted in STRAY_BEATS
+                                       (0x44). It does not reach the egress buffer
+=====================================  ======================================================
+
+An extra beat that arrives while a later READ is outstanding cannot be told
+from that READ's first beat, so a PHY that breaks the four-beat rule
+corrupts data without a count.
+
+9. Scan
+=======
+
+The block has eight scan chains of 943 or 944 flops (7,550 in all), from
+scan_in[i] to scan_out[i]. Four lockup latches (sg13g2_dllrq_1) stand where
+a chain passes from one clock tree to another, and the two stages of each
+synchronizer are kept together in one chain. The settings of shift are
+given below.
+
+==========  =================================================================
+Port        Shift setting
+==========  =================================================================
+scan_mode   1, static. Every root carries scan_clk, synchronizers bypassed
+scan_en     1 for shift, 0 for capture
+scan_clk    25 MHz (40 ns)
+rst\_*      held at 1
+scan_in     driven by the tester within 0 to 10 ns of the scan_clk edge
+scan_out    strobed by the tester up to 10 ns before the next edge
+==========  =================================================================
+
+In FUNC_S and FUNC_W, scan_mode and scan_en must be 0. The chain ends are
+then timed against sys_clk like a neighbour's port, and the chip must
+neither drive scan_in nor read scan_out.
+
+10. Known limits
+================
+
+The known limits of the hand-off are listed below with their reasons.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+fast-corner hold slack of +0.032 ns            the write address of an egress SRAM. Flat timing across
+(sign-off, run 33)                             the chip may read a few ps less
+models leave out exceptions with -to           the model writer drops them and warns that the model may be
+                                               too tight. Only internal crossings use them
+no SHIFT model                                 scan is timed flat with the SHIFT hand-off SDC
+hand-off SPEF differs from sign-off's          another extractor with the same rules (Section 5.4)
+reference pins follow the layout               a new layout can choose other registers. The SDC must be
+                                               taken with the views of the same layout
+cfg_clk has no generated-clock relation        the divider lies in the chip, so the edge alignment is the
+                                               chip's to keep
+a sample clock stopped high                    a clock gate holds its state while its clock is high, so
+                                               the recovery after a stopped clock needs it to rest low
+an extra read beat inside a READ's window      taken as that READ's data, so the PHY must keep to four
+                                               beats per READ (Section 8)
+=============================================  =============================================================
