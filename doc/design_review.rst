@@ -242,15 +242,19 @@ below. The first two changed the RTL after its freeze.
        global route, and every SRAM input under 250 ps of hold there gets
        a delay cell. A removal check still under the margin after the
        trees gets a delay cell ahead of its reset pin.
-     - sign-off slack and the views' own timing in every mode at both
-       corners (run of record)
+     - sign-off slack in every mode at three corners, run 33: worst hold
+       +0.032 ns at the fast corner (was +0.012), the wide enable's removal
+       check +0.224 ns, the views' own timing +0.025 ns (was -0.001)
    * - L4
      - Four mutants survived and 26 of 30 was exactly the bar, so an
        edit that moved the draw could fail the check.
      - medium
      - A test for each survivor where its effect reaches a port, and a
        second draw answered the same way. The design was not changed.
-     - the bench runs, mutant draws with the default seed and seed 2
+     - the bench runs (stray, dropped and new checks in reset_ing,
+       overflow, scan and registers). Default draw 28 of 30 and 20 of 20
+       (run 33), seed 2 26 of 30 and 19 of 20. The remaining survivors and
+       their reasons stand in the specification (Section 7.4)
    * - L5
      - The floorplan check accepted 44% to 54% against the 52% target.
        The plan put the address generator, register file and clock unit in
@@ -261,12 +265,13 @@ below. The first two changed the RTL after its freeze.
        are placed by script from ordered lists. The specification
        (Section 6.2) describes the placement as built, after two other
        placements gained nothing after the trees.
-     - floorplan check on the routed layout (fails on an outline 200 um
-       wider), pin-order item (fails on two swapped pins)
+     - floorplan check on the routed layout, 51.96% in run 33 (fails on
+       an outline 200 um wider), pin-order item (fails on two swapped pins,
+       a fault case of CI)
    * - L6
      - A pending row stood for the cell limit of the locked limits, under
        which nothing failed.
      - low
      - Row removed. The size target is the logic cell count against about
        31,000.
-     - sign-off run of record
+     - run 33, with no pending row
