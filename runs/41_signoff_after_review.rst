@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 41: first sign-off after the review's RTL fixes
-==================================================
+===================================================
 
 The layout was rebuilt from an empty build folder at commit e6cf9fc, with
 the token-passing mux, the stray-beat counter and the extraction at the

@@ -4,7 +4,9 @@ Runs
 
 Each run that decided something has a record in this folder. Timing is at the
 slow corner with 5% OCV unless the record says otherwise. Hold before the
-clock tree is shown for completeness only.
+clock tree is shown for completeness only. Runs 41, 42 and 50 give the
+flow's own routed timing with its extraction, one session for each mode and
+corner; the sign-off runs give the sign-off command's.
 
 .. table:: Runs
 
@@ -25,4 +27,9 @@ clock tree is shown for completeness only.
    31   06876ac   sign-off (PASS)   +1.368     0.00      +0.012    6          0      804,663 um2
    40   4fb277c   clock ECO         +1.322     0.00      -0.001    n/a        0      n/a
    32   4fb277c   sign-off (PASS)   +1.368     0.00      +0.012    6          0      804,677 um2
+   50   c67846c   views, trial top  +1.304     0.00      +0.010    n/a        n/a    n/a
+   41   e6cf9fc   sign-off (slew)   +1.383     0.00      +0.051    n/a        n/a    n/a
+   42   9d4a8d1   clock report      +1.335     0.00      +0.025    2          0      n/a
+   33   8b7d23a   sign-off (PASS)   +1.332     0.00      +0.032    2          0      809,805 um2
+   34   8b7d23a   release (PASS)    +1.332     0.00      +0.032    2          0      809,805 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============

@@ -1,15 +1,15 @@
 name,figure,value
 pelister_ctm,bench_cycles_per_sample,2
-pelister_ctm,cell_area_um2,804677
+pelister_ctm,cell_area_um2,809805
 pelister_ctm,core_area_um2,5.5378e+06
 pelister_ctm,die_area_um2,5.6454e+06
-pelister_ctm,excepted_endpoints,756
-pelister_ctm,exceptions,25
-pelister_ctm,hold_slack_ns,0.011869
+pelister_ctm,excepted_endpoints,748
+pelister_ctm,exceptions,23
+pelister_ctm,hold_slack_ns,0.032299
 pelister_ctm,max_delays_ns,10
 pelister_ctm,period_ns,10
-pelister_ctm,power_mw,49.5932
-pelister_ctm,setup_slack_ns,1.3678
-pelister_ctm,synth_cells,34525
-pelister_ctm,timed_endpoints,47820
-pelister_ctm,wire_length_um,2.87166e+06
+pelister_ctm,power_mw,50.0313
+pelister_ctm,setup_slack_ns,1.33224
+pelister_ctm,synth_cells,34741
+pelister_ctm,timed_endpoints,47982
+pelister_ctm,wire_length_um,2.83715e+06
