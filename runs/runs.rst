@@ -30,6 +30,7 @@ corner; the sign-off runs give the sign-off command's.
    50   c67846c   views, trial top  +1.304     0.00      +0.010    n/a        n/a    n/a
    41   e6cf9fc   sign-off (slew)   +1.383     0.00      +0.051    n/a        n/a    n/a
    42   9d4a8d1   clock report      +1.335     0.00      +0.025    2          0      n/a
+   43   0cfa0aa   mutants, 2 draws  n/a        n/a       n/a       n/a        n/a    n/a
    33   8b7d23a   sign-off (PASS)   +1.332     0.00      +0.032    2          0      809,805 um2
    34   8b7d23a   release (PASS)    +1.332     0.00      +0.032    2          0      809,805 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
