@@ -527,8 +527,8 @@ rst_sys_n   Resets all sys_clk logic. The working copies return to their reset v
             config_valid = 0, so ing_clk returns to smp_clk_s once any switch in progress has
             settled. The page state is empty, the queue is flushed, the DFI is deselected with
             dfi_cke = 0 and egr_valid is 0. The FIFO read side holds the write side through the
-            clear handshake and zeroes its pointers, with no fifo_clear pulse. ECC and aperture
-            counters return to 0. Nothing is accepted or issued until an apply, which then runs the
+            clear handshake and zeroes its pointers, with no fifo_clear pulse. ECC, stray-beat and
+            aperture counters return to 0. Nothing is accepted or issued until an apply, which runs the
             whole SDRAM initialisation, and the ingest waits for that apply and a start. A command
             that reaches the sys_clk domain during its reset or in the first cycle after it is
             dropped.
