@@ -81,6 +81,31 @@ clock-report-routed: $(FLOW_BUILD)/6_final.def $(foreach corner,slow typ fast,$(
 	  CLOCK_SPEF=$(VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(FLOW_BUILD)/clock_routed
 
 # ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is the frozen 1.0 tree with the patches of eco/ applied to a
+# copy. The copy is made again whenever a source or a patch changes.
+ECO_BUILD   := build/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_TREES   := rtl tb model tests
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_BUILD)/src.done
+
+$(ECO_BUILD)/src.sig: flow-force
+	$(call flow_signature,$(shell find $(ECO_TREES) -type f | sort) $(ECO_PATCHES),$(ECO_TREES))
+
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.sig
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+include tools/eco.mk
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 

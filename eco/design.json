@@ -1,0 +1,137 @@
+{
+  "top": "pelister_ctm",
+  "files": [
+    "build/eco/src/rtl/ctm_addr_gen.sv",
+    "build/eco/src/rtl/ctm_addr_map.sv",
+    "build/eco/src/rtl/ctm_bank_timer.sv",
+    "build/eco/src/rtl/ctm_clock_gate.sv",
+    "build/eco/src/rtl/ctm_clock_mux.sv",
+    "build/eco/src/rtl/ctm_clock_or.sv",
+    "build/eco/src/rtl/ctm_clock_reset.sv",
+    "build/eco/src/rtl/ctm_cmd_queue.sv",
+    "build/eco/src/rtl/ctm_control.sv",
+    "build/eco/src/rtl/ctm_desc_fifo.sv",
+    "build/eco/src/rtl/ctm_dfi_port.sv",
+    "build/eco/src/rtl/ctm_ecc_decode.sv",
+    "build/eco/src/rtl/ctm_ecc_encode.sv",
+    "build/eco/src/rtl/ctm_egress_buffer.sv",
+    "build/eco/src/rtl/ctm_egress_stream.sv",
+    "build/eco/src/rtl/ctm_event_counter.sv",
+    "build/eco/src/rtl/ctm_fifo_clear.sv",
+    "build/eco/src/rtl/ctm_glitch_free_mux.sv",
+    "build/eco/src/rtl/ctm_gray_counter.sv",
+    "build/eco/src/rtl/ctm_gray_decode.sv",
+    "build/eco/src/rtl/ctm_ingest_fifo.sv",
+    "build/eco/src/rtl/ctm_ingest_port.sv",
+    "build/eco/src/rtl/ctm_page_ctrl.sv",
+    "build/eco/src/rtl/ctm_read_path.sv",
+    "build/eco/src/rtl/ctm_read_seq.sv",
+    "build/eco/src/rtl/ctm_refresh.sv",
+    "build/eco/src/rtl/ctm_regfile.sv",
+    "build/eco/src/rtl/ctm_reset_sync.sv",
+    "build/eco/src/rtl/ctm_scheduler.sv",
+    "build/eco/src/rtl/ctm_sdram_ctrl.sv",
+    "build/eco/src/rtl/ctm_sdram_init.sv",
+    "build/eco/src/rtl/ctm_sram_1p_512x64.sv",
+    "build/eco/src/rtl/ctm_sram_2p_1024x32.sv",
+    "build/eco/src/rtl/ctm_sync.sv",
+    "build/eco/src/rtl/ctm_write_seq.sv",
+    "build/eco/src/rtl/pelister_ctm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sys_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "smp_clk_s",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    },
+    {
+      "port": "smp_clk_w",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_sys_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ing_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ctm_tb",
+    "files": [
+      "build/eco/src/tb/ctm_axi_master.sv",
+      "build/eco/src/tb/ctm_egress_sink.sv",
+      "build/eco/src/tb/ctm_ingest_driver.sv",
+      "build/eco/src/tb/ctm_phy_model.sv",
+      "build/eco/src/tb/ctm_scoreboard.sv",
+      "build/eco/src/tb/ctm_sdram_model.sv",
+      "build/eco/src/tb/ctm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_sys",
+      "+test=reset_cfg",
+      "+test=reset_ing",
+      "+test=ecc",
+      "+test=overflow",
+      "+test=frames",
+      "+test=scan",
+      "+test=stray",
+      "+test=dropped"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/ctm_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_s.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Structure and Implementation of the Two-Frame Corner Turn Memory (CTM) in Real Time Imaging of SAR"
+    ]
+  }
+}
