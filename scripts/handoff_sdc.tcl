@@ -6,6 +6,7 @@ set design      pelister_ctm
 set mode        $::env(HANDOFF_MODE)
 set target_file $::env(HANDOFF_SDC)
 set spef_dir    $::env(HANDOFF_SPEF_DIR)
+set released    [expr {[info exists ::env(HANDOFF_RELEASED)] ? $::env(HANDOFF_RELEASED) : ""}]
 set sdc_dir     [file normalize [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : "constraints"}]]
 set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -261,6 +262,44 @@ proc ::source {args} {
       incr ::handoff::quiet -1
     }
     ::handoff::quiet_helper at_mean_arrival
+    ::handoff::keep_released
+  }
+}
+
+# A later release keeps the reference pins of the released file while each
+# stays within 5 ps of its clock's mean arrival at every corner, so that an
+# ECO that moves the trees by a few picoseconds leaves the budgets as the
+# chip has them.
+proc handoff::keep_released {} {
+  variable kept
+  if {$::released eq "" || [info exists kept] || [info commands ::at_mean_arrival] eq ""} return
+  set kept {}
+  set channel [open $::released]
+  set text [read $channel]
+  close $channel
+  foreach {-> clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set kept $clock $pin
+  }
+  rename ::at_mean_arrival ::handoff::fresh_at_mean_arrival
+  proc ::at_mean_arrival {clock} {
+    set words [::handoff::fresh_at_mean_arrival $clock]
+    if {![dict exists $::handoff::kept $clock]} { return $words }
+    set name [dict get $::handoff::kept $clock]
+    set off_ps 1e9
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $pins]
+      set found 0
+      dict for {pin time} $pins {
+        if {[get_full_name $pin] ne $name} continue
+        set found 1
+        set gap [expr {abs($time - $mean) * 1000.0}]
+        set off_ps [expr {$off_ps == 1e9 ? $gap : max($off_ps, $gap)}]
+      }
+      if {!$found} { set off_ps 1e9 }
+    }
+    puts [format "handoff sdc: %s keeps %s, %.1f ps from the mean" $clock $name $off_ps]
+    if {$off_ps > 5.0} { return $words }
+    return [list -clock $clock -reference_pin [get_pins $name]]
   }
 }
 
