@@ -43,10 +43,11 @@ $(ECO_BUILD)/patch.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(FLOW_BUILD)/6_final.def
 	@head -1 $(ECO_BUILD)/patch.log
 
 $(ECO_BUILD)/eco.sig: $(ECO_START) $(ECO_BUILD)/patch.tcl flow-force
-	$(call flow_signature,$(ECO_START) $(ECO_BUILD)/patch.tcl $(FLOW_SCRIPTS) eco/counters.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_signature,$(ECO_START) $(ECO_BUILD)/patch.tcl $(FLOW_SCRIPTS) eco/counters.tcl $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco.sig
 	FLOW_OUT=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(ECO_START) \
+	  FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS="slow fast" \
 	  ECO_PATCH=$(ECO_BUILD)/patch.tcl \
 	  $(FLOW_PNR) -exit eco/counters.tcl > $(ECO_BUILD)/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/6_eco.log; exit 1; }

@@ -138,8 +138,13 @@ $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vie
 
 # The hand-off SDC of a mode stands alone. Its port budgets take the
 # reference pin that the sign-off helper chooses with every corner loaded.
+# VIEWS_RELEASED names the folder of a released set whose reference pins a
+# later release keeps.
+VIEWS_RELEASED ?=
+
 $(VIEWS)/$(FLOW_TOP)_%.sdc: $(VIEWS_FINAL) scripts/handoff_sdc.tcl $(FLOW_SDC) $(VIEWS_SPEFS)
 	$(VIEWS_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_SPEF_DIR=$(VIEWS) \
+	  HANDOFF_RELEASED=$(if $(VIEWS_RELEASED),$(VIEWS_RELEASED)/$(FLOW_TOP)_$*.sdc) \
 	  $(FLOW_PNR) -exit scripts/handoff_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 	@tail -1 $(VIEWS)/sdc_$*.log
 
