@@ -14,7 +14,7 @@ $(shell mkdir -p build)
 include tools/flow.mk
 include tools/route.mk
 
-.PHONY: all ci bench early model mux xreset long scan-flush integration clock-report-routed signoff signoff-run signoff-scripts clean
+.PHONY: all ci bench early model mux xreset long scan-flush integration clock-report-routed signoff signoff-run signoff-record signoff-scripts clean
 
 all: flow-place
 
@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench flow-ci early
+ci: bench eco-bench flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -55,10 +55,19 @@ long:
 # earlier one fails, and the target fails at the end if any did.
 SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
+# Both releases are built; the two sign-off runs go side by side, and the
+# scripts of both follow once their parasitics exist.
 signoff: route views
-	$(MAKE) -k signoff-run signoff-scripts
+	@status=0; \
+	$(MAKE) -k -j 2 signoff-run eco-signoff-run || status=1; \
+	$(MAKE) -k -j 2 signoff-scripts eco-signoff-scripts || status=1; \
+	exit $$status
 
 signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT)/full
+
+# Renews the figures in runs/signoff.csv after a change that moves them.
+signoff-record:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/full
 
 signoff-scripts:
@@ -104,6 +113,78 @@ $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.sig
 	@touch $@
 
 include tools/eco.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.1 views, sign-off and scripts
+# ----------------------------------------------------------------------------
+
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+ECO_VIEWS    := $(ECO_BUILD)/views
+ECO_HANDOFF  := handoff/1.1
+ECO_MODELS   := $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(mode)_$(corner).lib))
+ECO_SCRIPTS  := eco-check-routed eco-clock-report eco-scan-flush eco-xreset eco-mux eco-long eco-integration
+
+.PHONY: eco-bench eco-views eco-handoff eco-signoff-run eco-signoff-record eco-signoff-release eco-signoff-scripts $(ECO_SCRIPTS)
+
+# The patched bench, coverage, mutants and the faults of the change
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/eco-bench
+
+# The 1.1 views keep the released SDCs' reference pins while they stay
+# near the mean clock arrival.
+eco-views: $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory views-only VIEWS=$(ECO_VIEWS) VIEWS_FINAL=$(ECO_BUILD)/6_final.odb VIEWS_RELEASED=$(HANDOFF)
+
+views: eco-views
+
+# Only the timing models change in 1.1. Sign-off holds the other views of
+# 1.1 to the committed 1.0 files.
+eco-handoff: eco-views
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(addprefix $(ECO_VIEWS)/,$(ECO_MODELS)) $(ECO_HANDOFF)/
+	@cd $(ECO_HANDOFF) && sha256sum $(ECO_MODELS)
+
+eco-signoff-run: eco-src
+	signoff run $(ECO_CONFIG) -j 6 --out $(SIGNOFF_OUT)/eco
+
+eco-signoff-record: eco-src
+	signoff run $(ECO_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco
+
+eco-signoff-release: eco-src
+	signoff run $(ECO_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/eco-release
+
+eco-signoff-scripts:
+	@failed=""; for script in $(ECO_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "1.1 scripts failed:$$failed"; exit 1; fi; echo "1.1 scripts passed"
+
+# The floorplan and scan check on the ECO's routed DEF
+eco-check-routed: $(ECO_BUILD)/6_final.def
+	CHECK_DEF=$(ECO_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(ECO_BUILD)/check_floorplan_routed.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(ECO_BUILD)/check_floorplan_routed.txt
+
+# The clock targets again, since the incremental route may move clock wires
+eco-clock-report: $(ECO_BUILD)/6_final.def $(foreach corner,slow typ fast,$(ECO_VIEWS)/$(FLOW_TOP)_$(corner).spef)
+	$(MAKE) --no-print-directory clock-report CLOCK_DB= CLOCK_DEF=$(ECO_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(ECO_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(ECO_BUILD)/clock_routed
+
+eco-scan-flush: eco-views
+	SCAN_BUILD=$(CURDIR)/$(ECO_BUILD)/scan tests/scan/run.sh $(ECO_VIEWS)/$(FLOW_TOP).v
+
+eco-xreset: eco-src
+	XRESET_BUILD=$(CURDIR)/$(ECO_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(ECO_SRC)/rtl
+
+eco-mux: eco-src
+	MUX_SOURCE=$(CURDIR)/$(ECO_SRC) MUX_BUILD=$(CURDIR)/$(ECO_BUILD)/tb/mux tests/mux/run.sh
+
+eco-long: eco-src
+	LONG_BUILD=$(CURDIR)/$(ECO_BUILD)/tb/long $(ECO_SRC)/tests/long/run.sh
+
+eco-integration: eco-views
+	INTEGRATION_BUILD=$(CURDIR)/$(ECO_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(ECO_BUILD)/6_final.def \
+	  tests/integration/run.sh $(ECO_VIEWS) $(wildcard $(SIGNOFF_OUT)/eco/parasitics)
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -72,7 +72,7 @@ foreach pin $eco_pins {
   set inst [$block findInst [lindex $pin 0]]
   set net  [source_net {*}[lrange $pin 2 end]]
   [$inst findITerm [lindex $pin 1]] connect $net
-  dict set touched [$net getName] $net
+  dict set touched [$net getName] 1
 }
 
 # ----------------------------------------------------------------------------
@@ -91,7 +91,7 @@ foreach target $eco_targets {
   }
   set net [source_net {*}[lrange $target 2 end]]
   $term connect $net
-  dict set touched [$net getName] $net
+  dict set touched [$net getName] 1
 }
 
 # ----------------------------------------------------------------------------
@@ -156,15 +156,16 @@ while {[llength $queue]} {
   dict set destroyed $inst 1
   odb::dbInst_destroy $inst
   foreach net $inputs {
-    dict set touched [$net getName] $net
+    dict set touched [$net getName] 1
     set driver [driver_of $net]
     if {$driver ne "NULL"} { lappend queue $driver }
   }
 }
 
 # Input nets left with no load at all go too.
-dict for {name net} $touched {
-  if {[llength [$net getBTerms]]} continue
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
   set loads 0
   foreach term [$net getITerms] { if {[$term isInputSignal]} { incr loads } }
   if {$loads == 0 && [driver_of $net] eq "NULL"} {
@@ -216,28 +217,70 @@ for {set pass 0} {$pass < 8 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} { error "eco: [llength $pending] new gates have no placed neighbour" }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] >= 0} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc legalise_new {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+
+legalise_new
+
+# ----------------------------------------------------------------------------
+# Sizes and buffers of the new logic
+# ----------------------------------------------------------------------------
+
+# The patch comes with synthesis's sizes, which know no wires. Repair may
+# size and buffer only what the patch added or rewired: every other cell and
+# net of 1.0 is marked untouchable while it runs.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+
+# New paths get a setup margin well above the extraction step, so that no
+# path of the change comes near the worst of 1.0.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 1.0
+repair_timing -hold -hold_margin 0.05
+
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+legalise_new
 
 set moved 0
-foreach inst $locked {
-  set name [$inst getName]
+set lost 0
+foreach name [array names before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {[lsearch -exact $removed $name] < 0} { incr lost }
+    continue
+  }
   if {[lrange $before($name) 1 2] ne [list [$inst getOrigin] [$inst getOrient]]} { incr moved }
 }
-if {$moved} { error "eco: $moved cells of the 1.0 layout moved" }
+if {$moved || $lost} { error "eco: $moved cells of the 1.0 layout moved and $lost removed by repair" }
 
-foreach inst $added {
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
   }
 }
 global_connect
@@ -246,7 +289,12 @@ global_connect
 # Incremental route
 # ----------------------------------------------------------------------------
 
-dict for {name net} $touched {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
