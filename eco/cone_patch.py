@@ -2,16 +2,19 @@
 # ============================================================================
 # cone_patch.py    Changed register cones as a layout patch
 # ============================================================================
-"""Usage: cone_patch.py NEW_NETLIST OLD_NETLIST CELL_LEF PATTERN OUT_TCL
+"""Usage: cone_patch.py NEW_NETLIST LAYOUT_NETLIST CELL_LEF CELL_LIB PATTERN OUT_TCL
 
 Writes the combinational fan-in of every register whose instance name
 matches PATTERN (a regular expression) in the synthesized NEW_NETLIST as
 Tcl lists for the layout ECO. The walk stops at registers, macros, clock
-gates and ports, and at every net that OLD_NETLIST, the netlist of the
-layout, computes alike. Such a net is named as in OLD_NETLIST, because the
-layout keeps the names of the nets that synthesis drove. Register names
-match between the netlists and the layout; the names of new gates and nets
-are made here.
+gates and ports, and at every net that LAYOUT_NETLIST, the netlist written
+from the layout, computes alike under random simulation from equal register
+and port values. Register names match between the netlists and the layout;
+the names of new gates and nets are made here.
+
+The layout netlist is used rather than the one synthesis gave the layout,
+because the layout's repair took inverter pairs apart and left some nets
+under the name of their complement.
 """
 
 import random
@@ -21,11 +24,12 @@ import sys
 SEQUENTIAL = re.compile(r"^(sg13g2_(dfrbp|sdfrbp|sdfbbp|dfrbpq|sdfrbpq|dllr|dlhr|dlhq|dllrq|dlhrq|slgcp|lgcp)\w*|RM_\w+)$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
-WIDTH = 4096
+SEGMENT = 4096
+WIDTH = 5 * SEGMENT
 MASK = (1 << WIDTH) - 1
 # A word with fewer ones or zeros than this says too little of its function
 # to pair two nets by it.
-SPARSE = 64
+SPARSE = 256
 
 
 def read_outputs(lef_path):
@@ -144,41 +148,38 @@ def made_name(prefix, name):
     return prefix + re.sub(r"\W", "_", name).strip("_")
 
 
-def read_layout_nets(def_path):
-    nets = set()
-    inside = False
-    with open(def_path) as layout:
-        for line in layout:
-            if line.startswith("NETS "):
-                inside = True
-            elif line.startswith("END NETS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                nets.add(line.split()[1])
-    return nets
-
-
 def stimulus(key):
+    """Random words for a register or port: one segment with even odds, and
+    segments leaning to 1 and to 0, so that wide compares such as a count at
+    its limit are met often enough to tell nets apart"""
     if key[0] == "tie":
         return MASK if key[1].startswith("sg13g2_tiehi") else 0
-    return random.Random(repr(key)).getrandbits(WIDTH)
+    source = random.Random(repr(key))
+    value = 0
+    for words, combine in ((1, None), (3, "or"), (5, "or"), (3, "and"), (5, "and")):
+        segment = source.getrandbits(SEGMENT)
+        for _ in range(words - 1):
+            other = source.getrandbits(SEGMENT)
+            segment = segment | other if combine == "or" else segment & other
+        value = (value << SEGMENT) | segment
+    return value
 
 
 def main():
-    new_path, old_path, layout_def, lef, lib, pattern, out_tcl = sys.argv[1:8]
+    new_path, old_path, lef, lib, pattern, out_tcl = sys.argv[1:7]
     outputs = read_outputs(lef)
     functions = read_functions(lib)
     new = Netlist(new_path, outputs)
     old = Netlist(old_path, outputs)
-    layout_nets = read_layout_nets(layout_def)
 
     # Nets of the layout by value. Among nets alike, one whose driver is no
-    # buffer is kept, since the layout may have resized or removed buffers.
+    # buffer is kept.
     old_values = old.simulate(functions, stimulus)
     old_net = {}
     for net in sorted(old_values):
         value = old_values[net]
-        if layout_name(net) not in layout_nets:
+        # A port's net would take the new load at the pin that the chip sees.
+        if net in old.ports:
             continue
         ones = bin(value).count("1")
         if ones < SPARSE or WIDTH - ones < SPARSE:
