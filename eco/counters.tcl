@@ -347,6 +347,14 @@ foreach name [lsort $new_cells] { puts $report "added    $name [[[$block findIns
 foreach name [lsort $removed]   { puts $report "removed  $name [lindex $before($name) 0]" }
 foreach name [lsort [dict keys $touched]] { puts $report "rerouted $name" }
 close $report
+# The removed gates as the sign-off configuration's frozen.except lists them
+set names [lsort -dictionary $removed]
+set listing [open $out_dir/frozen_except.txt w]
+for {set first 0} {$first < [llength $names]} {incr first 8} {
+  puts $listing "          [join [lmap name [lrange $names $first [expr {$first + 7}]] { format {"%s"} $name }] {, }],"
+}
+close $listing
+
 puts "eco: [llength $new_cells] cells added, [llength $removed] removed, [dict size $touched] nets rerouted, $moved moved, $antenna_count antenna violations"
 
 write_db  $out_dir/6_final.odb

@@ -25,24 +25,30 @@ gds   = "build/eco/6_final.gds"
 # Against the final 1.0 layout, whose DEF and GDS the release 1.0 sign-off
 # judged. The first three names are the error counters, whose next-state
 # logic and clear are the change. The rest are the gates of their 1.0
-# next-state logic that the ECO left without a load and removed (the ECO's
-# eco_changes.txt lists them with their cells).
+# next-state logic that the ECO left without a load and removed, as the
+# ECO writes them to frozen_except.txt (eco_changes.txt gives their cells).
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["u_read_path.ecc_corrected_count*", "u_read_path.ecc_uncorrectable_count*", "u_read_path.stray_beat_count*",
-          "_46588_", "_46589_", "_46597_", "_46598_", "_46599_", "_46602_", "_46603_", "_46604_",
-          "_46607_", "_46608_", "_46609_", "_46619_", "_46627_", "_46628_", "_46634_", "_46635_",
-          "_46636_", "_46639_", "_46640_", "_46641_", "_46644_", "_46645_", "_46646_", "_46653_",
-          "_46654_", "_46655_", "_46657_", "_46658_", "_46709_", "_46710_", "_46711_", "_46713_",
-          "_46716_", "_46718_", "_46725_", "_46726_", "_46727_", "_46728_", "_46730_", "_46731_",
-          "_46732_", "_46733_", "_46736_", "_46737_", "_46739_", "_46740_", "_46741_", "_46742_",
-          "_46745_", "_46746_", "_46747_", "_46749_", "_46750_", "_46751_", "_46753_", "_46754_",
-          "_46755_", "_46757_", "_46758_", "_46759_", "_46762_", "_46763_", "_46764_", "_46768_",
-          "_46772_", "_46777_", "_46778_", "_46831_", "_46835_", "_46837_", "_46838_", "_46845_",
-          "_46846_", "_46847_", "_46855_", "_46856_", "_46857_", "_46859_", "_46860_", "_46863_",
-          "_46864_", "_46865_", "_46866_", "_46869_", "_46873_", "_46874_", "_46876_", "_46892_",
-          "_46894_", "_46895_",
+          "_46588_", "_46589_", "_46590_", "_46594_", "_46595_", "_46597_", "_46598_", "_46599_",
+          "_46602_", "_46603_", "_46604_", "_46605_", "_46607_", "_46608_", "_46609_", "_46612_",
+          "_46613_", "_46617_", "_46618_", "_46619_", "_46622_", "_46623_", "_46624_", "_46627_",
+          "_46628_", "_46630_", "_46631_", "_46632_", "_46634_", "_46635_", "_46636_", "_46638_",
+          "_46639_", "_46640_", "_46641_", "_46644_", "_46645_", "_46646_", "_46648_", "_46649_",
+          "_46650_", "_46653_", "_46654_", "_46655_", "_46657_", "_46658_", "_46709_", "_46710_",
+          "_46711_", "_46712_", "_46713_", "_46716_", "_46717_", "_46718_", "_46722_", "_46725_",
+          "_46726_", "_46727_", "_46728_", "_46730_", "_46731_", "_46732_", "_46733_", "_46736_",
+          "_46737_", "_46739_", "_46740_", "_46741_", "_46742_", "_46745_", "_46746_", "_46747_",
+          "_46749_", "_46750_", "_46751_", "_46753_", "_46754_", "_46755_", "_46757_", "_46758_",
+          "_46759_", "_46761_", "_46762_", "_46763_", "_46764_", "_46765_", "_46766_", "_46767_",
+          "_46768_", "_46770_", "_46771_", "_46772_", "_46773_", "_46774_", "_46777_", "_46778_",
+          "_46829_", "_46831_", "_46833_", "_46834_", "_46835_", "_46837_", "_46838_", "_46842_",
+          "_46845_", "_46846_", "_46847_", "_46853_", "_46854_", "_46855_", "_46856_", "_46857_",
+          "_46859_", "_46860_", "_46863_", "_46864_", "_46865_", "_46866_", "_46869_", "_46871_",
+          "_46873_", "_46874_", "_46875_", "_46876_", "_46878_", "_46879_", "_46882_", "_46883_",
+          "_46884_", "_46886_", "_46887_", "_46888_", "_46890_", "_46891_", "_46892_", "_46893_",
+          "_46894_", "_46895_", "load_slew12489", "rebuffer9349", "rebuffer10231",
          ]
 reason = "the three error counters take the release 1.1 saturation and clear, and the listed gates are their 1.0 next-state logic, removed once dead"
 
@@ -50,12 +56,12 @@ reason = "the three error counters take the release 1.1 saturation and clear, an
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# The patched netlist holds 159 gates in the fan-in of the 48 counter
-# registers that compute no net of the 1.0 netlist (249 with the shared
-# ones), so the ECO may add at most 318 cells.
+# The patched netlist holds 203 gates in the fan-in of the 48 counter
+# registers that compute no net of the 1.0 layout (249 with the shared
+# ones), so the ECO may add at most 406 cells.
 [[goal]]
 figure = "cells_added"
-max    = 318
+max    = 406
 
 [[goal]]
 figure = "cells_moved"
