@@ -8,7 +8,8 @@ stream to the azimuth compressor (``egr_``), the DFI port to the chip's memory
 PHY (``dfi_``), the AXI4-Lite register port (``axi_``), the clocks and resets,
 and the scan ports. This document gives what is seen at these ports and in
 the registers. The function behind them is given in the Pelister-CTM
-specification.
+specification. This document describes release 1.1, which differs from
+release 1.0 only in three error counters of the register file (Section 5.6).
 
 1. Ports
 ========
@@ -332,9 +333,8 @@ fourth beat has been taken. A beat that arrives while no READ is
 outstanding is a stray beat and is dropped. It is not written into the
 egress buffer, it leaves the tag FIFO and the beat count as they were, and
 its ECC errors are not counted. Every stray beat is counted in STRAY_BEATS
-(Section 5.6), which changes at the second rising edge after the edge that
-samples the beat from the pins. That is the edge at which a beat that is
-taken would be written into the egress buffer.
+(Section 5.6) at the edge at which a beat that is taken would be written
+into the egress buffer.
 
 rst_sys_n empties the tag FIFO, and no READ is issued again before an apply
 has initialised the SDRAM. A beat that the PHY still returns after the
@@ -353,8 +353,8 @@ ascending order (0x07, 0x0B, 0x0D, ...), and columns 56 to 63 are 0x1F,
 0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7 and 0x8F, so every check bit covers 26
 data bits. A syndrome equal to a column, or with exactly one bit set, is a
 single error and is corrected. Any other nonzero syndrome is uncorrectable,
-and the data is passed unchanged. The counters change one cycle after the
-corrected word is registered.
+and the data is passed unchanged. The ECC counters change one cycle after the
+corrected word is registered (Section 5.6).
 
 The controller keeps the SDRAM timing of the working copies (TIMING0,
 TIMING1, REFRESH) and the rules below, in cycles, each counted from the
@@ -403,9 +403,10 @@ taken. A read returns its data in the cycle after its address is taken, and
 one read is in progress at most. Every response is OKAY. Only byte
 addresses that are a multiple of four are mapped. A write is applied only
 to the bytes whose strobe is 1, and bits of axi_wdata outside every field
-are not used. Writes to read-only or unmapped addresses have no effect, and
-reads of unmapped addresses return 0. The ready outputs are low during
-rst_cfg_n and in the first cfg_clk cycle after it.
+are not used. The clear of an error counter is the exception, and ignores
+both (Section 5.6). Writes to read-only or unmapped addresses have no
+effect, and reads of unmapped addresses return 0. The ready outputs are low
+during rst_cfg_n and in the first cfg_clk cycle after it.
 
 5. Registers
 ============
@@ -429,18 +430,20 @@ Address  Name               Access  Content
 0x18     TIMING1            RW      SDRAM write, refresh and CAS timing, staged
 0x1C     REFRESH            RW      refresh interval, staged
 0x20     INIT_WAIT          RW      initialisation wait, staged
-0x24     ECC_CORRECTED      RO      single-bit errors corrected
-0x28     ECC_UNCORRECTABLE  RO      double-bit errors detected
+0x24     ECC_CORRECTED      WC      single-bit errors corrected
+0x28     ECC_UNCORRECTABLE  WC      double-bit errors detected
 0x2C     SAMPLES_DROPPED    RO      samples dropped with the FIFO full
 0x30     LINES_DAMAGED      RO      lines cut short by a full FIFO
 0x34     LINES_CUT          RO      lines longer than 2N
 0x38     FRAMES             RO      frames started at the ingest port
 0x3C     APERTURES_IN       RO      half apertures closed
 0x40     APERTURES_OUT      RO      half apertures fully output
-0x44     STRAY_BEATS        RO      read beats with no READ outstanding
+0x44     STRAY_BEATS        WC      read beats with no READ outstanding
 =======  =================  ======  ==========================================
 
-Addresses 0x48 to 0xFC are unmapped.
+Addresses 0x48 to 0xFC are unmapped. WC marks a counter that reads its
+count and is cleared by a write of any value. In release 1.0 the three WC
+counters are RO.
 
 5.2 ID (0x00)
 -------------
@@ -526,27 +529,44 @@ Only CAS latencies of 2 and 3 are supported.
 5.6 Counters (0x24 to 0x44)
 ---------------------------
 
-The counters are 16 bits wide in bits [15:0], read-only, and wrap. Each is
-reset by the reset of the domain that counts it, never by rst_cfg_n.
+The counters are 16 bits wide in bits [15:0], and bits [31:16] read 0. Each
+is reset by the reset of the domain that counts it, never by rst_cfg_n. The
+counters and their behaviour in release 1.1 are listed below.
 
-==================  =========  =================  ===================================================
-Register            Domain     Reset by           Counts
-==================  =========  =================  ===================================================
-ECC_CORRECTED       sys_clk    rst_sys_n          read words with a single-bit error, corrected
-ECC_UNCORRECTABLE   sys_clk    rst_sys_n          read words with a double-bit error, passed as read
-STRAY_BEATS         sys_clk    rst_sys_n          read beats dropped with no READ outstanding
-SAMPLES_DROPPED     ing_clk    rst_ing_n          samples dropped for a full FIFO or descriptor FIFO
-LINES_DAMAGED       ing_clk    rst_ing_n          lines with a dropped sample, and lines dropped whole
-LINES_CUT           ing_clk    rst_ing_n          lines longer than 2N
-FRAMES              ing_clk    rst_ing_n          frame marks at line starts, dropped lines included
-APERTURES_IN        sys_clk    rst_sys_n          half apertures closed
-APERTURES_OUT       sys_clk    rst_sys_n          egr_last samples taken by egr_ready
-==================  =========  =================  ===================================================
+==================  =========  =========  ======  =======  ===================================================
+Register            Domain     Reset by   Full    Write    Counts
+==================  =========  =========  ======  =======  ===================================================
+ECC_CORRECTED       sys_clk    rst_sys_n  holds   clears   read words with a single-bit error, corrected
+ECC_UNCORRECTABLE   sys_clk    rst_sys_n  holds   clears   read words with a double-bit error, passed as read
+STRAY_BEATS         sys_clk    rst_sys_n  holds   clears   read beats dropped with no READ outstanding
+SAMPLES_DROPPED     ing_clk    rst_ing_n  wraps   ignored  samples dropped for a full FIFO or descriptor FIFO
+LINES_DAMAGED       ing_clk    rst_ing_n  wraps   ignored  lines with a dropped sample, and lines dropped whole
+LINES_CUT           ing_clk    rst_ing_n  wraps   ignored  lines longer than 2N
+FRAMES              ing_clk    rst_ing_n  wraps   ignored  frame marks at line starts, dropped lines included
+APERTURES_IN        sys_clk    rst_sys_n  wraps   ignored  half apertures closed
+APERTURES_OUT       sys_clk    rst_sys_n  wraps   ignored  egr_last samples taken by egr_ready
+==================  =========  =========  ======  =======  ===================================================
 
-ECC events are not counted on beats that are masked because they belong to
-lines beyond the valid lines, nor on stray beats. The ingest counters cross
-into cfg_clk in Gray code, so a read returns a value at most three cfg_clk
-cycles old. A read that meets rst_ing_n may return any value.
+The three error counters saturate. Each event adds one until the count
+reaches 0xFFFF, where it holds, so a count of 0xFFFF means at least 65,535
+events since the last clear or reset. A write to the counter's address clears it
+to 0 whatever the data and the write strobes, and its response is OKAY like
+that of every write. A write to any other address clears none of them. The
+edges at which a clear acts are given in Section 6. In release 1.0 the error
+counters wrap to 0 like the others, and writes to them are ignored.
+
+The other six counters wrap in both releases. FRAMES, APERTURES_IN and
+APERTURES_OUT count progress modulo 2\ :sup:`16`. SAMPLES_DROPPED,
+LINES_DAMAGED and LINES_CUT still wrap in release 1.1, which is a known
+limit, because they count in ing_clk and a clear would need a new
+synchronizer into that domain.
+
+Every error counter takes an event at the second sys_clk rising edge after
+the edge that samples its beat from the pins. ECC events are not counted on
+beats that are masked because they belong to lines beyond the valid lines,
+nor on stray beats. The ingest counters cross into cfg_clk in Gray code, so
+a read returns a value at most three cfg_clk cycles old. A read that meets
+rst_ing_n may return any value.
 
 6. Requests that meet
 =====================
@@ -557,8 +577,17 @@ given below. Where the order is free, the bench must accept either.
 ===============================================  ==========================================================
 Case                                             Outcome
 ===============================================  ==========================================================
-AXI read and write of one register in one cycle  the read returns the value before the write
+AXI read and write of one register in one cycle  the read returns the value before the write, except
+                                                 that a read of an error counter whose address is taken
+                                                 at the edge at which axi_bvalid rises for a write that
+                                                 clears it returns 0
 AXI read of a counter while it counts            order free, the value before or after the count
+clear of an error counter and an event           the clear is applied at two sys_clk rising edges, the
+                                                 one at which axi_bvalid rises and the one before it,
+                                                 and wins at both. An event that the counter would take
+                                                 at either edge is lost. The first event counted after
+                                                 the clear is one taken at the sys_clk edge after the
+                                                 one at which axi_bvalid rises
 read and write of one SDRAM location             the write of line l of half aperture h is enqueued only
                                                  after every read of word group floor(l/4) of h-2. A
                                                  request waits to enter the queue while it holds one of

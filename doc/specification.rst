@@ -681,6 +681,26 @@ ECC_UNCORRECTABLE and the data is passed as read. Masked beats and stray
 beats are not counted. The matrix is given in the interface document
 (Section 4.3).
 
+4.7 Error counters in release 1.1
+---------------------------------
+
+Release 1.1 changes ECC_CORRECTED, ECC_UNCORRECTABLE and STRAY_BEATS and
+nothing else. Each now saturates instead of wrapping and is cleared by a
+register write, as given in the interface document (Sections 5.6 and 6).
+
+The counters stay in the read path on sys_clk, and the register file
+decodes the clear from the held write address. A clear is high for one
+counter during the cfg_clk cycle in which the write is made, the cycle that
+ends with axi_bvalid rising. It reaches the counter as an ordinary timed
+path, because cfg_clk is sys_clk divided by two with aligned rising edges,
+so the counter sees it at both sys_clk edges of that cycle and no
+synchronizer is needed. The clear has priority over an event, and an event
+at the full count is not added.
+
+The ingest counters are unchanged. They count in ing_clk and cross into
+cfg_clk only as Gray words (Section 4.1), and a clear would need a new
+crossing from cfg_clk into ing_clk, so they keep wrapping.
+
 5. Memories
 ===========
 
@@ -729,7 +749,9 @@ rectangle H high and 1.5 H wide, less the notch and core margins of
 10.08 um at the sides and 11.34 um at the top and bottom, the L-shaped core is
 1.29 H\ :sup:`2` - 54.2 H + 457 um\ :sup:`2`, which gives H = 1,939 um. The outline is set at
 2,910 by 1,940 um with a notch of 1,020 by 775 um, and the core is
-4.747 mm\ :sup:`2`. The utilisation of both outlines is given below.
+4.747 mm\ :sup:`2`. The utilisation of both outlines is given below, from
+run 13 for the placed stages and from the run of record (run 33) for the
+routed layout.
 
 ===================================  ================  ================
 Stage                                2,820 x 1,880 um  2,910 x 1,940 um
@@ -790,10 +812,10 @@ in the north-west, but the address generator moves east toward the FIFO.
 With the registers of the address generator, register file and clock and
 reset unit held in a region over the north-west (x 20 to 900 um, y 1,000
 to 1,920 um), those registers gather on its east edge at about 850 um and
-their logic stays in the centre column. The figures are given below (slack
-in FUNC_S at the slow corner, from placements made before the extraction
-took the technology's cut resistances, so they compare with each other
-only).
+their logic stays in the centre column. The figures of the three trial
+placements, which have no numbered run, are given below (slack in FUNC_S at
+the slow corner, from placements made before the extraction took the
+technology's cut resistances, so they compare with each other only).
 
 ===========================================  ===========  ===========  ===========
 Figure                                       Density 0.6  Density 0.4  Region
@@ -809,10 +831,17 @@ cell area west of 900 um, above 1,000 um     11%          21%          7%
 
 The density stays at 0.6 without a region. Spreading costs 0.2 ns after the
 trees and 6% of wire, and the region gains nothing after the trees. The
-fullest gcell lies in the scheduler, and the detailed route clears it. The
-worst setup path of the routed layout lies inside the scheduler as well
-(Section 4.5), with its registers 140 um apart, so spreading the cells
-cannot shorten it.
+fullest gcell lies in the scheduler, and the detailed route clears it.
+
+In the run of record (run 33) the worst setup paths of the routed layout
+run from the read port of a FIFO SRAM into its capture flops. The worst is
+``u_ingest_fifo.ram0`` B_DOUT to ``read_data[30]`` with +1.332 ns of slack
+at the slow corner, and the next four bits are within 7 ps of it. The SRAM's
+own access takes 7.87 ns of the 10 ns period and the wire to the flop
+0.3 ps. The SRAM's clock pin is reached at 2.84 ns and its capture flops at
+2.46 ns, which costs 0.38 ns of the slack. The slack is therefore set by the
+macro and its clock pin, not by placement or wire, so spreading the cells
+cannot improve it.
 
 Every signal pin is placed by script from ordered lists by interface, at
 computed positions on the track grid of its layer, so the pin order is the
@@ -924,9 +953,9 @@ fanout limit to leave that room. The tree builder works to a skew bound of
 0.15 ns. ing_clk leaves the mux at the inner corner of the notch and reaches
 the FIFO channel through the gap between the upper macros.
 
-The clock report gives the figures below at the three corners. They are
-placement estimates, taken from the placed tree before routing, with the
-SRAM clock pins included.
+The clock report of run 12 gives the figures below at the three corners.
+They are placement estimates, taken from the placed tree before routing,
+with the SRAM clock pins included.
 
 ==========  ======  =========  =========  =========  =========  =========  =========
 Clock       Mode    Slow       Slow       Typical    Typical    Fast       Fast
@@ -946,24 +975,28 @@ The extracted wires of the routed layout are faster than the placement
 estimate, so a clock stage after the detailed route measures each domain's
 mean insertion at the slow corner with extracted wires and adds inverter
 pairs after the root chains until each mean is within half a pair of its
-target. It added two pairs on sys_clk and one on ing_clk, after its
-shift-mode mux, and took two pairs off the sys_clk branch on scan_clk to hold
-the SHIFT skew. The clock report judges each slow-corner mean against its
-target within 0.1 ns. The routed figures after that stage, with extracted
-wires at each corner, are given below.
+target. A root that ends after the mean of all scan_clk sinks in SHIFT gets
+the delay back from the branch chain on its scan_clk input, and the chains
+of the mux's own flops get pairs until their SHIFT mean is within half a
+pair of that mean. On the layout of run 33 the stage added four pairs on
+ing_clk, after its shift-mode mux, none on sys_clk or cfg_clk, and seven on
+each chain of the mux's flops. The clock report judges each slow-corner mean
+against its target within 0.1 ns. The routed figures of run 33, the run of
+record, with extracted wires at each corner, are given below.
 
 ==========  ======  =========  =========  =========  =========  =========  =========
 Clock       Mode    Slow       Slow       Typical    Typical    Fast       Fast
                     mean (ns)  skew (ns)  mean (ns)  skew (ns)  mean (ns)  skew (ns)
 ==========  ======  =========  =========  =========  =========  =========  =========
-sys_clk     FUNC_S  2.710      0.149      1.665      0.089      1.094      0.061
-cfg_clk     FUNC_S  2.700      0.011      1.747      0.007      1.204      0.006
-ing_clk     FUNC_S  2.976      0.141      1.888      0.090      1.279      0.054
-ing_clk     FUNC_W  2.959      0.141      1.878      0.090      1.273      0.054
-scan_clk    SHIFT   3.466      0.480      2.124      0.306      1.394      0.208
+sys_clk     FUNC_S  2.654      0.146      1.643      0.105      1.089      0.074
+cfg_clk     FUNC_S  2.737      0.016      1.781      0.011      1.241      0.011
+ing_clk     FUNC_S  3.002      0.132      1.912      0.086      1.301      0.054
+ing_clk     FUNC_W  2.984      0.132      1.901      0.086      1.295      0.054
+scan_clk    SHIFT   3.132      0.273      1.929      0.187      1.276      0.180
 ==========  ======  =========  =========  =========  =========  =========  =========
 
-The two ing_clk modes differ by 0.017 ns on the routed layout.
+The two ing_clk modes differ by 0.019 ns on the routed layout, and the
+report found 0 misses.
 
 Hold is repaired in every mode at the slow and fast corners, with a margin
 of 0.10 ns after the trees and 0.08 ns at global route. The margin at global
