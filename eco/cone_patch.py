@@ -118,6 +118,28 @@ class Netlist:
         return values
 
 
+    def reads(self, registers):
+        """Nets whose fan-in reaches one of the registers"""
+        found = {}
+        for start in sorted(self.driver):
+            todo = [(start, False)]
+            while todo:
+                net, expanded = todo.pop()
+                if net in found:
+                    continue
+                name, _ = self.driver.get(net, (None, None))
+                if name is None or self.is_boundary(net):
+                    found[net] = name in registers
+                    continue
+                ins = self.inputs_of(name)
+                if not expanded:
+                    todo.append((net, True))
+                    todo.extend((other, False) for _, other in ins if other not in found)
+                    continue
+                found[net] = any(found[other] for _, other in ins)
+        return found
+
+
 def read_functions(lib_path):
     functions = {}
     cell = pin = None
@@ -172,12 +194,23 @@ def main():
     new = Netlist(new_path, outputs)
     old = Netlist(old_path, outputs)
 
+    targets = sorted(name for name, (master, _) in new.cells.items()
+                     if re.search(pattern, name) and SEQUENTIAL.match(master))
+    if not targets:
+        sys.exit("cone_patch: no register matches " + pattern)
+
     # Nets of the layout by value. Among nets alike, one whose driver is no
-    # buffer is kept.
+    # buffer is kept. A net that reads a changed register is never taken:
+    # the old and new next-state logic of a counter differ only at its full
+    # count, which random words seldom reach, so the counters' logic is
+    # built anew from their outputs.
     old_values = old.simulate(functions, stimulus)
+    reads_target = old.reads(set(targets))
     old_net = {}
     for net in sorted(old_values):
         value = old_values[net]
+        if reads_target.get(net):
+            continue
         # A port's net would take the new load at the pin that the chip sees.
         if net in old.ports:
             continue
@@ -188,11 +221,6 @@ def main():
         if value not in old_net or (not buffered and old_net[value][1]):
             old_net[value] = (net, buffered)
     new_values = new.simulate(functions, stimulus)
-
-    targets = sorted(name for name, (master, _) in new.cells.items()
-                     if re.search(pattern, name) and SEQUENTIAL.match(master))
-    if not targets:
-        sys.exit("cone_patch: no register matches " + pattern)
 
     # Walk back from each D pin
     cone = []

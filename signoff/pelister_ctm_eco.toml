@@ -31,24 +31,33 @@ gds   = "build/eco/6_final.gds"
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["u_read_path.ecc_corrected_count*", "u_read_path.ecc_uncorrectable_count*", "u_read_path.stray_beat_count*",
-          "_46588_", "_46589_", "_46590_", "_46594_", "_46595_", "_46597_", "_46598_", "_46599_",
-          "_46602_", "_46603_", "_46604_", "_46605_", "_46607_", "_46608_", "_46609_", "_46612_",
-          "_46613_", "_46617_", "_46618_", "_46619_", "_46622_", "_46623_", "_46624_", "_46627_",
-          "_46628_", "_46630_", "_46631_", "_46632_", "_46634_", "_46635_", "_46636_", "_46638_",
-          "_46639_", "_46640_", "_46641_", "_46644_", "_46645_", "_46646_", "_46648_", "_46649_",
-          "_46650_", "_46653_", "_46654_", "_46655_", "_46657_", "_46658_", "_46709_", "_46710_",
-          "_46711_", "_46712_", "_46713_", "_46716_", "_46717_", "_46718_", "_46722_", "_46725_",
-          "_46726_", "_46727_", "_46728_", "_46730_", "_46731_", "_46732_", "_46733_", "_46736_",
-          "_46737_", "_46739_", "_46740_", "_46741_", "_46742_", "_46745_", "_46746_", "_46747_",
-          "_46749_", "_46750_", "_46751_", "_46753_", "_46754_", "_46755_", "_46757_", "_46758_",
-          "_46759_", "_46761_", "_46762_", "_46763_", "_46764_", "_46765_", "_46766_", "_46767_",
-          "_46768_", "_46770_", "_46771_", "_46772_", "_46773_", "_46774_", "_46777_", "_46778_",
-          "_46829_", "_46831_", "_46833_", "_46834_", "_46835_", "_46837_", "_46838_", "_46842_",
-          "_46845_", "_46846_", "_46847_", "_46853_", "_46854_", "_46855_", "_46856_", "_46857_",
-          "_46859_", "_46860_", "_46863_", "_46864_", "_46865_", "_46866_", "_46869_", "_46871_",
-          "_46873_", "_46874_", "_46875_", "_46876_", "_46878_", "_46879_", "_46882_", "_46883_",
-          "_46884_", "_46886_", "_46887_", "_46888_", "_46890_", "_46891_", "_46892_", "_46893_",
-          "_46894_", "_46895_", "load_slew12489", "rebuffer9349", "rebuffer10231",
+          "_46587_", "_46588_", "_46589_", "_46590_", "_46591_", "_46592_", "_46593_", "_46594_",
+          "_46595_", "_46596_", "_46597_", "_46598_", "_46599_", "_46600_", "_46601_", "_46602_",
+          "_46603_", "_46604_", "_46605_", "_46607_", "_46608_", "_46609_", "_46610_", "_46611_",
+          "_46612_", "_46613_", "_46616_", "_46617_", "_46618_", "_46619_", "_46620_", "_46621_",
+          "_46622_", "_46623_", "_46624_", "_46625_", "_46626_", "_46627_", "_46628_", "_46629_",
+          "_46630_", "_46631_", "_46632_", "_46633_", "_46634_", "_46635_", "_46636_", "_46637_",
+          "_46638_", "_46639_", "_46640_", "_46641_", "_46642_", "_46643_", "_46644_", "_46645_",
+          "_46646_", "_46647_", "_46648_", "_46649_", "_46650_", "_46651_", "_46652_", "_46653_",
+          "_46654_", "_46655_", "_46656_", "_46657_", "_46658_", "_46708_", "_46709_", "_46710_",
+          "_46711_", "_46712_", "_46713_", "_46714_", "_46716_", "_46717_", "_46718_", "_46719_",
+          "_46720_", "_46721_", "_46722_", "_46723_", "_46725_", "_46726_", "_46727_", "_46728_",
+          "_46729_", "_46730_", "_46731_", "_46732_", "_46733_", "_46734_", "_46735_", "_46736_",
+          "_46737_", "_46738_", "_46739_", "_46740_", "_46741_", "_46742_", "_46743_", "_46744_",
+          "_46745_", "_46746_", "_46747_", "_46748_", "_46749_", "_46750_", "_46751_", "_46752_",
+          "_46753_", "_46754_", "_46755_", "_46756_", "_46757_", "_46758_", "_46759_", "_46760_",
+          "_46761_", "_46762_", "_46763_", "_46764_", "_46765_", "_46766_", "_46767_", "_46768_",
+          "_46769_", "_46770_", "_46771_", "_46772_", "_46773_", "_46774_", "_46775_", "_46776_",
+          "_46777_", "_46778_", "_46829_", "_46830_", "_46831_", "_46833_", "_46834_", "_46835_",
+          "_46836_", "_46837_", "_46838_", "_46839_", "_46840_", "_46841_", "_46842_", "_46843_",
+          "_46844_", "_46845_", "_46846_", "_46847_", "_46848_", "_46849_", "_46850_", "_46851_",
+          "_46852_", "_46853_", "_46854_", "_46855_", "_46856_", "_46857_", "_46858_", "_46859_",
+          "_46860_", "_46861_", "_46862_", "_46863_", "_46864_", "_46865_", "_46866_", "_46867_",
+          "_46868_", "_46869_", "_46870_", "_46871_", "_46872_", "_46873_", "_46874_", "_46875_",
+          "_46876_", "_46877_", "_46878_", "_46879_", "_46880_", "_46881_", "_46882_", "_46883_",
+          "_46884_", "_46885_", "_46886_", "_46887_", "_46888_", "_46889_", "_46890_", "_46891_",
+          "_46892_", "_46893_", "_46894_", "_46895_", "load_slew12489", "load_slew12490", "rebuffer4236", "rebuffer4237",
+          "rebuffer4238", "rebuffer9330", "rebuffer9349", "rebuffer9376", "rebuffer9384", "rebuffer10231", "rebuffer13174",
          ]
 reason = "the three error counters take the release 1.1 saturation and clear, and the listed gates are their 1.0 next-state logic, removed once dead"
 
@@ -56,12 +65,12 @@ reason = "the three error counters take the release 1.1 saturation and clear, an
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# The patched netlist holds 203 gates in the fan-in of the 48 counter
+# The patched netlist holds 236 gates in the fan-in of the 48 counter
 # registers that compute no net of the 1.0 layout (249 with the shared
-# ones), so the ECO may add at most 406 cells.
+# ones), so the ECO may add at most 472 cells.
 [[goal]]
 figure = "cells_added"
-max    = 406
+max    = 472
 
 [[goal]]
 figure = "cells_moved"
