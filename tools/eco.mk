@@ -36,8 +36,12 @@ ECO_REGISTERS = u_read_path\.(ecc_corrected_count|ecc_uncorrectable_count|stray_
 ECO_CELL_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 ECO_CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_BUILD)/patch.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(FLOW_BUILD)/6_final.def eco/cone_patch.py
-	python3 eco/cone_patch.py $(ECO_NETLIST) $(FLOW_NETLIST) $(FLOW_BUILD)/6_final.def $(ECO_CELL_LEF) $(ECO_CELL_LIB) \
+# The cones are cut at nets of the 1.0 layout's own netlist, which the 1.0
+# views write.
+ECO_LAYOUT_NETLIST := $(FLOW_BUILD)/views/$(FLOW_TOP).v
+
+$(ECO_BUILD)/patch.tcl: $(ECO_NETLIST) $(ECO_LAYOUT_NETLIST) eco/cone_patch.py
+	python3 eco/cone_patch.py $(ECO_NETLIST) $(ECO_LAYOUT_NETLIST) $(ECO_CELL_LEF) $(ECO_CELL_LIB) \
 	  '$(ECO_REGISTERS)' $@.new > $(ECO_BUILD)/patch.log || { cat $(ECO_BUILD)/patch.log; exit 1; }
 	@mv $@.new $@
 	@head -1 $(ECO_BUILD)/patch.log
