@@ -108,7 +108,8 @@
       "+test=frames",
       "+test=scan",
       "+test=stray",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,13 @@
+deliberate test bug: the register file's clear of STRAY_BEATS is left unconnected
+
+--- a/eco/counters_rtl.patch
++++ b/eco/counters_rtl.patch
+@@ -105,7 +105,7 @@
+ +    .frames_gray             (frames_gray),
+ +    .clear_ecc_corrected     (clear_ecc_corrected),
+ +    .clear_ecc_uncorrectable (clear_ecc_uncorrectable),
+-+    .clear_stray_beats       (clear_stray_beats)
+++    .clear_stray_beats       ()
+    );
+  
+    ctm_control u_control (

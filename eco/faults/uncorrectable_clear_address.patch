@@ -1,0 +1,13 @@
+deliberate test bug: ECC_UNCORRECTABLE is cleared by a write to ECC_CORRECTED
+
+--- a/eco/counters_rtl.patch
++++ b/eco/counters_rtl.patch
+@@ -77,7 +77,7 @@
+ +  // write cycle.
+ +
+ +  assign clear_ecc_corrected     = write_now && write_aligned && (write_index == ECC_CORRECTED);
+-+  assign clear_ecc_uncorrectable = write_now && write_aligned && (write_index == ECC_UNCORRECTABLE);
+++  assign clear_ecc_uncorrectable = write_now && write_aligned && (write_index == ECC_CORRECTED);
+ +  assign clear_stray_beats       = write_now && write_aligned && (write_index == STRAY_BEATS);
+ +
+    // --------------------------------------------------------------------------
