@@ -218,6 +218,124 @@ modes  = ["FUNC_S", "FUNC_W"]
 reason = "each reset enters its domains only through their reset synchronizers"
 
 # ----------------------------------------------------------------------------
+# Faults of the change
+# ----------------------------------------------------------------------------
+
+# Each fault edits one added line of the RTL patch (a limit of 0xFFFE, a
+# saturation compare taken out, a clear dropped, decoded for another counter
+# or address or for unaligned writes, an event that wins over the clear, a
+# clear one edge late), and the counters run of the bench must fail on it.
+[[fault]]
+patch = "eco/faults/corrected_clear_address.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_clear_crossed.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_clear_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_clear_open.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_clear_unaligned.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_event_wins.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/corrected_no_saturation.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/counter_limit_fffe.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_clear_address.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_clear_crossed.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_clear_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_clear_open.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_clear_unaligned.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_event_wins.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stray_no_saturation.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_clear_address.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_clear_crossed.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_clear_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_clear_late.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_clear_open.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_event_wins.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/uncorrectable_no_saturation.patch"
+build = "make eco-src"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
