@@ -126,9 +126,10 @@ ECO_SCRIPTS  := eco-check-routed eco-clock-report eco-scan-flush eco-xreset eco-
 
 .PHONY: eco-bench eco-views eco-handoff eco-signoff-run eco-signoff-record eco-signoff-release eco-signoff-scripts $(ECO_SCRIPTS)
 
-# The patched bench, coverage, mutants and the faults of the change
+# The patched bench and the faults of the change. Coverage and mutants of
+# 1.1 run in the whole sign-off.
 eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/eco-bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/eco-bench
 
 # The 1.1 views keep the released SDCs' reference pins while they stay
 # near the mean clock arrival.
