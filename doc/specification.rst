@@ -1135,8 +1135,8 @@ whole sequence and the run must stay under five minutes.
 
 The self-checking testbench contains its own PHY and SDRAM model, which
 fails a run on any illegal command or timing, and a scoreboard that fails it
-on a lost, duplicated, stale or wrong sample. Its eleven runs are listed
-below.
+on a lost, duplicated, stale or wrong sample. Its eleven runs of release
+1.0 are listed below, with the twelfth run that release 1.1 adds.
 
 ============  ===================================================================
 Run           Content
@@ -1161,6 +1161,11 @@ stray         read beats with no READ outstanding in mid-traffic, beats in
 dropped       FUNC_W with smp_clk_s stopped low across rst_ing_n, then a line
               with a frame mark dropped whole by a full descriptor FIFO, whose
               mark moves to the next line taken
+counters      release 1.1 only. N = 256, each error counter driven from the pins
+              to 0xFFFE, 0xFFFF and past it, cleared by a write (one with data 0
+              and no strobe) and counting again, a clear met by events at every
+              sys_clk edge from two before the response to one after, and
+              writes elsewhere (unaligned ones included) clearing nothing
 ============  ===================================================================
 
 The outputs of the sys_clk and cfg_clk domains must change only at the
@@ -1244,3 +1249,14 @@ FIFO clear read side to RUN for REQUEST         needs a second rst_ing_n at the 
 (seed 2)                                        clear handshake, and the late hold is hidden
                                                 by the mux's restart after rst_ing_n
 ==============================================  ================================================
+
+The release 1.1 bench, with the counters run, catches 28 of 30 and 20 of 20
+in the default draw and 26 of 30 and 19 of 20 in the draw of seed 2, with
+the same survivors, none of them in the changed counter logic. Because a
+random draw seldom lands on a few new lines, every added line of the 1.1
+patch also has a fault of its own in the 1.1 sign-off configuration (22 in
+all). They set the limit at 0xFFFE, remove each saturation compare, make
+each clear hold the count, leave it unconnected, decode it at another
+address, wire it to another counter or take it on unaligned writes, let
+each event win over its clear, and apply one clear after the write
+response. Each fails the counters run.
