@@ -426,11 +426,69 @@ models leave out exceptions with -to           the model writer drops them and w
 no SHIFT model                                 scan is timed flat with the SHIFT hand-off SDC
 hand-off SPEF differs from sign-off's          another extractor with the same rules (Section 5.4)
 reference pins follow the layout               a new layout can choose other registers. The SDC must be
-                                               taken with the views of the same layout
+                                               taken with the views of the same layout. A later release
+                                               keeps the released pins while they stay within 5 ps of
+                                               the mean (Section 11)
 cfg_clk has no generated-clock relation        the divider lies in the chip, so the edge alignment is the
                                                chip's to keep
 a sample clock stopped high                    a clock gate holds its state while its clock is high, so
                                                the recovery after a stopped clock needs it to rest low
 an extra read beat inside a READ's window      taken as that READ's data, so the PHY must keep to four
                                                beats per READ (Section 8)
+ingest counters wrap in release 1.1            SAMPLES_DROPPED, LINES_DAMAGED and LINES_CUT count in
+                                               ing_clk, and a clear would need a new synchronizer
 =============================================  =============================================================
+
+11. Release 1.1
+===============
+
+Release 1.1 changes three registers and nothing at the block's edge.
+ECC_CORRECTED, ECC_UNCORRECTABLE and STRAY_BEATS hold at 0xFFFF instead of
+wrapping, and a write of any value to one of them clears it (access WC in
+the interface document, Sections 5.1, 5.6 and 6). The chip's software may
+now read them at a low rate and take differences without losing a burst,
+and clear them without a reset. The other six counters are unchanged.
+
+The change was made as a functional ECO on the routed 1.0 layout. No port,
+pin, outline, register or clock tree cell changed, and no cell of 1.0
+moved. The ECO added 251 cells and removed 215, all in the counters'
+next-state logic, and rerouted the nets that they touch. The sign-off
+command's frozen check holds every other register and cell of 1.0 to the
+1.0 layout. The views of 1.1 are listed below.
+
+=====================================  ===============================  ===========================================
+View                                   1.1 file                         Against 1.0
+=====================================  ===============================  ===========================================
+abstract (``pelister_ctm.lef``)        ``handoff/pelister_ctm.lef``     unchanged, proved equal
+pin tables                             ``handoff/pins_*.txt``           unchanged, proved equal
+SDC of each mode                       ``handoff/pelister_ctm_*.sdc``   unchanged, proved equal
+timing models (``.lib``)               ``handoff/1.1/``                 changed, see below
+netlist, SPEF, GDS                     built in ``build/eco``           changed (the ECO's cells and wires)
+=====================================  ===============================  ===========================================
+
+The port budgets, exceptions and clocks are those of 1.0. The 1.1 SDCs keep
+1.0's reference pins, which lie within 1.1 ps (sys_clk), 0.5 ps (cfg_clk)
+and 0.5 ps (scan_clk) of their clocks' mean arrival on the 1.1 layout. The
+clock insertion of 1.1 differs from 1.0 by at most 4 ps at the slow corner
+(sys_clk 2.658 ns against 2.654 ns, worst skew 0.276 ns against 0.273 ns on
+scan_clk in SHIFT).
+
+The timing models change where the new logic loads a register that also
+reaches a port, and where rerouted wires pass port paths. Read at 1.0's
+breakpoints, the largest changes are given below (scripts/model_change.py,
+FUNC_S; FUNC_W gives the same).
+
+==========  ==============  ============================================  ===========
+Corner      Tables moved    Largest change                                Next
+==========  ==============  ============================================  ===========
+slow        871 of 1,414    +68 ps, scan_out[2] clock to output           39 ps, axi_araddr[0:1] setup
+typical     752 of 1,414    +38 ps, scan_out[2] clock to output           22 ps, axi_araddr[0:1] setup
+fast        351 of 1,414    +21 ps, scan_out[2] clock to output           12 ps, axi_araddr[0:1] setup
+==========  ==============  ============================================  ===========
+
+A table counts as moved at 0.5 ps or 0.5 fF. The port budgets hold in the
+1.1 sign-off, and the project's trial top (a small top that reads the
+hand-off views) passes on the 1.1 views as it did on 1.0's, with the
+hand-off SDCs timing the block within 1 ps of the project's. A chip that integrated 1.0 takes the six models of
+``handoff/1.1/`` and the 1.1 netlist, SPEF and GDS, and keeps everything
+else.
