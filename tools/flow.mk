@@ -33,10 +33,12 @@ FLOW_MODES    := func_s func_w shift
 
 # A stage depends on a signature of its inputs, which is rewritten only when
 # their content changes, so that a touched but unchanged file redoes nothing.
+# Each make writes its own temporary file, so that two makes that check one
+# signature side by side cannot remove each other's.
 define flow_signature
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
