@@ -275,3 +275,96 @@ below. The first two changed the RTL after its freeze.
      - Row removed. The size target is the logic cell count against about
        31,000.
      - run 33, with no pending row
+
+4. Review of the release 1.1 change
+===================================
+
+The counter change of release 1.1 was worked through as concrete cases
+before and during its ECO. The cases are listed below. M1 to M5 were set
+out before the work, and M6 to M8 were found during the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A counter that saturates at 0xFFFF stays there until rst_sys_n, so
+       the software loses every later event unless it resets the whole
+       sys_clk domain.
+     - high
+     - A write of any value to the counter's address clears it, decoded in
+       the register file and timed into sys_clk. A clear wins over an event
+       in the same cycle.
+     - counters run: each counter cleared at 0xFFFF (once with data 0 and
+       no strobe), read 0 and counting again (run 61); the faults that
+       drop, disconnect or misdirect each clear
+   * - M2
+     - The unchanged counters (the ingest counters, FRAMES and the aperture
+       counts) still wrap, but a bench test of their wrap needs 65,536
+       events each, which no run reaches in its time, so an ECO that
+       touched their logic by mistake would pass the bench.
+     - medium
+     - The 1.1 sign-off holds the logic of every register of 1.0 but the
+       three counters to the 1.0 layout, with the removed gates listed.
+     - frozen check of the 1.1 configuration (logic, placement and clock
+       tree with 0 changes outside the listed names; runs 62 and 63)
+   * - M3
+     - The random mutant draw over the whole design seldom lands on the
+       few lines of the change, so a wrong limit or a misdecoded clear
+       could survive without a mutant ever testing it.
+     - medium
+     - One fault of the 1.1 configuration for each added line: 22 in all.
+     - faults check, 22 of 22 (run 61 and the 1.1 sign-off runs)
+   * - M4
+     - The project scripts of make signoff read the 1.0 database, netlist
+       and RTL, so a 1.1 layout with a broken chain, a moved clock or a
+       mux fault in the patched tree would pass them.
+     - medium
+     - A second set of scripts runs on 1.1's own inputs: the floorplan and
+       scan check on the ECO's DEF, the clock report on its extracted
+       wires at three corners, the scan flush on its netlist, and the
+       four-state, mux and long runs on the patched RTL.
+     - make signoff (run 63): every 1.1 script passes, clock report 0
+       misses
+   * - M5
+     - 1.1 views written over 1.0's in the same folder would change what
+       1.0's rebuilt check compares, and a 1.1 check against its own fresh
+       files proves nothing about the views that should not change.
+     - medium
+     - The 1.1 views are built in their own folder and the changed models
+       committed in handoff/1.1, out of reach of 1.0's globs. The 1.1
+       configuration holds its models to the files just built and its
+       abstract, pin tables and SDCs to 1.0's committed files.
+     - rebuilt checks of both configurations (run 63): 15 of 15 each
+   * - M6
+     - The ECO shared nets by their names in the synthesized 1.0 netlist.
+       The layout's repair had left 172 nets under the name of their
+       complement, and the ECO netlist failed equivalence on 33 counter
+       registers.
+     - high
+     - The ECO shares only nets of the netlist written from the 1.0
+       layout itself.
+     - equivalence of the 1.1 sign-off, and the gate-level ecc run (run 60)
+   * - M7
+     - A net of the wrapping counter and one of the saturating counter
+       agree on every random word unless the count is full, so random
+       simulation paired them and equivalence failed on 5 registers.
+     - high
+     - No net that reads a changed register is shared: the counters'
+       next-state logic is built anew from their outputs.
+     - equivalence of the 1.1 sign-off, 6 of 6 (runs 60, 62 and 63)
+   * - M8
+     - The hand-off SDC takes the register nearest its clock's mean
+       arrival as each budget's reference. The ECO moved the trees by
+       about 1 ps, another register became the nearest, and the 1.1 SDCs
+       differed from the 1.0 files although no budget had changed.
+     - low
+     - A later release keeps the released reference pin while it stays
+       within 5 ps of the mean at every corner.
+     - rebuilt check of the 1.1 configuration: the 1.1 SDCs equal the 1.0
+       files (run 63)
