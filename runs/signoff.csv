@@ -13,3 +13,17 @@ pelister_ctm,setup_slack_ns,1.33224
 pelister_ctm,synth_cells,34741
 pelister_ctm,timed_endpoints,47982
 pelister_ctm,wire_length_um,2.83715e+06
+pelister_ctm-eco,bench_cycles_per_sample,2
+pelister_ctm-eco,cell_area_um2,810249
+pelister_ctm-eco,core_area_um2,5.5378e+06
+pelister_ctm-eco,die_area_um2,5.6454e+06
+pelister_ctm-eco,excepted_endpoints,748
+pelister_ctm-eco,exceptions,23
+pelister_ctm-eco,hold_slack_ns,0.032298
+pelister_ctm-eco,max_delays_ns,10
+pelister_ctm-eco,period_ns,10
+pelister_ctm-eco,power_mw,50.0454
+pelister_ctm-eco,setup_slack_ns,1.33222
+pelister_ctm-eco,synth_cells,34731
+pelister_ctm-eco,timed_endpoints,47982
+pelister_ctm-eco,wire_length_um,2.88805e+06
