@@ -51,4 +51,10 @@ shortest phase 5.208 ns), the long test (18.9 million samples, 789 s) and
 the trial integration on the 1.1 views.
 
 A separate ``--only faults`` run then passed 22 of 22 in 11 min 27 s on 8
-jobs, and a ``--record`` run wrote the 1.1 rows of runs/signoff.csv.
+jobs. A whole ``--record`` run of the 1.1 configuration on the same layout
+at commit a61af38, with the faults listed, wrote the 1.1 rows of
+runs/signoff.csv (commit b032094) in 56 min::
+
+   PASS  faults       22 of 22 items passed, 723 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pelister_ctm-eco: 32 passed; not applicable: levels, record
