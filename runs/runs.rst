@@ -4,9 +4,10 @@ Runs
 
 Each run that decided something has a record in this folder. Timing is at the
 slow corner with 5% OCV unless the record says otherwise. Hold before the
-clock tree is shown for completeness only. Runs 41, 42 and 50 give the
+clock tree is shown for completeness only. Runs 41, 42, 50 and 60 give the
 flow's own routed timing with its extraction, one session for each mode and
-corner; the sign-off runs give the sign-off command's.
+corner; the sign-off runs give the sign-off command's. Runs 60 and later
+are of release 1.1.
 
 .. table:: Runs
 
@@ -33,4 +34,7 @@ corner; the sign-off runs give the sign-off command's.
    43   0cfa0aa   mutants, 2 draws  n/a        n/a       n/a       n/a        n/a    n/a
    33   8b7d23a   sign-off (PASS)   +1.332     0.00      +0.032    2          0      809,805 um2
    34   8b7d23a   release (PASS)    +1.332     0.00      +0.032    2          0      809,805 um2
+   60   f69d0fb   1.1 ECO, views    +1.335     0.00      +0.025    n/a        0      251 cells added
+   61   2c6540b   1.1 bench         n/a        n/a       n/a       n/a        n/a    n/a
+   62   f69d0fb   1.1 sign-off      +1.332     0.00      +0.032    n/a        0      810,249 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
