@@ -37,4 +37,6 @@ are of release 1.1.
    60   f69d0fb   1.1 ECO, views    +1.335     0.00      +0.025    n/a        0      251 cells added
    61   2c6540b   1.1 bench         n/a        n/a       n/a       n/a        n/a    n/a
    62   f69d0fb   1.1 sign-off      +1.332     0.00      +0.032    n/a        0      810,249 um2
+   63   b032094   1.0 and 1.1 PASS  +1.332     0.00      +0.032    n/a        0      810,249 um2
+   64   b032094   1.1 release PASS  +1.332     0.00      +0.032    n/a        0      810,249 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
