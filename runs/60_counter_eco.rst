@@ -66,7 +66,7 @@ Attempt 4
 
 Sign-off's equiv (6 of 6), frozen (8 of 8) and rebuilt (15 of 15) checks
 passed on the result, and a full sign-off of the 1.1 configuration was
-started on it (run 61). The figures of the four attempts are given below
+started on it (run 62). The figures of the four attempts are given below
 (views' own timing, extracted, one session for each mode and corner).
 
 .. table:: ECO attempts
