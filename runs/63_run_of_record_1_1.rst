@@ -18,6 +18,39 @@ stage printed::
    cone_patch: 48 registers, 236 gates in their cones, 61 cone inputs
    eco: 251 cells added, 215 removed, 322 nets rerouted, 0 moved, 0 antenna violations
 
+The cells that the ECO added and removed are given below by cell, from
+its ``eco_changes.txt``. Thirteen further cells, with at most three of
+each added or removed, are summed in one row. Every cell is combinational; the added buffers and
+larger sizes are the repair of the new logic.
+
+.. table:: Cells added and removed by the ECO
+
+   ================  =====  =======
+   Cell              Added  Removed
+   ================  =====  =======
+   sg13g2_o21ai_1    27     25
+   sg13g2_nor2_1     21     28
+   sg13g2_a21o_1     29     19
+   sg13g2_nand2_1    20     27
+   sg13g2_inv_1      17     23
+   sg13g2_nor3_1     24     12
+   sg13g2_buf_1      23     7
+   sg13g2_a21oi_1    15     13
+   sg13g2_nor2b_1    8      13
+   sg13g2_nor4_1     7      8
+   sg13g2_xor2_1     5      10
+   sg13g2_nand3_1    4      9
+   sg13g2_nand2_2    7      0
+   sg13g2_nand4_1    6      1
+   sg13g2_xnor2_1    4      3
+   sg13g2_and2_1     1      5
+   sg13g2_buf_2      5      1
+   sg13g2_nor2_2     5      0
+   sg13g2_nor2b_2    5      0
+   others (13)       18     11
+   total             251    215
+   ================  =====  =======
+
 Slack of both releases
 ======================
 
