@@ -23,7 +23,9 @@ FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
 FLOW_INCLUDE  :=
 endif
 
-FLOW_SDC      := $(sort $(wildcard constraints/*.sdc))
+# The constraints folder is the block's unless a grade names its own.
+FLOW_SDC_DIR  ?= constraints
+FLOW_SDC      := $(sort $(wildcard $(FLOW_SDC_DIR)/*.sdc))
 FLOW_SCRIPTS  := flow/setup.tcl
 FLOW_MODES    := func_s func_w shift
 
@@ -41,7 +43,7 @@ define flow_signature
 	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR)
 
 .PHONY: flow-force
 flow-force:
@@ -59,7 +61,7 @@ $(FLOW_NETLIST): $(FLOW_BUILD)/synth/inputs.sig
 	@mkdir -p $(@D)
 	printf '%s\n' $(FLOW_RTL) > $(@D)/files.f
 	printf '%s\n' $(FLOW_INCLUDE) > $(@D)/include.f
-	gatesyn tools/synthesize.tcl $(@D) $(@D)/files.f $(@D)/include.f constraints/func_s.sdc $(FLOW_THREADS) > $(@D)/synth.log 2>&1 \
+	gatesyn tools/synthesize.tcl $(@D) $(@D)/files.f $(@D)/include.f $(FLOW_SDC_DIR)/func_s.sdc $(FLOW_THREADS) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
@@ -128,7 +130,7 @@ flow-cts: $(FLOW_BUILD)/4_cts.odb
 FLOW_PLACED := $(FLOW_BUILD)/3_2_detail_place.odb
 
 $(FLOW_BUILD)/gate_%.txt: $(FLOW_PLACED) flow/gate.tcl $(FLOW_SDC)
-	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=constraints/$*.sdc \
+	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=$(FLOW_SDC_DIR)/$*.sdc \
 	  $(FLOW_PNR) -exit flow/gate.tcl > $(FLOW_BUILD)/gate_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/gate_$*.log; exit 1; }
 	@if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_BUILD)/gate_$*.log; then \
@@ -136,7 +138,7 @@ $(FLOW_BUILD)/gate_%.txt: $(FLOW_PLACED) flow/gate.tcl $(FLOW_SDC)
 	@cat $@
 
 $(FLOW_BUILD)/timing_%.rpt: $(FLOW_PLACED) flow/timing.tcl $(FLOW_SDC)
-	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=constraints/$*.sdc \
+	$(FLOW_ENV) FLOW_START=$(FLOW_PLACED) FLOW_SDC=$(FLOW_SDC_DIR)/$*.sdc \
 	  $(FLOW_PNR) -exit flow/timing.tcl > $(FLOW_BUILD)/timing_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/timing_$*.log; exit 1; }
 	@cat $(FLOW_BUILD)/wns_$*.rpt
@@ -213,7 +215,7 @@ clock_mode   = $(patsubst %_$(call clock_corner,$(1)),%,$(1))
 
 $(CLOCK_OUT)/%.txt: $(CLOCK_DB) $(CLOCK_DEF) scripts/clock_report.tcl $(FLOW_SDC)
 	@mkdir -p $(@D)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$(call clock_mode,$*) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC_DIR=$(FLOW_SDC_DIR) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$(call clock_mode,$*) \
 	  CLOCK_CORNER=$(call clock_corner,$*) CLOCK_FIGURES=$@.new \
 	  $(FLOW_PNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }

@@ -112,7 +112,8 @@ route:        route-gds
 # database into another folder.
 VIEWS          ?= $(FLOW_BUILD)/views
 VIEWS_FINAL    ?= $(FLOW_BUILD)/6_final.odb
-VIEWS_ENV       = VIEW_DIR=$(VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_START=$(VIEWS_FINAL)
+VIEWS_ENV       = VIEW_DIR=$(VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_START=$(VIEWS_FINAL) \
+                  VIEW_SDC_DIR=$(FLOW_SDC_DIR) HANDOFF_SDC_DIR=$(FLOW_SDC_DIR)
 VIEWS_CORNERS  := slow typ fast
 VIEWS_TIMED    := slow fast
 VIEWS_MODELS   := func_s func_w
