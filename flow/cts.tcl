@@ -322,7 +322,7 @@ foreach domain {strip wide} {
 # stand beside their root mux, off the long scan_clk wire.
 # The shift constraints are read over the functional ones. Their case
 # analysis turns every root mux to scan_clk, which is all that is measured.
-read_sdc constraints/shift.sdc
+read_sdc $sdc_dir/shift.sdc
 set shift_mean {}
 foreach domain {sys cfg ing strip wide} {
   dict set shift_mean $domain [lindex [arrival_figures scan_clk [sink_pins $domain]] 0]

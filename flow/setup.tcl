@@ -5,7 +5,8 @@
 set design     pelister_ctm
 set out_dir    $::env(FLOW_OUT)
 set threads    $::env(FLOW_THREADS)
-set mode_sdc   [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func_s.sdc"}]
+set sdc_dir    [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+set mode_sdc   [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$sdc_dir/func_s.sdc"}]
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -65,7 +66,7 @@ if {[info exists ::env(FLOW_START)] && $::env(FLOW_START) ne ""} {
 }
 
 if {[llength $modes]} {
-  foreach mode $modes { read_sdc -mode $mode constraints/$mode.sdc }
+  foreach mode $modes { read_sdc -mode $mode $sdc_dir/$mode.sdc }
   foreach mode $modes {
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner)

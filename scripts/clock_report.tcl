@@ -62,7 +62,7 @@ proc measure {} {
   }
 
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "constraints"}]/$mode.sdc
   source $platform/setRC.tcl
   # A routed layout has a SPEF for each corner, named with @CORNER@.
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
