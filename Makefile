@@ -119,6 +119,7 @@ include tools/eco.mk
 # ----------------------------------------------------------------------------
 
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
+G125_CONFIG  := signoff/$(TOP)_125.toml
 ECO_VIEWS    := $(ECO_BUILD)/views
 ECO_HANDOFF  := handoff/1.1
 ECO_MODELS   := $(foreach mode,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNERS),$(FLOW_TOP)_$(mode)_$(corner).lib))
@@ -186,6 +187,42 @@ eco-long: eco-src
 eco-integration: eco-views
 	INTEGRATION_BUILD=$(CURDIR)/$(ECO_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(ECO_BUILD)/6_final.def \
 	  tests/integration/run.sh $(ECO_VIEWS) $(wildcard $(SIGNOFF_OUT)/eco/parasitics)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the 125 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is release 1.1's source (the frozen tree with the patches of
+# eco/) with the grade's own patches applied on top, re-implemented from
+# synthesis on the block's floorplan with the grade's constraints, in a
+# build folder of its own. The copy is made again whenever a source or a
+# patch changes.
+G125          := grade125
+G125_BUILD    := build/g125
+G125_SRC      := $(G125_BUILD)/src
+G125_PATCHES  := $(sort $(wildcard $(G125)/*.patch))
+G125_SDC_DIR  := $(G125)/constraints
+G125_RTL       = $(addprefix $(G125_SRC)/,$(FLOW_RTL))
+G125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(G125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) \
+                   FLOW_RTL="$(G125_RTL)" VIEWS=$(G125_BUILD)/views VIEWS_FINAL=$(G125_BUILD)/6_final.odb \
+                   VIEWS_RELEASED= SIGNOFF_CONFIG=$(G125_CONFIG)
+
+.PHONY: g125-src
+g125-src: $(G125_BUILD)/src.done
+
+$(G125_BUILD)/src.sig: flow-force
+	$(call flow_signature,$(shell find $(ECO_TREES) -type f | sort) $(ECO_PATCHES) $(G125_PATCHES),$(ECO_TREES))
+
+$(G125_BUILD)/src.done: $(G125_BUILD)/src.sig
+	rm -rf $(G125_SRC) && mkdir -p $(G125_SRC)
+	cp -r $(ECO_TREES) $(G125_SRC)/
+	for patch in $(ECO_PATCHES) $(G125_PATCHES); do patch -s -p1 -d $(G125_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# Any stage of the flow on the grade: make g125-flow-place, g125-route,
+# g125-views-only and so on.
+g125-%: g125-src
+	$(G125_MAKE) $*
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -183,3 +183,24 @@ set_false_path -hold -from [get_clocks smp_clk_s] -to [get_clocks sys_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks smp_clk_w] -to [get_clocks sys_clk]
 # same crossing, hold
 set_false_path -hold -from [get_clocks smp_clk_w] -to [get_clocks sys_clk]
+
+# ----------------------------------------------------------------------------
+# FIFO read
+# ----------------------------------------------------------------------------
+# The two-port FIFO macros' read access (about 7.9 ns at the slow corner with
+# OCV and load) does not fit one 8 ns period, so the read is a two-cycle path
+# by design. Consecutive samples sit in consecutive macros, each macro's read
+# enable is asserted for one cycle and never at two consecutive sys_clk
+# edges, and its capture flops load exactly two edges after the read, behind
+# an enable. The bench asserts both properties on every FIFO macro. Setup is
+# therefore checked at the second edge after the read, and hold at the read
+# edge itself, from each macro's read clock to its own capture flops alone.
+
+foreach macro {ram0 ram1 ram2 ram3} {
+  set read_clock   [get_pins u_ingest_fifo.$macro.macro/B_CLK]
+  set capture_pins [get_pins u_ingest_fifo.$macro.read_data*/D]
+  # two-cycle FIFO read of one macro, setup at the second edge
+  set_multicycle_path -setup 2 -from $read_clock -to $capture_pins
+  # two-cycle FIFO read of one macro, hold at the read edge
+  set_multicycle_path -hold 1 -from $read_clock -to $capture_pins
+}
