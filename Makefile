@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench flow-ci early
+ci: bench eco-bench g125-bench flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -55,16 +55,16 @@ long:
 # earlier one fails, and the target fails at the end if any did.
 SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
-# Both releases are built; the two sign-off runs go side by side, and the
-# scripts of both follow once their parasitics exist.
+# All three releases are built; the three sign-off runs go side by side,
+# and the scripts of each follow once their parasitics exist.
 signoff: route views
 	@status=0; \
-	$(MAKE) -k -j 2 signoff-run eco-signoff-run || status=1; \
-	$(MAKE) -k -j 2 signoff-scripts eco-signoff-scripts || status=1; \
+	$(MAKE) -k -j 3 signoff-run eco-signoff-run g125-signoff-run || status=1; \
+	$(MAKE) -k -j 3 signoff-scripts eco-signoff-scripts g125-signoff-scripts || status=1; \
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j 5 --out $(SIGNOFF_OUT)/full
 
 # Renews the figures in runs/signoff.csv after a change that moves them.
 signoff-record:
@@ -147,7 +147,7 @@ eco-handoff: eco-views
 	@cd $(ECO_HANDOFF) && sha256sum $(ECO_MODELS)
 
 eco-signoff-run: eco-src
-	signoff run $(ECO_CONFIG) -j 6 --out $(SIGNOFF_OUT)/eco
+	signoff run $(ECO_CONFIG) -j 5 --out $(SIGNOFF_OUT)/eco
 
 eco-signoff-record: eco-src
 	signoff run $(ECO_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco
@@ -223,6 +223,90 @@ $(G125_BUILD)/src.done: $(G125_BUILD)/src.sig
 # g125-views-only and so on.
 g125-%: g125-src
 	$(G125_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Release 1.2 views, sign-off and scripts
+# ----------------------------------------------------------------------------
+
+G125_VIEWS    := $(G125_BUILD)/views
+G125_HANDOFF  := handoff/1.2
+G125_FILES    := $(FLOW_TOP).lef $(ECO_MODELS) $(foreach mode,$(FLOW_MODES),$(FLOW_TOP)_$(mode).sdc)
+G125_SCRIPTS  := g125-check-routed g125-clock-report g125-scan-flush g125-xreset g125-mux g125-long \
+                 g125-integration g125-lef-compare g125-lef-compare-fault
+
+.PHONY: g125-bench g125-views g125-handoff g125-signoff-run g125-signoff-record g125-signoff-release \
+        g125-signoff-scripts $(G125_SCRIPTS)
+
+# The grade's bench and the faults of its patches
+g125-bench: g125-src
+	signoff run $(G125_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/g125-bench
+
+g125-views: g125-src
+	$(G125_MAKE) views-only route-gds
+
+views: g125-views
+
+# The grade's own abstract, timing models and SDCs. Its pin tables are held
+# to the block's committed files.
+g125-handoff: g125-views
+	@mkdir -p $(G125_HANDOFF)
+	cp $(addprefix $(G125_VIEWS)/,$(G125_FILES)) $(G125_HANDOFF)/
+	@cd $(G125_HANDOFF) && sha256sum $(G125_FILES)
+
+g125-signoff-run: g125-src
+	signoff run $(G125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/g125
+
+g125-signoff-record: g125-src
+	signoff run $(G125_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/g125
+
+g125-signoff-release: g125-src
+	signoff run $(G125_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/g125-release
+
+g125-signoff-scripts:
+	@failed=""; for script in $(G125_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "1.2 scripts failed:$$failed"; exit 1; fi; echo "1.2 scripts passed"
+
+# The floorplan and scan check on the grade's routed DEF
+g125-check-routed: g125-src
+	$(G125_MAKE) flow-check-routed
+
+# The clock targets on the grade's routed layout, with extracted wires at
+# each corner
+g125-clock-report: g125-views
+	$(G125_MAKE) clock-report CLOCK_DB= CLOCK_DEF=$(G125_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(G125_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(G125_BUILD)/clock_routed
+
+g125-scan-flush: g125-views
+	SCAN_BUILD=$(CURDIR)/$(G125_BUILD)/scan tests/scan/run.sh $(G125_VIEWS)/$(FLOW_TOP).v
+
+g125-xreset: g125-src
+	XRESET_BUILD=$(CURDIR)/$(G125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(G125_SRC)/rtl
+
+g125-mux: g125-src
+	MUX_SOURCE=$(CURDIR)/$(G125_SRC) MUX_BUILD=$(CURDIR)/$(G125_BUILD)/tb/mux tests/mux/run.sh
+
+g125-long: g125-src
+	LONG_BUILD=$(CURDIR)/$(G125_BUILD)/tb/long $(G125_SRC)/tests/long/run.sh
+
+g125-integration: g125-views
+	INTEGRATION_BUILD=$(CURDIR)/$(G125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(G125_BUILD)/6_final.def \
+	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(G125_VIEWS) $(wildcard $(SIGNOFF_OUT)/g125/parasitics)
+
+# The grade's abstract equals the block's once the antenna statements,
+# which come from each layout's own routing, are left out.
+g125-lef-compare: g125-views
+	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(G125_VIEWS)/$(FLOW_TOP).lef
+
+# The same comparison with one pin of the grade's abstract moved must fail.
+g125-lef-compare-fault: g125-views
+	perl -pe 'if (!$$moved && $$in_pin && /^\s+RECT\s+[-0-9.]+/) { s/RECT\s+[-0-9.]+/RECT 1.000/; $$moved = 1 } $$in_pin = 1 if /^  PIN /' \
+	  $(G125_VIEWS)/$(FLOW_TOP).lef > $(G125_BUILD)/moved_pin.lef
+	@! $(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(G125_BUILD)/moved_pin.lef > $(G125_BUILD)/lef_fault.txt
+	@grep '^lef compare' $(G125_BUILD)/lef_fault.txt
+	@grep -q 'FAIL, 1 lines differ' $(G125_BUILD)/lef_fault.txt
+	@echo "abstract comparison failed on the moved pin, as it must"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

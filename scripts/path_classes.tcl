@@ -40,8 +40,9 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach macro $macros { read_liberty [view_of lib ${macro}_$macro_corner($corner).lib] }
 read_db $::env(CLASS_DB)
 
-set clock_tree_built 1
+# A placed database has no tree yet, so its clocks stay ideal.
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  set clock_tree_built 1
   read_spef $::env(CLASS_SPEF)
 } else {
   source $platform/setRC.tcl

@@ -14,6 +14,7 @@ signoff_parasitics=${2:-}
 build=${INTEGRATION_BUILD:-$root/build/integration}
 def=${INTEGRATION_DEF:-$root/build/flow/6_final.def}
 jobs=${INTEGRATION_JOBS:-4}
+sdc_dir=${INTEGRATION_SDC_DIR:-constraints}
 tolerance=${INTEGRATION_TOLERANCE:-0.005}
 top=pelister_ctm
 
@@ -52,7 +53,7 @@ for mode in func_s func_w shift; do
       spef=${parasitics[${extraction}_$corner]:-}
       [ -n "$spef" ] || continue
       [ -f "$spef" ] || { echo "integration: FAIL, $spef is missing"; exit 1; }
-      echo "$mode $corner $extraction project constraints/$mode.sdc $spef" >> "$list"
+      echo "$mode $corner $extraction project $sdc_dir/$mode.sdc $spef" >> "$list"
       echo "$mode $corner $extraction handoff $views/${top}_$mode.sdc $spef" >> "$list"
     done
   done
