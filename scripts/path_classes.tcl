@@ -10,6 +10,7 @@
 #   CLASS_DB      database (.odb)
 #   CLASS_SPEF    extracted parasitics of the corner, or empty for placement
 #                 estimates
+#   CLASS_TREE    1 where the database holds a clock tree
 #   CLASS_SDC     the mode's constraint file
 #   CLASS_CORNER  slow, typ or fast (default slow)
 #   CLASS_OUT     report file
@@ -40,7 +41,9 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach macro $macros { read_liberty [view_of lib ${macro}_$macro_corner($corner).lib] }
 read_db $::env(CLASS_DB)
 
-# A placed database has no tree yet, so its clocks stay ideal.
+# A placed database has no tree yet, so its clocks stay ideal unless
+# CLASS_TREE is 1.
+set clock_tree_built [expr {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE) eq "1"}]
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   set clock_tree_built 1
   read_spef $::env(CLASS_SPEF)
