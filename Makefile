@@ -232,7 +232,7 @@ G125_VIEWS    := $(G125_BUILD)/views
 G125_HANDOFF  := handoff/1.2
 G125_FILES    := $(FLOW_TOP).lef $(ECO_MODELS) $(foreach mode,$(FLOW_MODES),$(FLOW_TOP)_$(mode).sdc)
 G125_SCRIPTS  := g125-check-routed g125-clock-report g125-scan-flush g125-xreset g125-mux g125-long \
-                 g125-integration g125-lef-compare g125-lef-compare-fault
+                 g125-integration g125-lef-compare g125-lef-compare-fault g125-max-delay g125-max-delay-fault
 
 .PHONY: g125-bench g125-views g125-handoff g125-signoff-run g125-signoff-record g125-signoff-release \
         g125-signoff-scripts $(G125_SCRIPTS)
@@ -293,6 +293,25 @@ g125-long: g125-src
 g125-integration: g125-views
 	INTEGRATION_BUILD=$(CURDIR)/$(G125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(G125_BUILD)/6_final.def \
 	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(G125_VIEWS) $(wildcard $(SIGNOFF_OUT)/g125/parasitics)
+
+# The longest path of each crossing and reset bound in both functional
+# modes, with extracted wires at the slow corner
+G125_MAXDELAY_ENV = MAXDELAY_DB=$(G125_BUILD)/6_final.odb MAXDELAY_SPEF=$(G125_VIEWS)/$(FLOW_TOP)_slow.spef
+
+g125-max-delay: g125-views
+	@for mode in func_s func_w; do \
+	  $(G125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(G125_BUILD)/max_delay_$$mode.txt \
+	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(G125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
+	  echo "$$mode"; cat $(G125_BUILD)/max_delay_$$mode.txt; tail -1 $(G125_BUILD)/max_delay_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The same report with every bound at 0.5 ns must fail.
+g125-max-delay-fault: g125-views
+	@! $(G125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(G125_BUILD)/max_delay_fault.txt \
+	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(G125_BUILD)/max_delay_fault.log 2>&1
+	@grep -q 'max delay report: FAIL' $(G125_BUILD)/max_delay_fault.log
+	@echo "max delay report failed on bounds of 0.5 ns, as it must"
 
 # The grade's abstract equals the block's once the antenna statements,
 # which come from each layout's own routing, are left out.
