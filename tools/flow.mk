@@ -108,11 +108,15 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.sig
 	  || { tail -20 $(FLOW_BUILD)/4_1_cts.log; exit 1; }
 
 # Repair behind the tree times every mode at the slow and fast corners.
+# A grade may hold its port buffers through repair (FLOW_KEEP_PORT_BUFFERS=1).
+FLOW_KEEP_PORT_BUFFERS ?=
+
 $(FLOW_BUILD)/cts_repair.sig: $(FLOW_BUILD)/4_1_cts.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_signature,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl $(FLOW_SDC),$(strip $(FLOW_THREADS) $(FLOW_KEEP_PORT_BUFFERS)))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts_repair.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/4_1_cts.odb FLOW_MODES="$(FLOW_MODES)" FLOW_CORNERS="slow fast" \
+	  FLOW_KEEP_PORT_BUFFERS=$(FLOW_KEEP_PORT_BUFFERS) \
 	  $(FLOW_PNR) -exit flow/cts_repair.tcl > $(FLOW_BUILD)/4_2_cts_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/4_2_cts_repair.log; exit 1; }
 	@grep '^cts repair:' $(FLOW_BUILD)/4_2_cts_repair.log
