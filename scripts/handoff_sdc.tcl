@@ -71,10 +71,10 @@ namespace eval handoff {
   variable constraint_commands {
     create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
     set_case_analysis set_driving_cell set_load set_timing_derate
-    set_input_delay set_output_delay set_max_delay set_false_path
+    set_input_delay set_output_delay set_max_delay set_false_path set_multicycle_path
   }
   variable exception_commands {
-    create_generated_clock set_case_analysis set_max_delay set_false_path
+    create_generated_clock set_case_analysis set_max_delay set_false_path set_multicycle_path
   }
 }
 

@@ -196,11 +196,19 @@ set_false_path -hold -from [get_clocks smp_clk_w] -to [get_clocks sys_clk]
 # therefore checked at the second edge after the read, and hold at the read
 # edge itself, from each macro's read clock to its own capture flops alone.
 
-foreach macro {ram0 ram1 ram2 ram3} {
-  set read_clock   [get_pins u_ingest_fifo.$macro.macro/B_CLK]
-  set capture_pins [get_pins u_ingest_fifo.$macro.read_data*/D]
-  # two-cycle FIFO read of one macro, setup at the second edge
-  set_multicycle_path -setup 2 -from $read_clock -to $capture_pins
-  # two-cycle FIFO read of one macro, hold at the read edge
-  set_multicycle_path -hold 1 -from $read_clock -to $capture_pins
-}
+# two-cycle read of FIFO macro 0, setup at the second edge
+set_multicycle_path -setup 2 -from [get_pins u_ingest_fifo.ram0.macro/B_CLK] -to [get_pins u_ingest_fifo.ram0.read_data*/D]
+# two-cycle read of FIFO macro 0, hold at the read edge
+set_multicycle_path -hold 1 -from [get_pins u_ingest_fifo.ram0.macro/B_CLK] -to [get_pins u_ingest_fifo.ram0.read_data*/D]
+# two-cycle read of FIFO macro 1, setup at the second edge
+set_multicycle_path -setup 2 -from [get_pins u_ingest_fifo.ram1.macro/B_CLK] -to [get_pins u_ingest_fifo.ram1.read_data*/D]
+# two-cycle read of FIFO macro 1, hold at the read edge
+set_multicycle_path -hold 1 -from [get_pins u_ingest_fifo.ram1.macro/B_CLK] -to [get_pins u_ingest_fifo.ram1.read_data*/D]
+# two-cycle read of FIFO macro 2, setup at the second edge
+set_multicycle_path -setup 2 -from [get_pins u_ingest_fifo.ram2.macro/B_CLK] -to [get_pins u_ingest_fifo.ram2.read_data*/D]
+# two-cycle read of FIFO macro 2, hold at the read edge
+set_multicycle_path -hold 1 -from [get_pins u_ingest_fifo.ram2.macro/B_CLK] -to [get_pins u_ingest_fifo.ram2.read_data*/D]
+# two-cycle read of FIFO macro 3, setup at the second edge
+set_multicycle_path -setup 2 -from [get_pins u_ingest_fifo.ram3.macro/B_CLK] -to [get_pins u_ingest_fifo.ram3.read_data*/D]
+# two-cycle read of FIFO macro 3, hold at the read edge
+set_multicycle_path -hold 1 -from [get_pins u_ingest_fifo.ram3.macro/B_CLK] -to [get_pins u_ingest_fifo.ram3.read_data*/D]
