@@ -99,11 +99,16 @@ $(FLOW_BUILD)/3_2_detail_place.odb: $(FLOW_BUILD)/place.sig
 # The tree builder spends skew on timing unless its own -max_skew bounds it.
 FLOW_CTS_ARGS ?= -max_skew 0.15
 
+# A grade may give the leaves that take SRAM clock pins a stronger driver
+# (FLOW_MACRO_LEAF_DRIVE=8).
+FLOW_MACRO_LEAF_DRIVE ?=
+
 $(FLOW_BUILD)/cts.sig: $(FLOW_BUILD)/3_2_detail_place.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/3_2_detail_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_SDC),$(FLOW_THREADS) $(FLOW_CTS_ARGS))
+	$(call flow_signature,$(FLOW_BUILD)/3_2_detail_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_SDC),$(FLOW_THREADS) $(FLOW_CTS_ARGS)$(if $(FLOW_MACRO_LEAF_DRIVE), drive $(FLOW_MACRO_LEAF_DRIVE)))
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/3_2_detail_place.odb FLOW_CTS_ARGS="$(FLOW_CTS_ARGS)" \
+	  FLOW_MACRO_LEAF_DRIVE=$(FLOW_MACRO_LEAF_DRIVE) \
 	  $(FLOW_PNR) -exit flow/cts.tcl > $(FLOW_BUILD)/4_1_cts.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/4_1_cts.log; exit 1; }
 
