@@ -203,7 +203,7 @@ G125_SRC      := $(G125_BUILD)/src
 G125_PATCHES  := $(sort $(wildcard $(G125)/*.patch))
 G125_SDC_DIR  := $(G125)/constraints
 G125_RTL       = $(addprefix $(G125_SRC)/,$(FLOW_RTL))
-G125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(G125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
+G125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(G125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 FLOW_MACRO_LEAF_DRIVE=8 \
                    FLOW_RTL="$(G125_RTL)" VIEWS=$(G125_BUILD)/views VIEWS_FINAL=$(G125_BUILD)/6_final.odb \
                    VIEWS_RELEASED= SIGNOFF_CONFIG=$(G125_CONFIG)
 

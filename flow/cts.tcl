@@ -252,6 +252,22 @@ foreach entry $macro_clocks {
   }
   if {$best eq ""} { error "cts: no leaf with room for [[$term getInst] getName]/[[$term getMTerm] getName]" }
   $term connect $best
+
+  # A grade may give each leaf that takes an SRAM clock pin a stronger
+  # driver (FLOW_MACRO_LEAF_DRIVE), since the pin can lie hundreds of um
+  # from the leaf's flops and its slew then nears the limit.
+  if {[info exists ::env(FLOW_MACRO_LEAF_DRIVE)] && $::env(FLOW_MACRO_LEAF_DRIVE) ne ""} {
+    set leaf_driver [[driver_of $best] getInst]
+    set present [[$leaf_driver getMaster] getName]
+    regexp {_([0-9]+)$} $present -> drive
+    if {$drive < $::env(FLOW_MACRO_LEAF_DRIVE)} {
+      regsub {_[0-9]+$} $present _$::env(FLOW_MACRO_LEAF_DRIVE) stronger
+      set master [[ord::get_db] findMaster $stronger]
+      if {$master eq "NULL"} { error "cts: no cell $stronger for the leaf [$best getName]" }
+      $leaf_driver swapMaster $master
+      puts "cts: [$leaf_driver getName] becomes $stronger"
+    }
+  }
   puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$term getInst] getName] \
     [[$term getMTerm] getName] [$best getName] [expr {$best_distance / $to_dbu}]]
 }
