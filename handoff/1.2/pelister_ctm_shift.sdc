@@ -63,7 +63,7 @@ set_propagated_clock [get_clocks {scan_clk}]
 # The tester drives and strobes every port on the scan_clk time base: inputs
 # change up to 10 ns after the edge at the registers, and outputs are
 # strobed 10 ns before the next edge.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_payload[1222]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid dfi_init_complete dfi_rddata[*] dfi_rddata_valid egr_ready ing_data[*] ing_frame ing_line ing_valid rst_cfg_n rst_ing_n rst_sys_n scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_payload[1222]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid dfi_init_complete dfi_rddata[*] dfi_rddata_valid egr_ready ing_data[*] ing_frame ing_line ing_valid rst_cfg_n rst_ing_n rst_sys_n scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_payload[1222]$_DFFE_PP_/CLK}] -max 10.0 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_payload[1222]$_DFFE_PP_/CLK}] -min 0.0 [all_outputs]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_col[0]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid dfi_init_complete dfi_rddata[*] dfi_rddata_valid egr_ready ing_data[*] ing_frame ing_line ing_valid rst_cfg_n rst_ing_n rst_sys_n scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_col[0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid dfi_init_complete dfi_rddata[*] dfi_rddata_valid egr_ready ing_data[*] ing_frame ing_line ing_valid rst_cfg_n rst_ing_n rst_sys_n scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_col[0]$_DFFE_PP_/CLK}] -max 10.0 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_sdram_ctrl.u_queue.stored_col[0]$_DFFE_PP_/CLK}] -min 0.0 [all_outputs]
