@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench g125-bench flow-ci early
+ci: bench eco-bench g125-bench g125-inside flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -231,10 +231,10 @@ g125-%: g125-src
 G125_VIEWS    := $(G125_BUILD)/views
 G125_HANDOFF  := handoff/1.2
 G125_FILES    := $(FLOW_TOP).lef $(ECO_MODELS) $(foreach mode,$(FLOW_MODES),$(FLOW_TOP)_$(mode).sdc)
-G125_SCRIPTS  := g125-check-routed g125-clock-report g125-scan-flush g125-xreset g125-mux g125-long \
+G125_SCRIPTS  := g125-check-routed g125-clock-report g125-scan-flush g125-xreset g125-mux g125-long g125-inside \
                  g125-integration g125-lef-compare g125-lef-compare-fault g125-max-delay g125-max-delay-fault
 
-.PHONY: g125-bench g125-views g125-handoff g125-signoff-run g125-signoff-record g125-signoff-release \
+.PHONY: g125-bench g125-inside g125-views g125-handoff g125-signoff-run g125-signoff-record g125-signoff-release \
         g125-signoff-scripts $(G125_SCRIPTS)
 
 # The grade's bench and the faults of its patches
@@ -285,10 +285,16 @@ g125-xreset: g125-src
 	XRESET_BUILD=$(CURDIR)/$(G125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(G125_SRC)/rtl
 
 g125-mux: g125-src
-	MUX_SOURCE=$(CURDIR)/$(G125_SRC) MUX_BUILD=$(CURDIR)/$(G125_BUILD)/tb/mux tests/mux/run.sh
+	MUX_SOURCE=$(CURDIR)/$(G125_SRC) MUX_BUILD=$(CURDIR)/$(G125_BUILD)/tb/mux $(G125_SRC)/tests/mux/run.sh
 
 g125-long: g125-src
 	LONG_BUILD=$(CURDIR)/$(G125_BUILD)/tb/long $(G125_SRC)/tests/long/run.sh
+
+# Every bench run at 8 ns with the checks inside the block: the FIFO macros'
+# read spacing and capture edge, the read pipeline and the working copies of
+# the timing after reset.
+g125-inside: g125-src
+	INSIDE_BUILD=$(CURDIR)/$(G125_BUILD)/tb/inside $(G125_SRC)/tests/inside/run.sh
 
 g125-integration: g125-views
 	INTEGRATION_BUILD=$(CURDIR)/$(G125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(G125_BUILD)/6_final.def \

@@ -171,6 +171,248 @@ modes  = ["FUNC_S", "FUNC_W"]
 reason = "each reset enters its domains only through their reset synchronizers"
 
 # ----------------------------------------------------------------------------
+# Faults of the grade's patches
+# ----------------------------------------------------------------------------
+
+# Each fault edits one changed line of the grade's RTL patches: the macro
+# chosen by the high bits again on either side, the macros addressed by the
+# low bits, a read enable held for two cycles, a pipeline tag or valid one
+# stage early or lost, the capture taken from the wrong port, and each reset
+# value back to release 1.1's. The bench must fail on each. A capture that
+# loads too early, at every edge or on the falling edge, and the working
+# copies' reset values, change nothing that the pins show in a simulation
+# without delays, so the bench with its checks inside the block must fail
+# on those.
+
+[[fault]]
+name    = "capture_every_edge"
+patch   = "grade125/faults/capture_every_edge.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "capture_falling_edge"
+patch   = "grade125/faults/capture_falling_edge.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+patch = "grade125/faults/capture_first_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/capture_frame_lost.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/capture_high_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+name    = "capture_load_early"
+patch   = "grade125/faults/capture_load_early.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+patch = "grade125/faults/capture_macro_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+name    = "capture_on_pending"
+patch   = "grade125/faults/capture_on_pending.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+patch = "grade125/faults/capture_port_a.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/capture_zero_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+name    = "copy_init_wait_1_1"
+patch   = "grade125/faults/copy_init_wait_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_refresh_1_1"
+patch   = "grade125/faults/copy_refresh_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_ras_1_1"
+patch   = "grade125/faults/copy_t_ras_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_rc_1_1"
+patch   = "grade125/faults/copy_t_rc_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_rcd_1_1"
+patch   = "grade125/faults/copy_t_rcd_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_rfc_1_1"
+patch   = "grade125/faults/copy_t_rfc_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_rp_1_1"
+patch   = "grade125/faults/copy_t_rp_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_rrd_1_1"
+patch   = "grade125/faults/copy_t_rrd_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+name    = "copy_t_wr_1_1"
+patch   = "grade125/faults/copy_t_wr_1_1.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+patch = "grade125/faults/init_wait_1_1.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/ram0_write_address.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/ram1_write_address.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/ram2_write_address.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/ram3_write_address.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/read_address_low_bits.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/read_enable_held.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/read_macro_high_bits.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/refresh_1_1.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_first_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_frame_lost.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_high_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_macro_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_macro_one_bit.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_stage_skipped.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/settle_valid_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+name    = "settle_valid_reset_set"
+patch   = "grade125/faults/settle_valid_reset_set.patch"
+build   = "make g125-src"
+command = "make g125-inside"
+says    = "INSIDE CHECK FAIL"
+
+[[fault]]
+patch = "grade125/faults/settle_zero_early.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/timing0_1_1.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/timing1_1_1.patch"
+build = "make g125-src"
+fails = "bench"
+
+[[fault]]
+patch = "grade125/faults/write_macro_high_bits.patch"
+build = "make g125-src"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
