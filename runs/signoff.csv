@@ -27,3 +27,18 @@ pelister_ctm-eco,setup_slack_ns,1.33222
 pelister_ctm-eco,synth_cells,34731
 pelister_ctm-eco,timed_endpoints,47982
 pelister_ctm-eco,wire_length_um,2.88805e+06
+pelister_ctm_125,bench_cycles_per_sample,2
+pelister_ctm_125,cell_area_um2,818997
+pelister_ctm_125,core_area_um2,5.5378e+06
+pelister_ctm_125,die_area_um2,5.6454e+06
+pelister_ctm_125,excepted_endpoints,1264
+pelister_ctm_125,exceptions,31
+pelister_ctm_125,hold_slack_ns,0.036235
+pelister_ctm_125,max_delays_ns,8
+pelister_ctm_125,multicycles,3
+pelister_ctm_125,period_ns,8
+pelister_ctm_125,power_mw,61.992
+pelister_ctm_125,setup_slack_ns,0.112679
+pelister_ctm_125,synth_cells,35101
+pelister_ctm_125,timed_endpoints,48074
+pelister_ctm_125,wire_length_um,2.86489e+06
