@@ -11,6 +11,7 @@
 #   CLASS_SPEF    extracted parasitics of the corner, or empty for placement
 #                 estimates
 #   CLASS_TREE    1 where the database holds a clock tree
+#   CLASS_FROM    pins the listed paths must start at (optional)
 #   CLASS_SDC     the mode's constraint file
 #   CLASS_CORNER  slow, typ or fast (default slow)
 #   CLASS_OUT     report file
@@ -75,7 +76,12 @@ proc end_of {pin} {
   return "reg [fold [get_full_name [get_cells -of_objects $pin]]]"
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $limit]
+# CLASS_FROM, where set, keeps the paths that start at those pins.
+set from {}
+if {[info exists ::env(CLASS_FROM)] && $::env(CLASS_FROM) ne ""} {
+  set from [list -from [get_pins $::env(CLASS_FROM)]]
+}
+set ends [find_timing_paths -path_delay max {*}$from -group_path_count 200000 -endpoint_path_count 1 -slack_max $limit]
 array set count {}
 array set worst {}
 set total 0
