@@ -1,6 +1,6 @@
-=============================================
+=================================================
 Run 65: the 1.1 layout timed at the 125 MHz grade
-=============================================
+=================================================
 
 Before any change for release 1.2, the routed 1.1 layout (commit b032094,
 ``build/eco/6_final.odb`` with its slow-corner SPEF from the views) was
