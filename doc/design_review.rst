@@ -368,3 +368,106 @@ out before the work, and M6 to M8 were found during the ECO.
        within 5 ps of the mean at every corner.
      - rebuilt check of the 1.1 configuration: the 1.1 SDCs equal the 1.0
        files (run 63)
+
+5. Review of the release 1.2 plan
+=================================
+
+The cases below were worked through against the released design, its run
+records and the SRAM models before the grade's RTL and constraints were
+written. Each is a failing case of the grade as first planned (the FIFO
+macros' read clocks scheduled early, 1.0's crossing and reset bounds, the
+grade's abstract held to 1.0's file), with its fix and the test or run that
+covers it. Runs 65 to 70 are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 8 ns the FIFO read misses by about 0.6 ns. 1.0's macro clock pin
+       at 2.84 ns and its capture flops at 2.46 ns are derated arrivals.
+       Without the 5% derates they are 2.705 and 2.59 ns, inside the
+       nominal spread of sys_clk, so a macro clock 0.6 ns earlier puts
+       sys_clk's skew at 0.63 to 0.8 ns against the 0.6 ns target.
+     - serious
+     - The FIFO read is a two-cycle path by design (G5), with the macro
+       clocks balanced with the rest of sys_clk.
+     - the grade's slow-corner setup from B_DOUT to the capture flops
+       (run 68, +6.369 ns), and the clock report's sys_clk skew with the
+       macro clock pins included (0.186 ns at the slow corner on the
+       second layout of run 66, 0 misses)
+   * - G2
+     - The crossing and reset bounds are the shortest period of the block,
+       10 ns in 1.0. A Gray read pointer that steps every 8 ns, with bits
+       that may take 10 ns to reach the ing_clk synchronizer, can be
+       sampled as a mix of two codes (0101, 0100, 1100 seen as 1101). The
+       fill count then reads low and a push overwrites an unread sample.
+     - serious
+     - Every crossing and reset bound is 8.0 ns in the grade's
+       constraints, and the grade's locked limits hold max_delay_ns at
+       8.0.
+     - the constrained and slack checks of the grade's sign-off (run 68,
+       constrained 26 of 26 and slack 63 of 63 passed), and the report of
+       the longest path under each maximum delay (``make g125-max-delay``,
+       run 66). The tightest is scan_in into the first flop of chain 0 at
+       +0.137 ns, and every other bound has at least 2.6 ns.
+   * - G3
+     - With 1.1's reset values, an apply after rst_cfg_n runs the SDRAM
+       at 16 ns for t_rcd and t_rp (20 ns needed), 40 ns for t_ras (50),
+       56 ns for t_rc and t_rfc (70) and a 160 us initialisation (200).
+       The 1.1 bench runs the workload with 1.0's cycle values, and its
+       SDRAM model checks only the cycles it is given, so the grade's
+       throughput figure would repeat 1.0's.
+     - serious
+     - The grade's reset values are the cycles of the default timing at
+       8 ns (specification, Section 8.2). The grade's bench runs at an
+       8 ns sys_clk with them, and its SDRAM model checks every rule in
+       nanoseconds from the measured period.
+     - the workload at 8 ns, printing the throughput figure (run 67,
+       2.000), the SDRAM model failing a run with 1.1's cycle values at
+       8 ns (run 67), and the registers run reading the new reset values
+       (run 67)
+   * - G4
+     - The committed abstract carries 3,021 antenna lines from 1.0's
+       routing (egr_ready: Metal5 partial metal area 40.579 um2, gate area
+       0.2132 um2). Any new route changes them, so a rebuilt check against
+       1.0's abstract fails, and forcing a match would hand the chip stale
+       antenna data.
+     - serious
+     - The grade commits its own abstract in handoff/1.2. Its frozen table
+       keeps ports, pins, pin order and outline against the final 1.0
+       layout, and its pin tables are held to 1.0's files.
+     - the frozen and rebuilt checks of the grade (run 68 and run 69,
+       frozen 4 of 4 and rebuilt 15 of 15 passed), the
+       comparison of the two abstracts without antenna lines (empty in
+       run 66, 3,033 lines and 366 pins) with its moved-pin fault (fails,
+       run 66), and the trial integration with the grade's abstract (run
+       69, PASS)
+   * - G5
+     - With the read enable held for two cycles the macro reads again at
+       the middle edge, and that read's output is still changing at the
+       capture edge, which the multicycle hides. Consecutive samples share
+       a macro in 1.0's mapping, so the drain falls to 0.5 samples a
+       cycle, the offered rate, and every queue stall stays as lag and
+       pushes the figure above 2.0.
+     - serious
+     - Samples are interleaved over the four macros by the low address
+       bits. Each read enable is asserted for one cycle and never at two
+       consecutive edges, the capture flops load exactly two edges after
+       the read, and the multicycle (setup 2, hold 1) runs from B_CLK to
+       those capture flops alone.
+     - assertions on both rules in the checks inside the block
+       (``make g125-inside``, run 67: 84,096 reads of each macro in the
+       workload, 0 violations), sign-off timing under the exception (run
+       68), and the throughput figure at 8 ns (run 67)
+
+Smaller points were taken into the plan as well. The refresh interval is
+rounded down, not up. cfg_clk takes the waveform {0 8}. In FUNC_W the
+ingest is bounded by its 60 MHz sample clock. The utilisation window leaves
+about 49,000 um2 for sizing. The grade's patches stay out of eco/, whose
+wildcard would put them into the 1.1 build.

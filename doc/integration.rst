@@ -11,7 +11,8 @@ rely on. Ports, protocols and registers are given in the Pelister-CTM
 interface document, and the function in the Pelister-CTM specification.
 
 Figures are from the release layout, signed off in run 33, unless a
-table names another run.
+table names another run. Release 1.1 is given in Section 11, and release
+1.2, the 125 MHz grade, in Section 12.
 
 1. Abstract
 ===========
@@ -492,3 +493,192 @@ hand-off views) passes on the 1.1 views as it did on 1.0's, with the
 hand-off SDCs timing the block within 1 ps of the project's. A chip that integrated 1.0 takes the six models of
 ``handoff/1.1/`` and the 1.1 netlist, SPEF and GDS, and keeps everything
 else.
+
+12. Release 1.2
+===============
+
+Release 1.2 is the 125 MHz grade of the block, for a chip whose compressors
+and SDRAM run at 125 MHz. It has the function and registers of release 1.1,
+with sys_clk at 8.0 ns and cfg_clk at 16.0 ns. It is a new layout,
+synthesized, placed and routed on the floorplan of release 1.0 from the 1.1
+source with two patches of the grade (the FIFO read and the reset values of
+the SDRAM timing), and it is a drop-in for 1.0 and 1.1. Its sign-off holds
+the ports, pins, pin order and outline to the final 1.0 layout. Figures in
+this section are from the first grade layout (run 66, commit 7999451),
+whose views are committed, unless a run is named.
+
+12.1 What stays
+---------------
+
+The chip keeps the items below from release 1.0.
+
+- the outline and notch, every pin with its layer and position, and the
+  pin order (Section 1.1), with the pin tables of ``handoff/``
+- the TopMetal1 supply straps and the obstructions (Sections 1.2 and 1.3)
+- the port budgets in nanoseconds, the input drivers and the output loads
+  (Section 4)
+- the resets and their rules (Section 3), the PHY obligations, which count
+  cycles (Section 8), and the scan settings (Section 9)
+- the ports, protocols and registers of the interface document, apart
+  from the reset values of the timing registers
+
+The grade's abstract equals 1.0's line for line once the antenna
+statements are left out (3,033 lines, 366 pins), so its pins, supply straps
+and obstructions are 1.0's. The neighbours keep their share of every port
+budget, and the block's own share of each sys_clk path is 2 ns shorter and
+of each cfg_clk path 4 ns shorter. At
+8 ns the PHY's limit of 60 cycles from a READ to its last beat is 480 ns.
+
+12.2 What changes
+-----------------
+
+The chip changes the items below.
+
+========================  ==========================================================
+Item                      Release 1.2
+========================  ==========================================================
+sys_clk                   8.0 ns, setup uncertainty 0.24 ns
+cfg_clk                   16.0 ns with waveform {0 8}, setup uncertainty 0.48 ns,
+                          still sys_clk divided by 2 with rising edges aligned
+reset maximum delay       8.0 ns from each rst\_ pin to its synchronizers
+timing models             the six models in ``handoff/1.2/``
+SDC of each mode          the three SDCs in ``handoff/1.2/``
+abstract                  ``handoff/1.2/pelister_ctm.lef``, with the grade's antenna
+                          figures
+netlist, SPEF, GDS        built from the grade's layout in ``build/g125``
+SDRAM                     the 125 MHz grade of the part
+timing register resets    TIMING0, TIMING1, REFRESH and INIT_WAIT reset to the
+                          cycles of the default timing at 8 ns (interface document,
+                          Section 5.5)
+========================  ==========================================================
+
+The antenna statements of the abstract come from the grade's own routing,
+and every route changes them. The grade's abstract holds 2,808 antenna
+lines against 3,021 in 1.0's. On egr_ready, for example, the Metal5 partial
+metal area is 86.266 um\ :sup:`2` with 2.0154 um\ :sup:`2` of diode
+diffusion, where 1.0 had 40.579 um\ :sup:`2` and no diode. The chip's antenna check
+must read the grade's abstract.
+
+Software that writes the timing registers must write the grade's values or
+slower ones. At 8 ns the values of 1.1 fall short of every minimum of the
+default timing.
+
+12.3 Clocks
+-----------
+
+The chip's tree must give its registers on sys_clk and cfg_clk the block's
+insertion, as in Section 2.2. The mean insertion of each domain on the
+grade's routed layout, with extracted wires at the slow corner, is given
+below (clock report of run 66, 0 misses).
+
+==========  ======  ==========  ==========
+Clock       Mode    Mean (ns)   Skew (ns)
+==========  ======  ==========  ==========
+sys_clk     FUNC_S  2.700       0.267
+cfg_clk     FUNC_S  2.681       0.022
+ing_clk     FUNC_S  2.993       0.116
+ing_clk     FUNC_W  2.977       0.116
+scan_clk    SHIFT   2.971       0.353
+==========  ======  ==========  ==========
+
+The timing models carry the clock tree as min and max clock tree paths on
+each clock pin, at the smallest input slew, as below (read from the
+committed models).
+
+==========  ======  =============  =============  =============
+Clock pin   Mode    Slow (ns)      Typ (ns)       Fast (ns)
+==========  ======  =============  =============  =============
+sys_clk     both    2.576 / 2.843  1.617 / 1.786  1.087 / 1.199
+cfg_clk     both    2.641 / 2.664  1.704 / 1.717  1.178 / 1.189
+smp_clk_s   FUNC_S  2.627 / 3.049  1.656 / 1.945  1.124 / 1.326
+smp_clk_w   FUNC_W  2.655 / 3.028  1.677 / 1.933  1.140 / 1.319
+==========  ======  =============  =============  =============
+
+12.4 Timing views and constraints
+---------------------------------
+
+The timing models and the hand-off SDCs are made from the grade's layout
+as in Sections 5.1 and 5.2. The grade's layout chooses its own reference
+pins, listed below, so the grade's SDCs must be taken with the grade's
+views.
+
+==========  ======  ================================================================
+Clock       Modes   Reference pin
+==========  ======  ================================================================
+sys_clk     FUNC_*  ``u_read_path.tag_memory[9][5]$_DFFE_PP_/CLK``
+cfg_clk     FUNC_*  ``u_regfile.u_sync_samples_dropped.q[12]$_DFF_P_/CLK``
+scan_clk    SHIFT   ``u_sdram_ctrl.u_queue.stored_payload[1222]$_DFFE_PP_/CLK``
+==========  ======  ================================================================
+
+The exceptions are those of Section 5.3 with every maximum delay at 8.0 ns
+in place of 10 ns, because each crossing bound is the shortest period in
+the block. The grade adds one exception inside the block, given below.
+
+======  ===========================================================  ==============================================
+Mode    Exception                                                    Reason
+======  ===========================================================  ==============================================
+FUNC_*  multicycle, setup 2 and hold 1, from B_CLK of each FIFO      the FIFO read is a two-cycle path by design.
+        macro (``u_ingest_fifo.ram0`` to ``ram3``) to its own        A macro is never read at two consecutive
+        ``read_data`` capture flops                                  edges, and its capture flops load exactly
+                                                                     two edges after its read, which the bench
+                                                                     asserts (specification, Section 8.3)
+======  ===========================================================  ==============================================
+
+The multicycle does not reach a port, so the timing models are not affected
+by it. The stand-alone SDCs in ``handoff/1.2/`` carry it with its reason,
+one command for setup and one for hold per macro, so a flat check of the
+block with them times the FIFO read over two periods as the project's
+constraints do.
+
+With the grade's netlist, models and SPEF, the trial integration gave
+PASS.
+
+12.5 Supply and IR drop
+-----------------------
+
+The grade keeps 1.0's grid. The static IR drop on the workload at 8 ns was
+0.088% on VDD and 0.041% on VSS at 61.99 mW (run
+68). Switching activity at 125 MHz raises the current, and the dynamic drop
+is not analysed for any release.
+
+12.6 Hand-off files
+-------------------
+
+The hand-off files of the grade are listed below. ``make g125-views``
+builds them from the grade's routed database into ``build/g125/views``, and
+``make g125-handoff`` copies the abstract, the models and the SDCs into
+``handoff/1.2/``. The sign-off check of rebuilt views holds each of them to
+the file just built, and the grade's pin tables to 1.0's files in
+``handoff/``.
+
+==============================  ===================================  ======================================
+File                            Made from                            Committed
+==============================  ===================================  ======================================
+pelister_ctm.lef                the grade's routed layout            ``handoff/1.2/``
+pelister_ctm_MODE_CORNER.lib    the grade's routed layout, six       ``handoff/1.2/``
+                                models as in Section 5.1
+pelister_ctm_MODE.sdc           the grade's constraints on its       ``handoff/1.2/``
+                                layout, three modes
+pins_EDGE.txt                   the grade's routed DEF               no, proved equal to 1.0's files in
+                                                                     ``handoff/``
+pelister_ctm.v, SPEF, GDS       the grade's routed layout            no, built in ``build/g125``
+==============================  ===================================  ======================================
+
+The rebuilt check of the grade in run 69 gave 15 of 15 files equal to their committed copies.
+
+12.7 Known limits of release 1.2
+--------------------------------
+
+The limits of Section 10 hold for the grade, except that its hold slack
+and its reference pins are its own, and the ones below are added.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+fast-corner hold slack of +0.038 ns            in SHIFT on the first grade layout (run 66). Sign-off's figure
+                                               is +0.036 ns
+ID reads the same as in 1.0 and 1.1            software cannot tell the grade from 1.1 by ID. The timing
+                                               registers read the grade's values after reset
+models, SDCs and abstract are the grade's own  a new layout, so nothing of 1.0's or 1.1's timing views
+                                               applies to it
+=============================================  =============================================================

@@ -10,6 +10,10 @@ and the scan ports. This document gives what is seen at these ports and in
 the registers. The function behind them is given in the Pelister-CTM
 specification. This document describes release 1.1, which differs from
 release 1.0 only in three error counters of the register file (Section 5.6).
+Release 1.2, the 125 MHz grade, has the ports and registers of release 1.1.
+It differs from 1.1 in its clock frequencies (Sections 1.1 and 3), the reset
+values of four timing registers (Section 5.5) and one more sys_clk cycle of
+latency in the ingest FIFO (Section 4.1).
 
 1. Ports
 ========
@@ -22,8 +26,9 @@ The clock, reset and test ports are listed below.
 ============  =====  =====  =========  ==================================================
 Name          Dir    Width  Clock      Description
 ============  =====  =====  =========  ==================================================
-sys_clk       in     1                 100 MHz main clock
-cfg_clk       in     1                 50 MHz, sys_clk divided by 2, rising edges aligned
+sys_clk       in     1                 main clock, 100 MHz (125 MHz in release 1.2)
+cfg_clk       in     1                 sys_clk divided by 2, rising edges aligned,
+                                       50 MHz (62.5 MHz in release 1.2)
 smp_clk_s     in     1                 96 MHz strip-mode sample clock, asynchronous
 smp_clk_w     in     1                 60 MHz wide-swath sample clock, asynchronous
 scan_clk      in     1                 25 MHz shift clock
@@ -164,6 +169,11 @@ repeats such long nets, so these pins see at most about 270 um of wire to the
 first repeater and its input, 50 fF. scan_out is loaded like the distant
 interfaces.
 
+Release 1.2 keeps every budget in nanoseconds. At its 8 ns sys_clk the
+block's own share of each DFI, egress and scan path is therefore 2 ns
+shorter than in 1.1, and of each AXI path 4 ns shorter, while the
+neighbour's share is unchanged.
+
 In function the chip neither drives scan_in nor reads scan_out, but both are
 timed against sys_clk so that every chain end keeps a driver and a hold
 check. The 4.0 ns budget covers the chip's test multiplexers, which lie
@@ -208,7 +218,7 @@ rest low.
 
 cfg_clk is sys_clk divided by two with rising edges aligned, so every cfg_clk
 rising edge is also a sys_clk rising edge and the paths between the two are
-timed at 10 ns. smp_clk_s and smp_clk_w are asynchronous to both and to each
+timed at 10 ns (8 ns in release 1.2). smp_clk_s and smp_clk_w are asynchronous to both and to each
 other. ing_clk is made inside the block from one of the sample clocks, as
 selected by the working copy of MODE.ingest_select, and switches without a
 phase shorter than 5.2 ns. The phase is measured at the ingest port registers.
@@ -272,6 +282,11 @@ of its half aperture up by one, which is outside the specification. If that
 line carried the frame mark, the mark moves to the next line that is taken.
 A line longer than 2N is counted once in LINES_CUT, and its extra samples
 are not counted in SAMPLES_DROPPED.
+
+In release 1.2 every sample spends one more sys_clk cycle in the ingest
+FIFO, because the FIFO macros are read over two cycles (specification,
+Section 8.3). The full thresholds and everything else seen at the ingest
+port are those of release 1.1.
 
 4.2 Egress stream
 -----------------
@@ -456,6 +471,8 @@ Bits     Field   Access  Reset         Description
 [31:0]   id      RO      0x43544D01    block identifier
 =======  ======  ======  ============  ================================
 
+ID reads the same in every release.
+
 5.3 CTRL (0x04)
 ---------------
 
@@ -505,26 +522,43 @@ Bit    Field            Access  Reset  Description
 
 The staged registers are listed below. Each is reset by rst_cfg_n alone. Its
 working copy is reset to the same value by rst_sys_n alone and is loaded only
-by an apply that is taken. All timing fields are in sys_clk cycles.
+by an apply that is taken. All timing fields are in sys_clk cycles. Release
+1.2 resets the timing fields to the cycles of the default timing at 8 ns
+(specification, Section 8.2), given in the last reset column.
 
-=========  =======  =================  ======  =====  =========================================
-Register   Bits     Field              Access  Reset  Description
-=========  =======  =================  ======  =====  =========================================
-MODE       [0]      ingest_select      RW      0      0 smp_clk_s (strip), 1 smp_clk_w (wide)
-GEOMETRY   [1:0]    page_code          RW      3      page size N = 256 << page_code
-TIMING0    [4:0]    t_rcd              RW      2      ACTIVE to READ or WRITE
-TIMING0    [12:8]   t_rp               RW      2      PRECHARGE to ACTIVE
-TIMING0    [20:16]  t_ras              RW      5      ACTIVE to PRECHARGE
-TIMING0    [28:24]  t_rc               RW      7      ACTIVE to ACTIVE, one bank
-TIMING1    [4:0]    t_wr               RW      2      write data to PRECHARGE
-TIMING1    [12:8]   t_rrd              RW      2      ACTIVE to ACTIVE, two banks
-TIMING1    [20:16]  t_rfc              RW      7      AUTO REFRESH to any command
-TIMING1    [26:24]  cas_latency        RW      3      CL, 2 or 3
-REFRESH    [15:0]   refresh_interval   RW      780    mean cycles between refreshes
-INIT_WAIT  [15:0]   init_wait          RW      20000  cycles from dfi_cke to PRECHARGE ALL
-=========  =======  =================  ======  =====  =========================================
+=========  =======  =================  ======  ========  ========  =========================================
+Register   Bits     Field              Access  Reset     Reset     Description
+                                               1.0, 1.1  1.2
+=========  =======  =================  ======  ========  ========  =========================================
+MODE       [0]      ingest_select      RW      0         0         0 smp_clk_s (strip), 1 smp_clk_w (wide)
+GEOMETRY   [1:0]    page_code          RW      3         3         page size N = 256 << page_code
+TIMING0    [4:0]    t_rcd              RW      2         3         ACTIVE to READ or WRITE
+TIMING0    [12:8]   t_rp               RW      2         3         PRECHARGE to ACTIVE
+TIMING0    [20:16]  t_ras              RW      5         7         ACTIVE to PRECHARGE
+TIMING0    [28:24]  t_rc               RW      7         9         ACTIVE to ACTIVE, one bank
+TIMING1    [4:0]    t_wr               RW      2         3         write data to PRECHARGE
+TIMING1    [12:8]   t_rrd              RW      2         3         ACTIVE to ACTIVE, two banks
+TIMING1    [20:16]  t_rfc              RW      7         9         AUTO REFRESH to any command
+TIMING1    [26:24]  cas_latency        RW      3         3         CL, 2 or 3
+REFRESH    [15:0]   refresh_interval   RW      780       975       mean cycles between refreshes
+INIT_WAIT  [15:0]   init_wait          RW      20000     25000     cycles from dfi_cke to PRECHARGE ALL
+=========  =======  =================  ======  ========  ========  =========================================
 
-Only CAS latencies of 2 and 3 are supported.
+Only CAS latencies of 2 and 3 are supported. The timing registers read as
+below after reset.
+
+==========  ===========  ===========
+Register    1.0, 1.1     1.2
+==========  ===========  ===========
+TIMING0     0x07050202   0x09070303
+TIMING1     0x03070202   0x03090303
+REFRESH     0x0000030C   0x000003CF
+INIT_WAIT   0x00004E20   0x000061A8
+==========  ===========  ===========
+
+At 8 ns the 1.1 values fall short of every minimum of the default timing,
+so software that writes these registers on release 1.2 must write the 1.2
+values or slower ones.
 
 5.6 Counters (0x24 to 0x44)
 ---------------------------

@@ -7,8 +7,9 @@ azimuth compressors of a SAR imaging processor. It takes range lines from
 the digitizer side, stores them in an external 72-bit SDR SDRAM through the
 chip's memory PHY, and returns them as azimuth lines. It is one flat block,
 ``pelister_ctm``, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), with
-eight SRAM macros and about 31,000 cells. The ports and registers are given
-in the Pelister-CTM interface document, and the review findings in the
+eight SRAM macros and about 31,000 cells. Release 1.2 is a 125 MHz grade
+of the same block (Section 8). The ports and registers are given in the
+Pelister-CTM interface document, and the review findings in the
 Pelister-CTM design review.
 
 The transpose follows "The Structure and Implementation of the Two-Frame
@@ -1260,3 +1261,348 @@ each clear hold the count, leave it unconnected, decode it at another
 address, wire it to another counter or take it on unaligned writes, let
 each event win over its clear, and apply one clear after the write
 response. Each fails the counters run.
+
+8. The 125 MHz grade
+====================
+
+Release 1.2 is a grade of the block for a processor whose compressors run
+at 125 MHz, with the 125 MHz grade of the same SDRAM. It has the function,
+ports and registers of release 1.1 and the outline, pins and pin order of
+release 1.0, so the chip can take it in place of either. The grade is a new
+implementation and not an ECO. Two patches of its own, applied on top of the
+1.1 source, change the FIFO read (Section 8.3) and the reset values of the
+SDRAM timing (Section 8.2), and the patched source is synthesized, placed and
+routed anew with the grade's constraints. Releases 1.0 and 1.1 are built and
+signed off unchanged beside it.
+
+8.1 Clocks
+----------
+
+Only sys_clk and cfg_clk change. The clocks of the grade are listed below,
+each with a setup uncertainty of 3% of its period.
+
+==========  ============  ===================  ==============================
+Clock       Period (ns)   Setup uncertainty    Release 1.0 and 1.1
+                          (ns)
+==========  ============  ===================  ==============================
+sys_clk     8.0           0.24                 10.0 ns, 0.30 ns
+cfg_clk     16.0          0.48                 20.0 ns, 0.60 ns
+smp_clk_s   10.416        0.3125               unchanged
+smp_clk_w   16.666        0.50                 unchanged
+ing_clk     as selected   as its source        unchanged
+scan_clk    40.0          1.20                 unchanged
+==========  ============  ===================  ==============================
+
+cfg_clk is still sys_clk divided by two in the chip with rising edges
+aligned, and its waveform is {0 8}. Paths between the two domains are timed
+over one sys_clk period, now 8 ns. Every other target keeps its value in
+nanoseconds, as listed below.
+
+- hold uncertainty of 50 ps and 5% OCV, setup at the slow corner and hold at
+  the slow and fast corners
+- the port budgets of the interface document (Section 2)
+- insertion delays of 2.7 ns (sys_clk, cfg_clk) and 3.0 ns (ing_clk in both
+  modes, within 0.3 ns of each other), and skew of 0.6 ns in every domain
+- utilisation of 52% +- 1 point, static IR drop of 3% per rail, signals on
+  Metal1 to Metal5
+
+The outline, the macros and the scan chains are those of release 1.0. The
+SDRAM timing fields, the refresh interval and the PHY's rules count sys_clk
+cycles, so the grade has new reset values (Section 8.2), and the 60 cycles
+within which the PHY returns the last beat of a READ are 480 ns. The
+margins derived in earlier sections move as below.
+
+===============================================  ====================  ====================  =======
+Margin                                           1.0 and 1.1           1.2                   Section
+===============================================  ====================  ====================  =======
+entry pointer ahead of data pointer, smp_clk_s   10.8 ns               12.8 ns               2.7
+entry pointer ahead of data pointer, smp_clk_w   23.3 ns               25.3 ns               2.7
+refresh, cycles without data per interval        10 of 780 (1.3%)      13 of 975 (1.3%)      3
+ACTIVE to one bank, worst pair of layouts        every 51 cycles,      every 51 cycles,      3
+                                                 t_rc 7                t_rc 9
+select at the strip side in the mux recovery     about 70 of 167 ns    about 63 of 167 ns    4.1.1
+===============================================  ====================  ====================  =======
+
+The pointer margin is 2 T\ :sub:`ing` less the crossing bound, which is
+8.0 ns in the grade (Section 8.4). The mux recovery takes three sys_clk
+edges, three smp_clk_s edges and the crossing bound.
+
+8.2 SDRAM timing
+----------------
+
+The timing registers hold sys_clk cycles. The grade's reset values are the
+default timing's nanoseconds at 8 ns a cycle, with each minimum rounded up
+and the refresh interval, which is a maximum, rounded down. They are the
+reset values of the staged registers and of the working copies alike, so an
+apply after any reset runs the SDRAM within the default timing. The values
+of both grades are given below.
+
+================  =========  ===========  ==========  ===========  ==========  ==============
+Field             Register   1.0 and 1.1  At 10 ns    1.2          At 8 ns     1.1's cycles
+                             (cycles)                 (cycles)                 at 8 ns
+================  =========  ===========  ==========  ===========  ==========  ==============
+t_rcd             TIMING0    2            20 ns       3            24 ns       16 ns
+t_rp              TIMING0    2            20 ns       3            24 ns       16 ns
+t_ras             TIMING0    5            50 ns       7            56 ns       40 ns
+t_rc              TIMING0    7            70 ns       9            72 ns       56 ns
+t_wr              TIMING1    2            20 ns       3            24 ns       16 ns
+t_rrd             TIMING1    2            20 ns       3            24 ns       16 ns
+t_rfc             TIMING1    7            70 ns       9            72 ns       56 ns
+cas_latency       TIMING1    3            3 cycles    3            3 cycles    3 cycles
+refresh_interval  REFRESH    780          7.8 us      975          7.8 us      6.24 us
+init_wait         INIT_WAIT  20,000       200 us      25,000       200 us      160 us
+================  =========  ===========  ==========  ===========  ==========  ==============
+
+Every minimum of 1.1 falls short at 8 ns, so software that writes the timing
+registers for the grade must write these values or slower ones. The refresh
+interval of 1.1 only refreshes more often. The register words after reset
+are given in the interface document (Section 5.5).
+
+A refresh costs t_rp and t_rfc more than at 100 MHz, so it takes at most 13
+cycles without data, once in 975 cycles, which is still 1.3% of the cycles.
+Row changes cost more cycles as well. In the worst pair of layouts each
+bank sees an ACTIVE every 51 cycles on average against a t_rc of 9, so the
+next row still opens during the bursts of the other banks. The workload
+run must measure at most 2.0 cycles per sample at the grade's timing, with
+refresh and row changes included (Section 8.6).
+
+8.3 FIFO read
+-------------
+
+The two-port macro's read access at the slow corner is 7.4 ns in the kit's
+model and 7.87 ns with OCV and its load, and the capture flop needs about
+0.1 ns of setup. An 8.0 ns period less 0.24 ns of uncertainty leaves
+7.76 ns, so a single-cycle read misses by about 0.6 ns. On the 1.1 layout
+at the grade's constraints all 128 capture flops failed, the worst by
+0.605 ns (run 65). An earlier clock at the macros cannot recover this. Most
+of the 0.38 ns by which 1.0's macro clock pins trail their capture flops is
+OCV on the 2.7 ns insertion, and without the derates the two arrive 0.115 ns
+apart, so a macro clock 0.6 ns earlier would take sys_clk's skew to between
+0.63 and 0.8 ns, over the 0.6 ns target.
+
+The read is therefore a two-cycle path by design. The FIFO places sample p
+of its address space in macro p mod 4 at word floor(p/4), on both the write
+and the read side (pointer bits [1:0] select the macro and bits [11:2] the
+word). In 1.0 and 1.1 bits [11:10] selected the macro, so consecutive
+samples shared one. The read side takes at most one sample a cycle in
+order, so consecutive reads go to different macros. Two rules hold for
+every FIFO macro.
+
+- Its read enable is asserted for one sys_clk cycle per read and is never
+  sampled high at two consecutive sys_clk edges.
+- Its capture flops load exactly two sys_clk edges after the edge at which
+  the macro reads, behind an enable, and at no other edge.
+
+The macro output therefore holds still from the end of its access until
+the load, and the access has two periods, 15.76 ns after uncertainty. The
+read pipeline is given below, counted from the edge at which the read side
+issues a sample.
+
+======  ===================================  ===================================
+Edge    Release 1.0 and 1.1                  Release 1.2
+======  ===================================  ===================================
+k       address, macro enable and tag        address, macro enable and tag
+        registered                           registered
+k+1     macro reads                          macro reads, load pending
+k+2     capture flops load                   output settling, tag in the settle
+                                             stage, load enabled
+k+3                                          capture flops load
+======  ===================================  ===================================
+
+A sample thus spends one more sys_clk cycle in the FIFO than in 1.1. Each
+macro can deliver a read every other cycle, so the four give up to two
+samples a cycle, against the one a cycle that the read side takes and the
+0.5 a cycle that the ingest offers. The FIFO drain thus keeps its margin
+after refresh and queue stalls.
+
+The single-port egress macros read in 6.4 ns, about 6.8 ns with OCV, which
+leaves about 0.5 ns with balanced clocks (+0.265 ns on the 1.1 tree in run
+65). They stay single-cycle.
+
+8.4 Constraints
+---------------
+
+The grade has its own constraints folder. It is a copy of the block's with
+the changes below, all in the functional constraints that FUNC_S and FUNC_W
+share. The mode files and the SHIFT constraints are the block's.
+
+==================================================  =====================  ==============================
+Constraint                                          Block                  Grade
+==================================================  =====================  ==============================
+sys_clk period and setup uncertainty                10.0 ns, 0.30 ns       8.0 ns, 0.24 ns
+cfg_clk period, waveform and setup uncertainty      20.0 ns, {0 10},       16.0 ns, {0 8}, 0.48 ns
+                                                    0.60 ns
+maximum delay from rst\_* to the synchronizers      10.0 ns                8.0 ns
+crossing bound between unrelated clocks             10.0 ns                8.0 ns
+B_CLK of each FIFO macro to its own capture flops   one cycle              multicycle, setup 2, hold 1
+==================================================  =====================  ==============================
+
+Each crossing bound is the shortest period in the block, so that the bits
+of a Gray word or a handshake arrive within one period of either clock. In
+the grade that period is sys_clk's 8.0 ns. Under a 10 ns bound, a Gray read
+pointer that steps every 8 ns could reach the ing_clk synchronizer as a mix
+of two codes (0101, 0100, 1100 seen as 1101), so the fill count would read
+low and a push would overwrite an unread sample. The grade's locked limits
+hold every maximum delay at 8.0 ns.
+
+The multicycle covers the four FIFO macros alone, from each macro's B_CLK
+pin to its own read_data capture flops. Its reason is the two-cycle read of
+Section 8.3. Setup is checked at the second edge after the read. Hold is
+checked at the read edge itself, because the capture flops of a macro may
+load at the edge at which that macro starts its next read. The exception is
+valid only while both rules of Section 8.3 hold, and the grade's testbench
+asserts both on every FIFO macro in every run. The egress macros and every
+other path stay single-cycle.
+
+8.5 Floorplan and closure
+-------------------------
+
+The grade keeps the floorplan of release 1.0 unchanged: the outline, the
+macro placement, the regions, the pin lists and the power grid. The layout
+is new from synthesis on, at the grade's constraints. The floorplan sets
+the SRAM read paths and the wire from the DFI pins through the queue to the
+FIFO channel. The FIFO read became a two-cycle path, the egress read keeps
+its margin, and the scheduler's paths lie inside the centre column, where
+synthesis at 8 ns and repair could size them. The routed window of the
+floorplan check (51.0% to 53.0%) leaves about 49,000 um\ :sup:`2` above
+1.0's cells for sizing, and the grade used about 9,000 um\ :sup:`2` of it.
+
+The 1.1 layout, timed with the grade's constraints before any change (run
+65, slow corner, FUNC_S and FUNC_W alike), failed setup at 306 endpoints.
+Its path classes and how each was closed are given below.
+
+==========================================================  =========  ==========  =========================================
+Class                                                       Endpoints  Worst (ns)  Fix
+==========================================================  =========  ==========  =========================================
+FIFO macro B_CLK to its capture flops                       128        -0.605      two-cycle read by design, with its
+                                                                                   multicycle (Sections 8.3 and 8.4)
+queue free list (free_onehot) to the scheduler's turn       150        -0.541      synthesis and repair at 8 ns
+counter and its data and row candidate vectors
+scheduler data candidates (data_upper) to dfi_wrdata and    22         -0.479      synthesis and repair at 8 ns
+dfi_address
+data_upper to the candidate vectors                         6          -0.236      synthesis and repair at 8 ns
+==========================================================  =========  ==========  =========================================
+
+No crossing or reset bound failed at 8.0 ns in run 65. The scheduler's
+paths closed without RTL retiming, so the grade's only RTL changes are the
+two patches of Sections 8.2 and 8.3.
+
+A first sign-off of the grade's layout (run 66) found two faults of the
+layout. Setup repair behind the trees had removed 1,340 buffers, the
+scan_in[2] port buffer among them, and the leaf that took FIFO macro 0's
+B_CLK, 479 um from its inverter of drive 4, gave 156.8 ps of clock slew at
+the typical corner against 150 ps. The grade's flow therefore holds every
+signal port's buffer through repair and gives each leaf that takes an SRAM
+clock pin an inverter of drive 8. Both are set by variables that only the
+grade's make passes, so the block's layouts are built as before. The
+second layout is compared with run 65 below.
+
+===========================================  =====================  =====================
+Figure                                       Run 65 (1.1 layout)    Grade, sign-off (68)
+===========================================  =====================  =====================
+setup, FUNC_S and FUNC_W, slow (ns)          -0.605                 +0.113
+failing setup endpoints                      306                    0
+total negative slack (ns)                    -109.554               0
+setup, SHIFT, slow (ns)                      +16.400                +16.484
+hold, fast (ns)                              not timed              +0.041 (FUNC_S,
+                                                                    FUNC_W), +0.036 (SHIFT)
+logic cells                                  31,516                 32,201
+cell area (mm\ :sup:`2`)                     0.810                  0.819
+utilisation of the L-shaped core             51.97%                 52.16%
+router and DRC violations                    0 and 0                0 and 0
+===========================================  =====================  =====================
+
+The worst setup paths run from the command queue's free list
+(``free_onehot``) into the scheduler's data candidates, and the worst hold
+path from scan_in[4] into the first flop of its chain. Under the
+multicycle, the FIFO read from B_DOUT to the capture flops has +6.369 ns of
+setup slack at the slow corner. The egress macro read, single-cycle, has
++0.363 ns. The clock report of the grade found 0 misses, with the figures
+below at the slow corner (run 66, second layout).
+
+==========  ======  =========  =========
+Clock       Mode    Mean (ns)  Skew (ns)
+==========  ======  =========  =========
+sys_clk     FUNC_S  2.680      0.186
+cfg_clk     FUNC_S  2.675      0.025
+ing_clk     FUNC_S  2.986      0.058
+ing_clk     FUNC_W  2.976      0.058
+scan_clk    SHIFT   2.954      0.264
+==========  ======  =========  =========
+
+sys_clk has 6,772 sinks, the SRAM clock pins included, and its skew of
+0.186 ns is inside the 0.6 ns target with balanced macro clocks. The two
+ing_clk modes differ by 0.010 ns. The grade's abstract equals 1.0's line for
+line once the antenna statements are left out (3,033 lines, 366 pins), and
+the same comparison fails on an abstract with one pin moved. The longest
+path under each 8.0 ns bound is given in run 66. The tightest is scan_in's
+path into the first flop of chain 0, at +0.137 ns.
+
+8.6 Verification
+----------------
+
+The grade's testbench is the 1.1 bench with a patch of the grade, applied to
+the grade's copy of the source. The grade's design list gives sys_clk a
+period of 8.0 ns and cfg_clk 16.0 ns, so every bench run is made at 8 ns
+with the grade's reset timing, and scan_clk keeps its 40 ns. The twelve
+runs of Section 7.3 are kept, with the changes below.
+
+- The SDRAM model measures the sys_clk period and checks t_rcd, t_rp, t_ras,
+  t_rc, t_wr, t_rrd and t_rfc in nanoseconds against 20, 20, 50, 70, 20, 20
+  and 70 ns, the initialization wait against 200 us, and refresh against
+  7.8 us (fail when more than eight intervals behind, the postponement rule
+  of Section 4.4). With 1.1's cycle values at 8 ns the workload fails at the
+  first of these ("PRECHARGE ALL after CKE 160008.0 ns, below the data
+  sheet's initialisation wait of 200000.0 ns at a measured 8.000 ns
+  clock"), and every other minimum is missed after it. The same run passes
+  at 10 ns, and fails the refresh check at 12 ns.
+- The workload run prints ``FIGURE cycles_per_sample`` at the grade's
+  timing, with refresh and row changes included, and holds the shortest
+  time from a sample at the ingest port to the WRITE that carries it at 21
+  sys_clk periods (20 with 1.1's FIFO), so that a change of the FIFO's
+  latency fails it.
+- The registers, reset_cfg and scan runs read TIMING0, TIMING1, REFRESH and
+  INIT_WAIT after reset and expect the grade's values.
+- The timing sets of the other runs are never faster than the grade's
+  reset values. Two keep a CAS latency of 2, for which no data sheet figure
+  is checked.
+
+The sign-off bench may use the block's pins only, because the same bench
+runs on the gate-level netlist, so the rules of Section 8.3 are asserted in
+a wrapper around it (``tests/inside``) that runs all twelve runs at 8 ns
+and looks inside the block. On every FIFO macro it fails a run when the
+read enable is sampled high at two consecutive edges, and when the capture
+flops take the macro output at any edge other than the second after the
+read or change at an edge where they should hold. It also checks that the
+FIFO's capture stage is valid exactly three edges after its issue stage,
+and that the working copies of the timing in the control unit hold the
+grade's values after rst_sys_n. ``make g125-inside`` runs it, in CI and in
+``make signoff``.
+
+A capture that loads one edge early, at every edge or on the falling edge
+gives the same values at the pins in a simulation without delays, and the
+working copies of the timing are replaced by every apply before they are
+used. Faults and mutants there are therefore caught by the checks inside
+the block and not by the sign-off bench.
+
+Every changed line of the grade's RTL patches has a fault of the grade's
+sign-off configuration (40 in all). Twenty-six must fail the sign-off
+bench, and the fourteen of the paragraph above must fail the checks inside
+the block. The results are given below.
+
+==================================================  =============================================  =======
+Check                                               Result                                         Run
+==================================================  =============================================  =======
+bench runs at 8 ns                                  12 of 12 pass                                  69
+throughput at the grade's timing                    2.000 cycles per sample                        69
+FIFO read rules, checks inside the block            84,096 reads per macro, 0 violations           67
+SDRAM model with 1.1's cycle values at 8 ns         fails at the initialisation wait               67
+faults of the grade's patches                       40 of 40 (26 bench, 14 inside)                 69
+mutants, all / control (default draw)               27 of 30, 20 of 20                             69
+line and branch coverage                            99.3% / 98.3%                                  69
+scan flush, eight chains                            PASS, 7,565 flops on eight chains              69
+long test at N = 2048                               PASS, 789 s, N = 2048 at 8 ns                  69
+mux test                                            354 cases pass, phase 5.208 ns                 69
+four-state reset run                                9,328 checks, 0 unknown outputs                69
+trial integration with the grade's views            PASS, hand-off and project SDCs agree          69
+==================================================  =============================================  =======

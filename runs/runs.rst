@@ -6,8 +6,9 @@ Each run that decided something has a record in this folder. Timing is at the
 slow corner with 5% OCV unless the record says otherwise. Hold before the
 clock tree is shown for completeness only. Runs 41, 42, 50 and 60 give the
 flow's own routed timing with its extraction, one session for each mode and
-corner; the sign-off runs give the sign-off command's. Runs 60 and later
-are of release 1.1.
+corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
+of release 1.1, and runs 65 and later of release 1.2, the 125 MHz grade,
+timed at 8 ns.
 
 .. table:: Runs
 
@@ -39,4 +40,10 @@ are of release 1.1.
    62   f69d0fb   1.1 sign-off      +1.332     0.00      +0.032    n/a        0      810,249 um2
    63   b032094   1.0 and 1.1 PASS  +1.332     0.00      +0.032    n/a        0      810,249 um2
    64   b032094   1.1 release PASS  +1.332     0.00      +0.032    n/a        0      810,249 um2
+   65   6340da0   1.1 layout, 8 ns  -0.605     -109.554  n/a       n/a        n/a    n/a
+   66   d62a8cc   1.2 layout        +0.018     0.00      +0.032    1          0      818,997 um2
+   67   59e4788   1.2 bench         n/a        n/a       n/a       n/a        n/a    n/a
+   68   8d8e946   1.2 sign-off      +0.113     0.00      +0.036    n/a        0      818,997 um2
+   69   02bec3b   three PASS        +0.113     0.00      +0.036    n/a        0      818,997 um2
+   70   282b385   1.2 release PASS  +0.113     0.00      +0.036    n/a        0      818,997 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
