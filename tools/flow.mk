@@ -43,7 +43,15 @@ define flow_signature
 	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR)
+# A level may gate register banks (FLOW_CLOCK_GATES, a file of register
+# names) and place decap cells ahead of detailed routing (FLOW_DECAP=1).
+# Both are unset for the block and enter every signature that they change.
+FLOW_CLOCK_GATES ?=
+FLOW_DECAP       ?=
+FLOW_GATED        = $(if $(FLOW_CLOCK_GATES), gated)
+
+FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
+           $(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) $(if $(FLOW_DECAP),FLOW_DECAP=$(FLOW_DECAP))
 
 .PHONY: flow-force
 flow-force:
@@ -55,13 +63,13 @@ flow-force:
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
 $(FLOW_BUILD)/synth/inputs.sig: flow-force
-	$(call flow_signature,$(FLOW_RTL) tools/synthesize.tcl $(FLOW_SDC),$(FLOW_RTL) | $(FLOW_INCLUDE))
+	$(call flow_signature,$(FLOW_RTL) tools/synthesize.tcl $(FLOW_SDC) $(FLOW_CLOCK_GATES),$(FLOW_RTL) | $(FLOW_INCLUDE)$(if $(FLOW_CLOCK_GATES), | $(FLOW_CLOCK_GATES)))
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth/inputs.sig
 	@mkdir -p $(@D)
 	printf '%s\n' $(FLOW_RTL) > $(@D)/files.f
 	printf '%s\n' $(FLOW_INCLUDE) > $(@D)/include.f
-	gatesyn tools/synthesize.tcl $(@D) $(@D)/files.f $(@D)/include.f $(FLOW_SDC_DIR)/func_s.sdc $(FLOW_THREADS) > $(@D)/synth.log 2>&1 \
+	$(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) gatesyn tools/synthesize.tcl $(@D) $(@D)/files.f $(@D)/include.f $(FLOW_SDC_DIR)/func_s.sdc $(FLOW_THREADS) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells.txt
 
@@ -73,7 +81,7 @@ flow-synth: $(FLOW_NETLIST)
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/floorplan.sig: $(FLOW_NETLIST) flow-force
-	$(call flow_signature,$(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_signature,$(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl $(FLOW_SDC),$(FLOW_THREADS)$(FLOW_GATED))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.sig
 	$(FLOW_ENV) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_START= \
@@ -89,7 +97,7 @@ $(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/power.sig
 	  || { tail -20 $(FLOW_BUILD)/2_power.log; exit 1; }
 
 $(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/2_power.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(FLOW_THREADS))
+	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(FLOW_THREADS)$(FLOW_GATED))
 
 $(FLOW_BUILD)/3_2_detail_place.odb: $(FLOW_BUILD)/place.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/2_power.odb \
@@ -104,7 +112,7 @@ FLOW_CTS_ARGS ?= -max_skew 0.15
 FLOW_MACRO_LEAF_DRIVE ?=
 
 $(FLOW_BUILD)/cts.sig: $(FLOW_BUILD)/3_2_detail_place.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/3_2_detail_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_SDC),$(FLOW_THREADS) $(FLOW_CTS_ARGS)$(if $(FLOW_MACRO_LEAF_DRIVE), drive $(FLOW_MACRO_LEAF_DRIVE)))
+	$(call flow_signature,$(FLOW_BUILD)/3_2_detail_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FLOW_SDC),$(FLOW_THREADS) $(FLOW_CTS_ARGS)$(if $(FLOW_MACRO_LEAF_DRIVE), drive $(FLOW_MACRO_LEAF_DRIVE))$(FLOW_GATED))
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/3_2_detail_place.odb FLOW_CTS_ARGS="$(FLOW_CTS_ARGS)" \
@@ -275,6 +283,7 @@ flow-equiv: $(FLOW_BUILD)/3_2_detail_place.v
 	cp -r $(FLOW_BUILD)/synth/hints $(FLOW_EQUIV)/in/hints
 	libraries=$$(printf "'%s', " $(FLOW_CELL_LIB) $(FLOW_SRAM_LIBS)); \
 	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equivalence.yaml > $(FLOW_EQUIV)/job.yaml
+	sed -n 's/^# the job needs //p' $(FLOW_EQUIV)/in/hints/hints.lec >> $(FLOW_EQUIV)/job.yaml
 	cd $(FLOW_EQUIV) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 $(FLOW_BUILD)/3_2_detail_place.v: $(FLOW_PLACED)

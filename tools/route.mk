@@ -33,7 +33,7 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/route_global.sig
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route_detail.sig: $(FLOW_BUILD)/5_1_global_route.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_1_global_route.odb $(FLOW_SCRIPTS) flow/route.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_signature,$(FLOW_BUILD)/5_1_global_route.odb $(FLOW_SCRIPTS) flow/route.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS)$(if $(FLOW_DECAP), decap))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route_detail.sig
 	$(ROUTE_ENV) ROUTE_STEP=detail ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_1_global_route.odb \
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route_detail.sig
 # Inverter pairs are added behind the delay chains and routed, measured with
 # extracted wires at the slow corner in every mode.
 $(FLOW_BUILD)/clock_eco.sig: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco_clock.tcl $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES))
+	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco_clock.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES)$(if $(FLOW_DECAP), decap))
 
 $(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
 	$(FLOW_ENV) FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS=slow ROUTE_THREADS=$(ROUTE_THREADS) \
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/repair_eco.sig: $(FLOW_BUILD)/5_3_clock_eco.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/eco_repair.tcl $(FLOW_SDC),$(ROUTE_THREADS))
+	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/eco_repair.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS)$(if $(FLOW_DECAP), decap))
 
 $(FLOW_BUILD)/5_4_repair.odb: $(FLOW_BUILD)/repair_eco.sig
 	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_3_clock_eco.odb \

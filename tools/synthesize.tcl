@@ -64,6 +64,29 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Clock gates
+# A level that gates registers names their banks in a file (FLOW_CLOCK_GATES),
+# one register or range of bits (name[low:high]) a line. Each gate takes at
+# most eight registers, the kit's fanout limit, and the clock and reset unit
+# is never gated.
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) ne ""} {
+  set banks {}
+  set channel [open $::env(FLOW_CLOCK_GATES)]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} continue
+    if {[regexp {^(.*)\[(\d+):(\d+)\]$} $line -> name low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} { lappend banks "$name\[$bit\]" }
+    } else {
+      lappend banks $line
+    }
+  }
+  close $channel
+  puts "clock gates: [llength $banks] registers named"
+  unset_dont_use sg13g2_slgcp_1
+  set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except {u_clock_reset.*} {*}$banks
+}
+
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
 
