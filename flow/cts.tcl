@@ -202,7 +202,8 @@ foreach domain {sys cfg ing} {
 foreach domain {strip wide} {
   set source [output_net [dict get $root_of $domain]]
   set flops [lmap term [loads_of $source] {
-    expr {[string match sg13g2_slgcp_* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
+    set inst [$term getInst]
+    expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [string match u_clock_reset.* [$inst getName]] ? [continue] : $term}
   }]
   build_chain $domain $source $flops 1
 }
@@ -211,9 +212,32 @@ foreach domain {strip wide} {
 # Trees
 # ----------------------------------------------------------------------------
 
+# Register clock gates
+# Where the level gates registers, the net behind each gate gets a tree of
+# its own, balanced with the rest, since a net left off the list gets none.
+set gated_nets {}
+set clock_gates {}
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {[string match u_clock_reset.* [$inst getName]]} continue
+    lappend clock_gates $inst
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+  puts "cts: [llength $gated_nets] gated nets"
+}
+
+proc is_register_gate {inst} {
+  global clock_gates
+  expr {$inst in $clock_gates}
+}
+
 # The make include adds the tool's own bound on skew (FLOW_CTS_ARGS).
 estimate_parasitics -placement
 set tool_args [expr {[info exists ::env(FLOW_CTS_ARGS)] ? $::env(FLOW_CTS_ARGS) : ""}]
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -sink_clustering_size $cluster_size {*}$tool_args
+}
 clock_tree_synthesis -clk_nets [lmap net [dict values $tree_net] { $net getName }] \
   -sink_clustering_size $cluster_size {*}$tool_args
 
@@ -282,12 +306,22 @@ foreach entry $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 
+# Registers behind a clock gate count with the rest of their domain.
 proc sink_pins {domain} {
   global tree_net
   set pins {}
-  foreach leaf [leaf_nets [dict get $tree_net $domain]] {
-    foreach term [loads_of $leaf] {
-      if {![is_repeater [$term getInst]]} { lappend pins [sta_pin $term] }
+  set nets [list [dict get $tree_net $domain]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach leaf [leaf_nets $net] {
+      foreach term [loads_of $leaf] {
+        set inst [$term getInst]
+        if {[is_register_gate $inst]} {
+          lappend nets [output_net $inst]
+        } elseif {![is_repeater $inst]} {
+          lappend pins [sta_pin $term]
+        }
+      }
     }
   }
   return $pins
@@ -312,6 +346,10 @@ proc size_chain {chain clock pins aim} {
     puts [format "cts: %-9s %2d pairs of %.3f ns, mean %.3f ns, spread %.3f ns, aim %.3f ns" \
       $chain $pairs $pair_delay $mean $spread $target]
     set change [expr {round(($target - $mean) / $pair_delay)}]
+    # A single pair drives the whole tree and reads slower than the pairs
+    # that follow it, so a chain of one pair still short of its aim by more
+    # than the insertion margin grows by at least a pair.
+    if {$pairs == 1 && $change == 0 && $target - $mean > 0.1} { set change 1 }
     if {$change == 0 || $pairs + $change < 1} break
     incr pairs $change
     resize_chain $chain $pairs

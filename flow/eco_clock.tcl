@@ -283,6 +283,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Legalisation of the new cells alone
+  if {[info exists ::env(FLOW_DECAP)] && $::env(FLOW_DECAP) ne ""} {
+    source flow/decap.tcl
+    clear_decap_around $new_cells 10.0
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {![info exists placed_before([$inst getName])]} continue

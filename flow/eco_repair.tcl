@@ -58,6 +58,17 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Only new and resized cells may move.
+if {[info exists ::env(FLOW_DECAP)] && $::env(FLOW_DECAP) ne ""} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists placed_before($name)] || [lindex $placed_before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  source flow/decap.tcl
+  clear_decap_around $changed 10.0
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

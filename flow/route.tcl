@@ -98,6 +98,13 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
   set_thread_count $::env(ROUTE_THREADS)
 
+  # A level with decoupling places its decap cells here, ahead of the
+  # router (FLOW_DECAP).
+  if {[info exists ::env(FLOW_DECAP)] && $::env(FLOW_DECAP) ne ""} {
+    source flow/decap.tcl
+    place_decap
+  }
+
   detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
 
   report_wire_length -summary -detailed_route

@@ -42,6 +42,29 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
+# Clock gates
+# The gates that synthesis adds hold their test enable low. Tied to scan_en
+# instead, they pass the clock in shift, so that every flop behind them
+# shifts. The ingest mux's own gates already take scan_en in the RTL.
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) ne ""} {
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {[string match u_clock_reset.* [$inst getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set held [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr tied
+    if {$held eq "NULL" || [llength [$held getITerms]] > 1} continue
+    foreach term [$held getITerms] {
+      if {[$term isOutputSignal]} { odb::dbInst_destroy [$term getInst] }
+    }
+    odb::dbNet_destroy $held
+  }
+  puts "scan replace: test enable of $tied clock gates tied to scan_en"
+}
+
 if {[llength $left_plain]} {
   error "scan replace: no scan twin for [llength $left_plain] flops, such as [lrange $left_plain 0 2]"
 }

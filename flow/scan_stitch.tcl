@@ -58,16 +58,24 @@ if {[lsort [dict values $root_domain]] ne [lsort $domain_order]} {
   error "scan stitch: clock roots [dict values $root_domain] are not $domain_order"
 }
 
-# A register's domain is the root behind its clock pin, through buffers.
+# A register's domain is the root behind its clock pin, through buffers,
+# and through clock gates where the level has them.
+set through_gates [expr {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) ne ""}]
+
 proc domain_of {inst} {
-  global root_domain
+  global root_domain through_gates
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
     if {[dict exists $root_domain [$cell getName]]} { return [dict get $root_domain [$cell getName]] }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} break
+    if {$through_gates && [string match sg13g2_slgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} break
     set net [[$cell findITerm A] getNet]
   }
   return ""

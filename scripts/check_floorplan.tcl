@@ -503,14 +503,24 @@ proc repeater_output {inst} {
   return NULL
 }
 
-# The clock root of a pin: the first cell behind it that is not a buffer or
-# inverter (a shift-mode mux).
+# A register clock gate, which every gate outside the clock and reset unit
+# is.
+proc is_register_gate {inst} {
+  expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match u_clock_reset.* [$inst getName]]}
+}
+
+# The clock root of a pin: the first cell behind it that is not a buffer,
+# inverter or register clock gate (a shift-mode mux).
 proc clock_root {term} {
   set net [$term getNet]
   while {$net ne "NULL"} {
     set driver [scan_driver $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
+    if {[is_register_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![is_repeater $inst]} { return [$inst getName] }
     set net [[lindex [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
   }
@@ -621,6 +631,53 @@ if {[llength $faults]} {
   verdict FAIL scan-chains "[llength $faults] faults, such as [lrange $faults 0 2]"
 } else {
   verdict PASS scan-chains "$chain_count chains of $lengths flops, scan_en tree fanout at most $widest"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The clock and reset unit holds exactly the ingest mux's two gates, which
+# its scripts and constraints find by cell type. Every other gate takes
+# scan_en on its test enable, so that the flops behind it shift.
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "gate_in_clock_unit"} {
+  set extra [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] u_clock_reset.extra_gate]
+  puts "added [$extra getName]"
+}
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "gate_test_enable"} {
+  foreach inst [$block getInsts] {
+    if {![is_register_gate $inst]} continue
+    [$inst findITerm SCE] disconnect
+    puts "disconnected the test enable of [$inst getName]"
+    break
+  }
+}
+
+set mux_gates {}
+set register_gates 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  if {![is_register_gate $inst]} {
+    lappend mux_gates [$inst getName]
+    continue
+  }
+  incr register_gates
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL" && "scan_en" ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} { set net NULL; break }
+    set net [[lindex [lmap input [[$driver getInst] getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+  }
+  if {$net eq "NULL"} { lappend gate_faults "[$inst getName] takes its test enable from elsewhere than scan_en" }
+}
+if {[llength $mux_gates] != 2} {
+  lappend gate_faults "the clock and reset unit holds [llength $mux_gates] gates ([lrange $mux_gates 0 3]), not the mux's two"
+}
+if {[llength $gate_faults]} {
+  verdict FAIL clock-gates "[llength $gate_faults] faults, such as [lrange $gate_faults 0 2]"
+} else {
+  verdict PASS clock-gates "the mux's two gates in the clock and reset unit, $register_gates register gates on scan_en"
 }
 
 puts "floorplan: [dict get $counts PASS] passed, [dict get $counts FAIL] failed, [dict get $counts SKIP] skipped"

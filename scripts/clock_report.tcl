@@ -75,6 +75,26 @@ proc measure {} {
   # arrival is that of the rising clock edge, midway between early and late.
   set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
     -filter "direction == input && name =~ *_CLK"]
+  # Registers behind a register clock gate (any gate outside the clock and
+  # reset unit), through the tree that the gate drives
+  set gated {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match u_clock_reset.* [$inst getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set load [$term getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+        } else {
+          dict set gated [string map {\\ {}} [$load getName]] 1
+        }
+      }
+    }
+  }
+
   set figures [open $::env(CLOCK_FIGURES) w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -91,8 +111,12 @@ proc measure {} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set first [tcl::mathfunc::min {*}$values]
     set last  [tcl::mathfunc::max {*}$values]
-    puts $figures [format "%s %s %s %d %.4f %.4f %.4f %.4f" $mode $corner $name [llength $values] \
-      $mean [expr {$last - $first}] $first $last]
+    set behind_gates 0
+    foreach pin [dict keys $times] {
+      if {[dict exists $gated [string map {\\ {}} [file dirname $pin]]]} { incr behind_gates }
+    }
+    puts $figures [format "%s %s %s %d %.4f %.4f %.4f %.4f %d" $mode $corner $name [llength $values] \
+      $mean [expr {$last - $first}] $first $last $behind_gates]
   }
   close $figures
 }
@@ -116,7 +140,7 @@ proc judge {files} {
     exit 1
   }
 
-  puts [format "%-7s %-5s %-10s %6s %9s %9s %9s %9s" mode corner clock sinks "mean(ns)" "skew(ns)" "first" "last"]
+  puts [format "%-7s %-5s %-10s %6s %6s %9s %9s %9s %9s" mode corner clock sinks gated "mean(ns)" "skew(ns)" "first" "last"]
   set misses {}
   set ing {}
   set order {func_s 0 func_w 1 shift 2 slow 0 typ 1 fast 2}
@@ -125,8 +149,8 @@ proc judge {files} {
   }]
   foreach entry [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 -integer $keyed]]] {
     set row [lindex $entry 3]
-    lassign $row mode corner clock sinks mean skew first last
-    puts [format "%-7s %-5s %-10s %6d %9.3f %9.3f %9.3f %9.3f" $mode $corner $clock $sinks $mean $skew $first $last]
+    lassign $row mode corner clock sinks mean skew first last gated
+    puts [format "%-7s %-5s %-10s %6d %6d %9.3f %9.3f %9.3f %9.3f" $mode $corner $clock $sinks $gated $mean $skew $first $last]
     if {$corner ne "slow"} continue
     if {$skew > $target(skew_limit)} {
       lappend misses [format "%s %s skew %.3f ns over %.3f ns" $mode $clock $skew $target(skew_limit)]
