@@ -334,6 +334,191 @@ g125-lef-compare-fault: g125-views
 	@echo "abstract comparison failed on the moved pin, as it must"
 
 # ----------------------------------------------------------------------------
+# Release 1.3: the grade at lower power
+# ----------------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's source with the patches of lp125/, built
+# again from synthesis with register clock gates on the banks that
+# lp125/clock_gates.txt names and decap cells in the free sites, in a build
+# folder of its own, with the grade's constraints.
+LP125          := lp125
+LP125_BUILD    := build/lp125
+LP125_SRC      := $(LP125_BUILD)/src
+LP125_PATCHES  := $(sort $(wildcard $(LP125)/*.patch))
+LP125_CONFIG   := signoff/$(TOP)_125_lp.toml
+LP125_RTL       = $(addprefix $(LP125_SRC)/,$(FLOW_RTL))
+LP125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(LP125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
+                    FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 \
+                    FLOW_RTL="$(LP125_RTL)" VIEWS=$(LP125_BUILD)/views VIEWS_FINAL=$(LP125_BUILD)/6_final.odb \
+                    VIEWS_RELEASED= SIGNOFF_CONFIG=$(LP125_CONFIG)
+
+.PHONY: lp125-src
+lp125-src: $(LP125_BUILD)/src.done
+
+$(LP125_BUILD)/src.sig: flow-force
+	$(call flow_signature,$(shell find $(ECO_TREES) -type f | sort) $(ECO_PATCHES) $(G125_PATCHES) $(LP125_PATCHES),$(ECO_TREES))
+
+$(LP125_BUILD)/src.done: $(LP125_BUILD)/src.sig
+	rm -rf $(LP125_SRC) && mkdir -p $(LP125_SRC)
+	cp -r $(ECO_TREES) $(LP125_SRC)/
+	for patch in $(ECO_PATCHES) $(G125_PATCHES) $(LP125_PATCHES); do patch -s -p1 -d $(LP125_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# Any stage of the flow on release 1.3: make lp125-flow-place and so on.
+lp125-%: lp125-src
+	$(LP125_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Release 1.3 views, sign-off and scripts
+# ----------------------------------------------------------------------------
+
+LP125_VIEWS    := $(LP125_BUILD)/views
+LP125_HANDOFF  := handoff/1.3
+LP125_SCRIPTS  := lp125-check-routed lp125-check-gate-faults lp125-clock-report lp125-scan-flush lp125-xreset \
+                  lp125-mux lp125-long lp125-inside lp125-integration lp125-lef-compare lp125-lef-compare-fault \
+                  lp125-max-delay lp125-max-delay-fault lp125-power-compare lp125-power-compare-fault \
+                  lp125-decap-tiles
+
+.PHONY: lp125-bench lp125-inside lp125-views lp125-handoff lp125-signoff-run lp125-signoff-record \
+        lp125-signoff-release lp125-signoff-scripts $(LP125_SCRIPTS)
+
+# The level's bench and faults
+lp125-bench: lp125-src
+	signoff run $(LP125_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/lp125-bench
+
+lp125-views: lp125-src
+	$(LP125_MAKE) views-only route-gds
+
+views: lp125-views
+
+lp125-handoff: lp125-views
+	@mkdir -p $(LP125_HANDOFF)
+	cp $(addprefix $(LP125_VIEWS)/,$(G125_FILES)) $(LP125_HANDOFF)/
+	@cd $(LP125_HANDOFF) && sha256sum $(G125_FILES)
+
+lp125-signoff-run: lp125-src
+	signoff run $(LP125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/lp125
+
+lp125-signoff-record: lp125-src
+	signoff run $(LP125_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/lp125
+
+lp125-signoff-release: lp125-src
+	signoff run $(LP125_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/lp125-release
+
+lp125-signoff-scripts:
+	@failed=""; for script in $(LP125_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "1.3 scripts failed:$$failed"; exit 1; fi; echo "1.3 scripts passed"
+
+# The floorplan, scan and clock gate check on the routed DEF
+lp125-check-routed: lp125-src
+	$(LP125_MAKE) flow-check-routed
+
+# The clock gate check with a third gate in the clock and reset unit, and
+# with one gate's test enable cut, must fail.
+lp125-check-gate-faults: lp125-src
+	@for move in gate_in_clock_unit gate_test_enable; do \
+	  CHECK_DEF=$(LP125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_MOVE=$$move \
+	    $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl > $(LP125_BUILD)/check_$$move.txt 2>&1; \
+	  grep '^FAIL clock-gates' $(LP125_BUILD)/check_$$move.txt || exit 1; \
+	  ! grep -q '^floorplan: [0-9]* passed, 0 failed' $(LP125_BUILD)/check_$$move.txt || exit 1; \
+	done
+	@echo "clock gate check failed on both faults, as it must"
+
+# The clock targets on the routed layout, gated sinks included, with
+# extracted wires at each corner
+lp125-clock-report: lp125-views
+	$(LP125_MAKE) clock-report CLOCK_DB= CLOCK_DEF=$(LP125_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(LP125_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(LP125_BUILD)/clock_routed
+
+lp125-scan-flush: lp125-views
+	SCAN_BUILD=$(CURDIR)/$(LP125_BUILD)/scan tests/scan/run.sh $(LP125_VIEWS)/$(FLOW_TOP).v
+
+lp125-xreset: lp125-src
+	XRESET_BUILD=$(CURDIR)/$(LP125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(LP125_SRC)/rtl
+
+lp125-mux: lp125-src
+	MUX_SOURCE=$(CURDIR)/$(LP125_SRC) MUX_BUILD=$(CURDIR)/$(LP125_BUILD)/tb/mux $(LP125_SRC)/tests/mux/run.sh
+
+lp125-long: lp125-src
+	LONG_BUILD=$(CURDIR)/$(LP125_BUILD)/tb/long $(LP125_SRC)/tests/long/run.sh
+
+lp125-inside: lp125-src
+	INSIDE_BUILD=$(CURDIR)/$(LP125_BUILD)/tb/inside $(LP125_SRC)/tests/inside/run.sh
+
+lp125-integration: lp125-views
+	INTEGRATION_BUILD=$(CURDIR)/$(LP125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(LP125_BUILD)/6_final.def \
+	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(LP125_VIEWS) $(wildcard $(SIGNOFF_OUT)/lp125/parasitics)
+
+LP125_MAXDELAY_ENV = MAXDELAY_DB=$(LP125_BUILD)/6_final.odb MAXDELAY_SPEF=$(LP125_VIEWS)/$(FLOW_TOP)_slow.spef
+
+lp125-max-delay: lp125-views
+	@for mode in func_s func_w; do \
+	  $(LP125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(LP125_BUILD)/max_delay_$$mode.txt \
+	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(LP125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
+	  echo "$$mode"; cat $(LP125_BUILD)/max_delay_$$mode.txt; tail -1 $(LP125_BUILD)/max_delay_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+lp125-max-delay-fault: lp125-views
+	@! $(LP125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(LP125_BUILD)/max_delay_fault.txt \
+	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(LP125_BUILD)/max_delay_fault.log 2>&1
+	@grep -q 'max delay report: FAIL' $(LP125_BUILD)/max_delay_fault.log
+	@echo "max delay report failed on bounds of 0.5 ns, as it must"
+
+# Power over the steady window, from the first egress sample to the end of
+# the workload run, by the sign-off's own power check on each release's
+# layout. The window starts where that release's bench first hands out a
+# sample.
+power_window = WINDOW_SOURCE=$(CURDIR)/$(1)/src WINDOW_BUILD=$(CURDIR)/$(1)/tb/window tests/window/run.sh \
+	  | tee $(1)/window.txt; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	from=$$(sed -n 's/^window: first egress sample at \([0-9]*\).*/\1/p' $(1)/window.txt); \
+	scripts/power_window.sh $(2) $$from $(SIGNOFF_OUT)/$(3) 3 && \
+	python3 scripts/power_split.py $(SIGNOFF_OUT)/$(3) --output $(1)/power_split_window.rst
+
+.PHONY: g125-power-window lp125-power-window
+g125-power-window: g125-views
+	$(call power_window,$(G125_BUILD),$(G125_CONFIG),g125-power-window)
+
+lp125-power-window: lp125-views
+	$(call power_window,$(LP125_BUILD),$(LP125_CONFIG),lp125-power-window)
+
+# Release 1.3 draws at most 85% of release 1.2's power over the window.
+LP125_WINDOW_SHARE ?= 0.85
+
+lp125-power-compare: g125-power-window lp125-power-window
+	python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
+	  $(SIGNOFF_OUT)/lp125-power-window/report.json $(LP125_WINDOW_SHARE)
+
+# The same comparison against half of release 1.2's power must fail.
+lp125-power-compare-fault:
+	@! python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
+	  $(SIGNOFF_OUT)/lp125-power-window/report.json 0.5 > $(LP125_BUILD)/power_compare_fault.txt
+	@grep -q 'POWER COMPARE FAIL' $(LP125_BUILD)/power_compare_fault.txt
+	@echo "power comparison failed against half of release 1.2's power, as it must"
+
+# Decap capacitance of each cell in the circuit simulator, and the decap of
+# each 100 um tile against the charge that its cells draw in one sys_clk
+# period over the steady window. An estimate with no pass bar.
+lp125-decap-tiles: lp125-power-window
+	python3 scripts/decap_capacitance.py $(CURDIR)/$(LP125_BUILD)/decap
+	python3 scripts/decap_tiles.py --def $(LP125_BUILD)/6_final.def \
+	  --power $(SIGNOFF_OUT)/lp125-power-window/power/instances.tsv \
+	  --decap $(LP125_BUILD)/decap/decap_capacitance.tsv --out $(LP125_BUILD)/decap_tiles.txt
+
+lp125-lef-compare: lp125-views
+	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(LP125_VIEWS)/$(FLOW_TOP).lef
+
+lp125-lef-compare-fault: lp125-views
+	perl -pe 'if (!$$moved && $$in_pin && /^\s+RECT\s+[-0-9.]+/) { s/RECT\s+[-0-9.]+/RECT 1.000/; $$moved = 1 } $$in_pin = 1 if /^  PIN /' \
+	  $(LP125_VIEWS)/$(FLOW_TOP).lef > $(LP125_BUILD)/moved_pin.lef
+	@! $(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(LP125_BUILD)/moved_pin.lef > $(LP125_BUILD)/lef_fault.txt
+	@grep '^lef compare' $(LP125_BUILD)/lef_fault.txt
+	@grep -q 'FAIL, 1 lines differ' $(LP125_BUILD)/lef_fault.txt
+	@echo "abstract comparison failed on the moved pin, as it must"
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
