@@ -44,14 +44,19 @@ define flow_signature
 endef
 
 # A level may gate register banks (FLOW_CLOCK_GATES, a file of register
-# names) and place decap cells ahead of detailed routing (FLOW_DECAP=1).
-# Both are unset for the block and enter every signature that they change.
+# names), place decap cells ahead of detailed routing (FLOW_DECAP=1) and
+# repair setup and hold on the extracted wires after routing
+# (FLOW_ECO_SETUP and FLOW_ECO_HOLD, margins in ns). Each is unset for the
+# block and enters every signature that it changes.
 FLOW_CLOCK_GATES ?=
 FLOW_DECAP       ?=
+FLOW_ECO_SETUP   ?=
+FLOW_ECO_HOLD    ?=
 FLOW_GATED        = $(if $(FLOW_CLOCK_GATES), gated)
 
 FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
-           $(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) $(if $(FLOW_DECAP),FLOW_DECAP=$(FLOW_DECAP))
+           $(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) $(if $(FLOW_DECAP),FLOW_DECAP=$(FLOW_DECAP)) \
+           $(if $(FLOW_ECO_SETUP),FLOW_ECO_SETUP=$(FLOW_ECO_SETUP)) $(if $(FLOW_ECO_HOLD),FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
 
 .PHONY: flow-force
 flow-force:

@@ -63,10 +63,11 @@ $(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/repair_eco.sig: $(FLOW_BUILD)/5_3_clock_eco.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/eco_repair.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS)$(if $(FLOW_DECAP), decap))
+	$(call flow_signature,$(FLOW_BUILD)/5_3_clock_eco.odb $(FLOW_SCRIPTS) flow/eco_repair.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS)$(if $(FLOW_DECAP), decap)$(if $(FLOW_ECO_SETUP), setup $(FLOW_ECO_SETUP))$(if $(FLOW_ECO_HOLD), hold $(FLOW_ECO_HOLD)))
 
 $(FLOW_BUILD)/5_4_repair.odb: $(FLOW_BUILD)/repair_eco.sig
 	$(FLOW_ENV) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_START=$(FLOW_BUILD)/5_3_clock_eco.odb \
+	  $(if $(FLOW_ECO_HOLD),FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS="slow fast") \
 	  $(FLOW_PNR) -exit flow/eco_repair.tcl > $(FLOW_BUILD)/5_4_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/5_4_repair.log; exit 1; }
 	@grep '^repair eco:' $(FLOW_BUILD)/5_4_repair.log
