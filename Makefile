@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench g125-bench g125-inside flow-ci early
+ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -59,8 +59,8 @@ SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flu
 # and the scripts of each follow once their parasitics exist.
 signoff: route views
 	@status=0; \
-	$(MAKE) -k -j 3 signoff-run eco-signoff-run g125-signoff-run || status=1; \
-	$(MAKE) -k -j 3 signoff-scripts eco-signoff-scripts g125-signoff-scripts || status=1; \
+	$(MAKE) -k -j 4 signoff-run eco-signoff-run g125-signoff-run lp125-signoff-run || status=1; \
+	$(MAKE) -k -j 4 signoff-scripts eco-signoff-scripts g125-signoff-scripts lp125-signoff-scripts || status=1; \
 	exit $$status
 
 signoff-run:
@@ -348,7 +348,8 @@ LP125_PATCHES  := $(sort $(wildcard $(LP125)/*.patch))
 LP125_CONFIG   := signoff/$(TOP)_125_lp.toml
 LP125_RTL       = $(addprefix $(LP125_SRC)/,$(FLOW_RTL))
 LP125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(LP125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
-                    FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 \
+                    FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
+                    FLOW_ECO_HOLD=0.02 \
                     FLOW_RTL="$(LP125_RTL)" VIEWS=$(LP125_BUILD)/views VIEWS_FINAL=$(LP125_BUILD)/6_final.odb \
                     VIEWS_RELEASED= SIGNOFF_CONFIG=$(LP125_CONFIG)
 
@@ -381,6 +382,13 @@ LP125_SCRIPTS  := lp125-check-routed lp125-check-gate-faults lp125-clock-report 
 
 .PHONY: lp125-bench lp125-inside lp125-views lp125-handoff lp125-signoff-run lp125-signoff-record \
         lp125-signoff-release lp125-signoff-scripts $(LP125_SCRIPTS)
+
+# Placement, the floorplan, scan and clock gate checks, and the equivalence
+# of the placed netlist with its clock gates, for continuous integration
+.PHONY: lp125-ci
+lp125-ci: lp125-src
+	$(LP125_MAKE) flow-check flow-equiv
+	$(MAKE) --no-print-directory lp125-check-gate-faults LP125_GATE_DEF=$(LP125_BUILD)/3_2_detail_place.def LP125_GATE_STAGE=placed
 
 # The level's bench and faults
 lp125-bench: lp125-src
@@ -417,9 +425,12 @@ lp125-check-routed: lp125-src
 
 # The clock gate check with a third gate in the clock and reset unit, and
 # with one gate's test enable cut, must fail.
+LP125_GATE_DEF   ?= $(LP125_BUILD)/6_final.def
+LP125_GATE_STAGE ?= routed
+
 lp125-check-gate-faults: lp125-src
 	@for move in gate_in_clock_unit gate_test_enable; do \
-	  CHECK_DEF=$(LP125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_MOVE=$$move \
+	  CHECK_DEF=$(LP125_GATE_DEF) CHECK_FLOW=flow CHECK_STAGE=$(LP125_GATE_STAGE) CHECK_MOVE=$$move \
 	    $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl > $(LP125_BUILD)/check_$$move.txt 2>&1; \
 	  grep '^FAIL clock-gates' $(LP125_BUILD)/check_$$move.txt || exit 1; \
 	  ! grep -q '^floorplan: [0-9]* passed, 0 failed' $(LP125_BUILD)/check_$$move.txt || exit 1; \

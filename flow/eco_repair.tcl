@@ -32,8 +32,18 @@ proc extract_slow {} {
   }
   close $source
   close $target
-  file delete $slow_spef.nominal
   read_spef $slow_spef
+  if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD) ne ""} {
+    set source [open $slow_spef.nominal r]
+    set target [open $slow_spef.fast w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} { set line "*C_UNIT 0.88 PF" }
+      puts $target $line
+    }
+    close $source
+    close $target
+  }
+  file delete $slow_spef.nominal
 }
 
 proc slew_violations {} {
@@ -56,6 +66,29 @@ foreach inst [$block getInsts] { set placed_before([$inst getName]) [list [[$ins
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# A level may also repair setup on the extracted wires (FLOW_ECO_SETUP, the
+# margin in ns), where the routing estimate read its worst paths better
+# than extraction does.
+if {[info exists ::env(FLOW_ECO_SETUP)] && $::env(FLOW_ECO_SETUP) ne ""} {
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP)
+  report_worst_slack -max
+}
+
+# A level may repair hold too (FLOW_ECO_HOLD, the margin in ns), with every
+# mode at the slow and fast corners and each corner's own extracted wires,
+# as sign-off times them.
+if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD) ne ""} {
+  foreach mode $modes {
+    read_spef -corner ${mode}_slow $slow_spef
+    read_spef -corner ${mode}_fast $slow_spef.fast
+  }
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD)
+  foreach scene [get_scenes] {
+    set paths [find_timing_paths -path_delay min -scenes [get_name $scene] -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
+    puts [format "repair eco: %s hold %.3f ns" [get_name $scene] [expr {[[lindex $paths 0] slack] * 1e9}]]
+  }
+}
 
 # Only new and resized cells may move.
 if {[info exists ::env(FLOW_DECAP)] && $::env(FLOW_DECAP) ne ""} {
