@@ -173,7 +173,11 @@ flow-timing: $(FLOW_BUILD)/timing_func_s.rpt $(FLOW_BUILD)/timing_func_w.rpt
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow CHECK_STAGE=placed
+# A level whose trees add more area after placement than the block's
+# gives its growth by stage (FLOW_CHECK_GROWTH, pairs of stage and points).
+FLOW_CHECK_GROWTH ?=
+FLOW_CHECK_ENV = CHECK_DEF=$(FLOW_BUILD)/3_2_detail_place.def CHECK_FLOW=flow CHECK_STAGE=placed \
+                 $(if $(FLOW_CHECK_GROWTH),CHECK_GROWTH="$(FLOW_CHECK_GROWTH)")
 
 .PHONY: flow-check flow-check-cts flow-check-routed flow-check-fault flow-check-pin-fault flow-check-scan-fault
 flow-check: $(FLOW_PLACED)
