@@ -349,7 +349,7 @@ LP125_CONFIG   := signoff/$(TOP)_125_lp.toml
 LP125_RTL       = $(addprefix $(LP125_SRC)/,$(FLOW_RTL))
 LP125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(LP125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
                     FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
-                    FLOW_ECO_HOLD=0.02 \
+                    FLOW_ECO_HOLD=0.02 FLOW_CHECK_GROWTH="placed 1.8" \
                     FLOW_RTL="$(LP125_RTL)" VIEWS=$(LP125_BUILD)/views VIEWS_FINAL=$(LP125_BUILD)/6_final.odb \
                     VIEWS_RELEASED= SIGNOFF_CONFIG=$(LP125_CONFIG)
 

@@ -161,6 +161,11 @@ array set stage_growth {
   cts     0.4
   routed  0.0
 }
+# A level whose trees grow otherwise gives its own figures in CHECK_GROWTH,
+# pairs of stage and points.
+if {[info exists ::env(CHECK_GROWTH)] && $::env(CHECK_GROWTH) ne ""} {
+  array set stage_growth $::env(CHECK_GROWTH)
+}
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set stage_target [expr {$utilisation_target - $stage_growth($stage)}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
