@@ -55,11 +55,12 @@ long:
 # earlier one fails, and the target fails at the end if any did.
 SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
-# All three releases are built; the three sign-off runs go side by side,
-# and the scripts of each follow once their parasitics exist.
+# All four releases are built. The sign-off runs go two at a time, since
+# four design rule checks side by side took more than the 47 GB of memory
+# and one run was killed. The scripts of each release follow.
 signoff: route views
 	@status=0; \
-	$(MAKE) -k -j 4 signoff-run eco-signoff-run g125-signoff-run lp125-signoff-run || status=1; \
+	$(MAKE) -k -j 2 lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run || status=1; \
 	$(MAKE) -k -j 4 signoff-scripts eco-signoff-scripts g125-signoff-scripts lp125-signoff-scripts || status=1; \
 	exit $$status
 
