@@ -548,3 +548,7 @@ doc/images/layout.png: $(FLOW_BUILD)/6_final_layout.png
 
 doc/images/congestion.png: $(FLOW_BUILD)/5_1_congestion.png
 	convert $< -colors 16 $@
+
+doc/images/layout_13.png: lp125-src
+	$(LP125_MAKE) $(LP125_BUILD)/6_final_layout.png
+	convert $(LP125_BUILD)/6_final_layout.png -colors 64 $@
