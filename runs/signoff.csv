@@ -42,3 +42,18 @@ pelister_ctm_125,setup_slack_ns,0.112679
 pelister_ctm_125,synth_cells,35101
 pelister_ctm_125,timed_endpoints,48074
 pelister_ctm_125,wire_length_um,2.86489e+06
+pelister_ctm_125_lp,bench_cycles_per_sample,2
+pelister_ctm_125_lp,cell_area_um2,803990
+pelister_ctm_125_lp,core_area_um2,5.5378e+06
+pelister_ctm_125_lp,die_area_um2,5.6454e+06
+pelister_ctm_125_lp,excepted_endpoints,1260
+pelister_ctm_125_lp,exceptions,31
+pelister_ctm_125_lp,hold_slack_ns,0.072921
+pelister_ctm_125_lp,max_delays_ns,8
+pelister_ctm_125_lp,multicycles,3
+pelister_ctm_125_lp,period_ns,8
+pelister_ctm_125_lp,power_mw,45.5209
+pelister_ctm_125_lp,setup_slack_ns,0.058764
+pelister_ctm_125_lp,synth_cells,26124
+pelister_ctm_125_lp,timed_endpoints,49494
+pelister_ctm_125_lp,wire_length_um,2.48031e+06
