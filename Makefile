@@ -512,8 +512,9 @@ lp125-power-compare-fault:
 
 # Decap capacitance of each cell in the circuit simulator, and the decap of
 # each 100 um tile against the charge that its cells draw in one sys_clk
-# period over the steady window. An estimate with no pass bar.
-lp125-decap-tiles: lp125-power-window
+# period over the steady window, from the instance power that
+# lp125-power-window leaves. An estimate with no pass bar.
+lp125-decap-tiles: lp125-views
 	python3 scripts/decap_capacitance.py $(CURDIR)/$(LP125_BUILD)/decap
 	python3 scripts/decap_tiles.py --def $(LP125_BUILD)/6_final.def \
 	  --power $(SIGNOFF_OUT)/lp125-power-window/power/instances.tsv \

@@ -164,9 +164,13 @@ def main():
         unknown = [corner for corner in corners if corner not in CORNERS]
         if unknown or not corners:
             raise Failure(f"unknown corner {unknown[0] if unknown else '(none)'}")
+        # The decks go to the build folder, which a clean clone keeps
+        # inside the checkout, and nowhere else in it.
         repository = pathlib.Path(__file__).resolve().parent.parent
-        if folder == repository or repository in folder.parents:
-            raise Failure(f"{folder} lies inside the repository")
+        build = (repository / "build").resolve()
+        inside_build = folder == build or build in folder.parents
+        if (folder == repository or repository in folder.parents) and not inside_build:
+            raise Failure(f"{folder} lies inside the repository, outside its build folder")
         spiceinit, netlist = kit_paths()
         folder.mkdir(parents=True, exist_ok=True)
         shutil.copy(spiceinit, folder / ".spiceinit")
