@@ -471,3 +471,150 @@ rounded down, not up. cfg_clk takes the waveform {0 8}. In FUNC_W the
 ingest is bounded by its 60 MHz sample clock. The utilisation window leaves
 about 49,000 um2 for sizing. The grade's patches stay out of eco/, whose
 wildcard would put them into the 1.1 build.
+
+6. Review of the release 1.3 plan
+=================================
+
+The cases below were worked through against the released design's RTL,
+flow scripts, constraints, bench and run records, and the kit's Liberty and
+LEF, before the flow changes of release 1.3 were written. Each is a failing
+case of release 1.3 as first planned (power measured over the whole run
+alone, clock gates added by source patches, most free sites filled with
+decap before routing, and no area budget), with its fix as built and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each command queue entry loads its 101 bits under its own free-slot
+       enable, so it earns a gate. The scan stitch traces a flop's domain
+       back through buffers and inverters only and stops with an error at
+       a gate, so the flow stops after global placement.
+       Nothing ties a gate's test enable to scan_en, so in SHIFT an entry
+       whose enable is low holds its flops and the flush fails. The tree
+       step lists only the chain-end nets, so a gated net gets no tree. One
+       gate then drives 101 clock pins (about 0.28 pF, against the gate's
+       0.3 pF and the kit's fanout limit of 8), and its own delay of 0.29
+       to 0.36 ns at the slow corner lands unbalanced on the 0.264 ns
+       skew of scan_clk in SHIFT on the 1.2 layout, against 0.6 ns.
+     - serious
+     - Behind the release's own flow variable, a gate drives at most eight
+       registers, the stitch traces through a gate, and the scan
+       replacement step ties every gate's test enable to scan_en. The trees
+       behind the gates are built first and the domain trees after them,
+       so that each domain tree balances the gated sinks with the others.
+     - the scan flush of the 1.3 netlist through all eight chains
+       (``make lp125-scan-flush``), the clock report at three corners with
+       the gated sinks (``make lp125-clock-report``, 0 misses, sys_clk skew
+       0.229 ns, scan_clk skew 0.367 ns in SHIFT), and the electrical and
+       clocks checks of the sign-off (run 75)
+   * - P2
+     - The block's synthesis bars sg13g2_lgcp_1 and sg13g2_slgcp_1, and
+       naming a barred cell as the clock gate is an error. The synthesis and
+       stitch scripts are in the stage signatures of releases 1.0, 1.1 and
+       1.2, so changing them for 1.3 would rebuild and change the released
+       layouts.
+     - serious
+     - Every flow change of 1.3 is behind a variable that only its build
+       sets and that is part of the stage signatures (FLOW_CLOCK_GATES,
+       FLOW_DECAP, FLOW_ECO_SETUP and FLOW_ECO_HOLD), as the port-buffer
+       hold and SRAM leaf drive of 1.2 are. With them unset, releases 1.0
+       to 1.2 rebuild unchanged.
+     - the rebuilt checks of 1.0, 1.1 and 1.2 in the run of record (run 75)
+   * - P3
+     - The settle counter of the ingest mux loads only while the mux
+       settles, so it would earn a gate. The tree step keeps every
+       slgcp cell on a sample-clock root ahead of the mux branch chain, and
+       the functional constraints take every slgcp_1 under u_clock_reset
+       as a mux gate. A third gate there can receive the FUNC_W case
+       analysis or the ing_clk definition, and the flops behind it miss in
+       SHIFT the delay that matches them to ing_clk, which brings back the
+       spread of R10.
+     - serious
+     - The clock and reset unit is never gated. The floorplan check finds
+       exactly the mux's two gates in the unit and every other gate on
+       scan_en.
+     - the clock gate check on the routed layout
+       (``make lp125-check-routed``) with its two fault cases, a third gate
+       in the unit and a cut test enable, both failing
+       (``make lp125-check-gate-faults``), the mux test (``make lp125-mux``)
+       and the constrained check of the sign-off in FUNC_S and FUNC_W
+       (run 75)
+   * - P4
+     - The kit has no enable flop, so each held bit has a hold multiplexer
+       (sg13g2_mux2_1, 18.1 um2). Gating all 3,737 queue bits removes about
+       67,800 um2 and adds back about 4,000 um2 of gates and leaf buffers.
+       On the 4.747 mm2 core the utilisation falls from 52.16% to about
+       50.8%, below the floor of 51%, with the outline frozen, decap not
+       counted and no logic to be added for size.
+     - serious
+     - Banks are chosen by the power that each bit saves (run 71's
+       toggle rates) and their area is checked at placement and after the
+       tree. Entries 3 to 36 of the queue are gated, since entries 0 to 2
+       carry most of the traffic, together with the tag memory of the
+       read path (474 gates for 3,690 bits). Synthesis removes about
+       64,000 um2 of hold logic net of the gates, and the trees behind the
+       gates and the repairs after them add most of it back, so the routed
+       cell area is about 15,000 um2 below release 1.2's.
+     - the floorplan check of the routed 1.3 layout
+       (``make lp125-check-routed``, 51.84% against the window of 51.0% to
+       53.0%)
+   * - P5
+     - The workload writes half aperture 0 before any egress and ends once
+       half aperture 1 has left. The read path, ECC decoder, egress buffers
+       and stream idle for the initialisation and about 262,000 cycles, a
+       third of the run, which a chip streaming both ways never has. Gating
+       them could meet 15% over the whole run without saving that much in
+       operation.
+     - serious
+     - Both releases are also measured over the steady window, from the
+       first egress sample (2,313,852 ns) to the end of the run
+       (5,584,532 ns), and 1.3 must draw at most 85% of 1.2 there. The
+       locked goal of 52.7 mW stays on the whole run, with no power table
+       in the configuration.
+     - power_mw of the sign-off against the locked goal (45.52 mW, run 75), and the
+       steady-window measurement of both releases (run 75,
+       ``make lp125-power-compare``, 48.56 mW against 64.47 mW, 75.3%),
+       with its fault case at 50% failing
+       (``make lp125-power-compare-fault``)
+   * - P6
+     - Decap cells are spacer cells like fill. After the trees, repair,
+       hold cells and antenna diodes are added (1,836 cells in one earlier
+       run), and the post-route ECO steps lock every existing cell and
+       legalize only new ones. A gap below four sites takes no buffer, and
+       a decap cell moved or placed after routing lands beside routed
+       Metal1 and breaks rule M1.b.
+     - serious
+     - Decap cells fill the gaps of four sites or more ahead of detailed
+       routing, and plain fill cells follow routing. The clock insertion
+       trim and the repair after routing remove the decap cells within
+       10 um and two rows of each cell that they add or resize before they
+       legalize it. No decap cell is placed beside routed wires.
+     - the DRC and routing checks of the sign-off on the 1.3 layout
+       (run 75), and the recorded share of the free site area in decap
+       (97.6%)
+   * - P7
+     - A line that only saves power, such as a macro enable dropped in
+       idle cycles or an isolated operand, changes nothing at the pins.
+       Its fault passes the bench, so the faults check fails, and the
+       power goal cannot catch it without a layout.
+     - serious
+     - Release 1.3 saves power in the netlist alone and has no RTL patch,
+       so no line of it only saves power at the RTL and no such fault
+       exists. The check inside the block that such a line would need was
+       not built.
+     - the faults check of the 1.3 configuration, which runs the grade's
+       40 faults (run 75)
+
+Smaller points were taken into the plan as well. The delay chains already
+sit on the trunks, so there is no tree lever. The enables of the clock
+gates are checked at every corner by the slack check of the sign-off
+(gating checks). The per-tile decap estimate uses the steady window, leaves
+the macros out and has no pass bar.

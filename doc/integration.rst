@@ -11,8 +11,9 @@ rely on. Ports, protocols and registers are given in the Pelister-CTM
 interface document, and the function in the Pelister-CTM specification.
 
 Figures are from the release layout, signed off in run 33, unless a
-table names another run. Release 1.1 is given in Section 11, and release
-1.2, the 125 MHz grade, in Section 12.
+table names another run. Release 1.1 is given in Section 11, release 1.2,
+the 125 MHz grade, in Section 12, and release 1.3, the grade at lower
+power, in Section 13.
 
 1. Abstract
 ===========
@@ -681,4 +682,120 @@ ID reads the same as in 1.0 and 1.1            software cannot tell the grade fr
                                                registers read the grade's values after reset
 models, SDCs and abstract are the grade's own  a new layout, so nothing of 1.0's or 1.1's timing views
                                                applies to it
+=============================================  =============================================================
+
+13. Release 1.3
+===============
+
+Release 1.3 is the 125 MHz grade of Section 12 at lower power. Its RTL is
+the source of release 1.2 without a patch, so its function, registers and
+reset values are those of release 1.2. It is a new layout from synthesis
+on, with register clock gates that synthesis inserts and decoupling cells
+in the free sites (specification, Section 9). Its sign-off holds the ports,
+pins, pin order and outline to the final 1.0 layout, so the chip can take it
+in place of release 1.2.
+
+13.1 What stays
+---------------
+
+The chip keeps the items below from release 1.2.
+
+- the outline and notch, every pin with its layer and position, and the
+  pin order, with the pin tables of ``handoff/``
+- the TopMetal1 supply pins and the obstructions
+- the clocks, the port budgets, the resets, the PHY obligations and the
+  scan settings (Sections 2, 3, 4, 8, 9 and 12)
+- the SDC of each mode, which is the grade's constraints as handed off
+  (Section 12.4), taken from ``handoff/1.3/``
+- the ports, protocols and registers of the interface document, with the
+  grade's reset values of the timing registers
+
+The abstract of release 1.3 equals 1.0's once the antenna lines are left
+out. The rules of Section 12 for the grade apply to the SDCs of
+``handoff/1.3``. Their reference pins are chosen on the 1.3 layout, so they
+must be taken with the 1.3 views.
+
+13.2 What changes
+-----------------
+
+The chip changes the items below.
+
+========================  ==========================================================
+Item                      Release 1.3
+========================  ==========================================================
+timing models             the six models in ``handoff/1.3/``
+abstract                  ``handoff/1.3/pelister_ctm.lef``, with the antenna figures
+                          of the 1.3 routing
+netlist, SPEF, GDS        built from the 1.3 layout in ``build/lp125``
+power                     the figures below
+========================  ==========================================================
+
+The chip's antenna check must read the 1.3 abstract. The power of both
+releases on the workload at 8 ns, in FUNC_S at the typical corner with
+extracted wires, is given below. The steady window runs from the first
+egress sample to the end of the run, where the ingest and the egress both
+stream, as they do in operation (specification, Section 9.5).
+
+======================================  ==================  ==================
+Figure                                  Release 1.2         Release 1.3
+======================================  ==================  ==================
+whole run (power_mw of the sign-off)    61.99 mW (run 69)   45.52 mW (run 75)
+steady window                           64.47 mW (run 75)   48.56 mW (run 75)
+======================================  ==================  ==================
+
+13.3 Clocks and scan
+--------------------
+
+The chip's tree must give its registers the block's insertion, as in
+Section 2.2. On the 1.3 layout, with extracted wires at the slow corner,
+the mean insertion is 2.638 ns on sys_clk and 2.668 ns on cfg_clk, with the
+3,690 sinks behind clock gates included (specification, Section 9.2).
+
+The test enable of every clock gate is tied to scan_en, and a flop behind a
+gate shifts only while scan_en is high. The chip must therefore hold
+scan_en high for the whole shift, as for release 1.2, and set scan_mode as
+in Section 9.
+
+13.4 Supply and decoupling
+--------------------------
+
+Release 1.3 keeps the grid of release 1.0 and the 3% share of static IR
+drop on each rail. Its rows hold decap cells in the free sites, whose count
+and capacitance are given in the specification (Section 9.4).
+
+13.5 Hand-off files
+-------------------
+
+The hand-off files of release 1.3 are listed below. ``make lp125-views``
+builds them from the routed database into ``build/lp125/views``, and
+``make lp125-handoff`` copies the abstract, the models and the SDCs into
+``handoff/1.3/``. The sign-off check of rebuilt views holds each of them to
+the file just built, and the pin tables to 1.0's files in ``handoff/``.
+
+==============================  ===================================  ======================================
+File                            Made from                            Committed
+==============================  ===================================  ======================================
+pelister_ctm.lef                the 1.3 routed layout                ``handoff/1.3/``
+pelister_ctm_MODE_CORNER.lib    the 1.3 routed layout, six models    ``handoff/1.3/``
+                                as in Section 5.1
+pelister_ctm_MODE.sdc           the grade's constraints on the 1.3   ``handoff/1.3/``
+                                layout, three modes
+pins_EDGE.txt                   the 1.3 routed DEF                   no, proved equal to 1.0's files in
+                                                                     ``handoff/``
+pelister_ctm.v, SPEF, GDS       the 1.3 routed layout                no, built in ``build/lp125``
+==============================  ===================================  ======================================
+
+13.6 Known limits of release 1.3
+--------------------------------
+
+The limits of Sections 10 and 12.7 hold for release 1.3, except that its
+hold slack and reference pins are its own, and the ones below are added.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+ID reads the same as in 1.2                    the RTL is release 1.2's, so software cannot tell the two
+                                               releases apart
+dynamic drop not analysed                      no tool analyses it for any release. The per-tile decap
+                                               estimate gives a pessimistic bound and has no pass bar
 =============================================  =============================================================

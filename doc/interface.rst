@@ -13,7 +13,9 @@ release 1.0 only in three error counters of the register file (Section 5.6).
 Release 1.2, the 125 MHz grade, has the ports and registers of release 1.1.
 It differs from 1.1 in its clock frequencies (Sections 1.1 and 3), the reset
 values of four timing registers (Section 5.5) and one more sys_clk cycle of
-latency in the ingest FIFO (Section 4.1).
+latency in the ingest FIFO (Section 4.1). Release 1.3 is release 1.2 at its
+ports and registers, cycle for cycle, with clock gates that only the
+netlist holds.
 
 1. Ports
 ========

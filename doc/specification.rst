@@ -8,7 +8,8 @@ the digitizer side, stores them in an external 72-bit SDR SDRAM through the
 chip's memory PHY, and returns them as azimuth lines. It is one flat block,
 ``pelister_ctm``, in IHP SG13G2 at 100 MHz (slow corner, 1.08 V, 125 C), with
 eight SRAM macros and about 31,000 cells. Release 1.2 is a 125 MHz grade
-of the same block (Section 8). The ports and registers are given in the
+of the same block (Section 8), and release 1.3 is that grade at lower power
+(Section 9). The ports and registers are given in the
 Pelister-CTM interface document, and the review findings in the
 Pelister-CTM design review.
 
@@ -1606,3 +1607,168 @@ mux test                                            354 cases pass, phase 5.208 
 four-state reset run                                9,328 checks, 0 unknown outputs                69
 trial integration with the grade's views            PASS, hand-off and project SDCs agree          69
 ==================================================  =============================================  =======
+
+9. Release 1.3: the 125 MHz grade at lower power
+================================================
+
+Release 1.3 is the 125 MHz grade of Section 8 with its power reduced by
+register clock gating. The level is ``pelister_ctm_125_lp``. Its RTL is the
+source of release 1.2, because ``lp125/`` holds no patch, and the gates are
+inserted by synthesis. The layout is built anew in ``build/lp125``, with
+decoupling cells in the free sites, and its views are committed under
+``handoff/1.3``. The function, testbench, SDRAM timing, constraints
+(``grade125/constraints``, unchanged), clocks, port budgets, uncertainties
+and OCV are those of release 1.2. So are the insertion and skew targets,
+the utilisation window, the outline, ports, pins and pin order, the signal
+layers Metal1 to Metal5, the eight macros and the eight scan chains.
+
+9.1 Clock gating
+----------------
+
+Release 1.2 draws 64.47 mW over the steady window of Section 9.5 (run 71).
+Its register clock pins take an estimated 32.3 mW of the 35.4 mW
+sequential group, whether or not a register loads, and those of entries 3
+to 36 of the command queue take about 15.3 mW. Synthesis therefore inserts
+integrated clock gates (sg13g2_slgcp_1) on the banks that
+``lp125/clock_gates.txt`` names, listed below.
+
+=========================================  ==============  ==============================================
+Bank                                       Size            Reason
+=========================================  ==============  ==============================================
+command queue, entries 3 to 36             101 bits each   each entry loads under its own free-slot
+                                                           enable. The lowest free slot is taken first,
+                                                           so entries 0 to 2 carry most of the traffic
+                                                           and entries 3 to 36 change about once in
+                                                           350 cycles (mean Q toggle rate 0.0029 per
+                                                           cycle, run 71)
+read path tag memory                       16 x 16 bits    its bits change about once in 900 cycles
+                                                           (run 71)
+=========================================  ==============  ==============================================
+
+Synthesis placed 474 gates for 3,690 register bits, under the rules below.
+
+- A gate drives at most eight registers, the fanout limit of the kit.
+- The scan replacement step ties the test enable of every gate to scan_en,
+  so every flop behind a gate shifts in SHIFT.
+- The clock and reset unit is never gated, because the tree step and the
+  functional constraints find the two gates of the ingest mux by their
+  cell type. The floorplan check finds exactly those two gates in the unit
+  and every other gate on scan_en, and fails on a third gate in the unit or
+  a test enable cut from scan_en.
+
+9.2 Clock trees
+---------------
+
+The trees behind the gates are built first and the domain trees after
+them, so each domain tree sees the delay behind its gates and balances the
+gated sinks with the others. Gated sinks meet the targets of Section 8.1.
+The clock report on the routed layout, with extracted wires at the slow
+corner, found 0 misses and gave the figures below.
+
+===============================================  ======================================
+Figure                                           Release 1.3
+===============================================  ======================================
+sys_clk sinks                                    6,772, of which 3,690 behind gates
+sys_clk mean insertion and skew, FUNC_S          2.638 ns, 0.229 ns
+cfg_clk mean insertion and skew, FUNC_S          2.668 ns, 0.016 ns
+ing_clk mean insertion, FUNC_S and FUNC_W        2.994 ns and 2.982 ns, 0.011 ns apart
+scan_clk skew, SHIFT                             0.367 ns
+===============================================  ======================================
+
+9.3 Area
+--------
+
+The kit has no enable flop, so a register holds its value through a
+multiplexer ahead of its D input. Gating removes the hold multiplexer of
+each gated bit and adds the gates and a small tree behind each. About 7,700
+hold multiplexers went, with the result below.
+
+===============================  ============  ============
+Figure                           Release 1.2   Release 1.3
+===============================  ============  ============
+logic cells (size note)          32,201        24,486
+routed utilisation               52.16%        51.84%
+===============================  ============  ============
+
+The utilisation stays inside the window of 52% +- 1 point. The cell count
+is below the size target of about 31,000 cells, and no logic was added to
+make it up, because the cell area and the utilisation stay in the window.
+
+9.4 Decoupling
+--------------
+
+Ahead of detailed routing, sg13g2_decap_8 and sg13g2_decap_4 fill every gap
+of four sites or more in the rows, so the router sees them. Plain fill
+cells take the remaining sites after routing. The kit's decap cells break
+Metal1 spacing beside routed wires, so no decap is ever placed beside them.
+The post-route steps (the clock insertion trim and repair) remove the decap
+cells within 10 um and two rows of each cell that they add or resize before
+they legalize it. The decap is given below, with the capacitance and
+leakage of each cell measured in the circuit simulator with the kit's
+models and cell netlist (typical, 1.20 V, 25 C).
+
+================  ========  ===========  =========
+Cell              Count     Capacitance  Leakage
+================  ========  ===========  =========
+sg13g2_decap_8    160,021   35.48 fF     0.80 nW
+sg13g2_decap_4    7,457     17.92 fF     0.40 nW
+total             167,478   5,810 pF
+================  ========  ===========  =========
+
+The decap fills 97.6% of the free site area. ``scripts/decap_tiles.py``
+sets the decap of each 100 um tile against the charge that its cells draw
+in one sys_clk period over the steady window, from the instance power with
+the macros left out, and names the worst tile. It ignores the charge that
+the grid supplies within the cycle, so its droop figure is a pessimistic
+bound, and it has no pass bar. Dynamic drop is still not analysed by a tool.
+
+9.5 Power
+---------
+
+Power is taken in FUNC_S at the typical corner with extracted wires, from
+the workload run at 8 ns. The whole run counts its first third, in which
+the read path and the egress idle. The steady window therefore runs from
+the first egress sample (2,313,852 ns in both releases) to the end of the
+run (5,584,532 ns), 3,270,680 ns in all. Both figures are given below.
+
+==========================================  ===============  ========================  ==================
+Figure                                      Release 1.2      Release 1.3               Bound
+==========================================  ===============  ========================  ==================
+whole run (power_mw of the sign-off)        61.99 mW         45.52 mW, 73.4% of 1.2    52.7 mW, locked
+                                            (run 69)         (run 75)
+steady window                               64.47 mW         48.56 mW, 75.3% of 1.2    85% of 1.2
+                                            (run 75)         (run 75)
+==========================================  ===============  ========================  ==================
+
+9.6 Flow and sign-off
+---------------------
+
+Every flow change of release 1.3 is behind a variable that only its build
+sets and that is part of the stage signatures, listed below. With them
+unset, releases 1.0 to 1.2 rebuild unchanged.
+
+==================  ==================================================================
+Variable            Setting in release 1.3
+==================  ==================================================================
+FLOW_CLOCK_GATES    the bank file, ``lp125/clock_gates.txt``
+FLOW_DECAP          decap cells in the rows ahead of detailed routing
+FLOW_ECO_SETUP      setup repair after routing, margin 0.1 ns
+FLOW_ECO_HOLD       hold repair after routing, margin 0.05 ns, every mode at the slow
+                    and fast corners, each with its own extracted wires
+==================  ==================================================================
+
+Both repairs run in the post-route repair step. Before them, the free-slot
+path of the command queue into the scheduler read -0.206 ns of setup at the
+slow corner, and scan_in[0] into the first flop of chain 0 read -0.012 ns
+of hold in SHIFT at the fast corner.
+
+The sign-off configuration ``signoff/pelister_ctm_125_lp.toml`` includes
+``signoff/pelister_ctm_125_lp.limits.toml`` (the grade's limits and
+power_mw at most 52.7) and runs FUNC_S, FUNC_W and SHIFT at the three
+corners with the grade's constraints. It keeps 1.0's
+ports, pins, pin order and outline, and holds the pin tables to 1.0's files
+and the abstract, models and SDCs to ``handoff/1.3``. Its 40 faults are the
+grade's, because the RTL patches are the same. The project scripts of
+release 1.2 run on release 1.3 as well. The clock gate check with its two
+fault cases, the steady-window power of both releases against 85% (with
+its fault case at 50%) and the decap tiles are added.

@@ -69,7 +69,7 @@ of 4 um and one row it had cleared only 9 decap cells. The window is now
 10 um and two rows. The step of record placed 167,751 decap cells, and the
 two post-route steps removed 273 of them around 62 new or resized cells,
 which leaves 160,021 sg13g2_decap_8 and 7,457 sg13g2_decap_4 (97.6% of the
-free site area, 5,811 pF at the typical corner).
+free site area, 5,810 pF at the typical corner).
 
 Closure after routing
 =====================
@@ -104,10 +104,12 @@ layout, slack, electrical and clocks only): setup +0.059 ns (FUNC_S and
 FUNC_W, slow), hold +0.073 ns (SHIFT, fast) and +0.079 ns (FUNC_S, fast),
 63 of 63 items and 28 of 28 electrical items passed.
 
-The clock report on that layout (``make lp125-clock-report``) found 0
-misses: sys_clk 2.642 ns with a skew of 0.229 ns over 6,772 sinks, 3,690
-of them behind gates, cfg_clk 2.668 ns, ing_clk 2.994 and 2.982 ns in FUNC_S
-and FUNC_W, and scan_clk a skew of 0.367 ns in SHIFT.
+The clock report on the first routed layout (``make lp125-clock-report``)
+found 0 misses: sys_clk 2.642 ns with a skew of 0.229 ns over 6,772 sinks,
+3,690 of them behind gates, cfg_clk 2.668 ns, ing_clk 2.994 and 2.982 ns in
+FUNC_S and FUNC_W, and scan_clk a skew of 0.367 ns in SHIFT. On the layout
+of record the same report gives sys_clk 2.638 ns and the other figures
+unchanged (run 75).
 
 Not run or open here
 ====================

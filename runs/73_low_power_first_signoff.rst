@@ -21,6 +21,9 @@ electrical (28 of 28), corners, power, rtl, exceptions, constrained,
 clocks (27 of 27), sdc, macros, bench (19 of 19), ir and gatesim (24 of
 24). The hold miss is the one that the post-route hold repair of run 72
 removes, and sign-off's slack check on the repaired layout gave +0.073 ns.
+Every setup item passed here, although the flow's own extraction read
+-0.206 ns on the free-slot paths of this layout, so sign-off reads those
+paths at least 0.2 ns better; the setup repair of run 72 stays as margin.
 
 The power check gave the figures below (FUNC_S, typical, extracted wires,
 the workload run over its whole length), beside release 1.2's of run 69.

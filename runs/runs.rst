@@ -7,8 +7,8 @@ slow corner with 5% OCV unless the record says otherwise. Hold before the
 clock tree is shown for completeness only. Runs 41, 42, 50 and 60 give the
 flow's own routed timing with its extraction, one session for each mode and
 corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
-of release 1.1, and runs 65 and later of release 1.2, the 125 MHz grade,
-timed at 8 ns.
+of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
+8 ns, and runs 71 and later of release 1.3, the grade at lower power.
 
 .. table:: Runs
 
@@ -46,4 +46,10 @@ timed at 8 ns.
    68   8d8e946   1.2 sign-off      +0.113     0.00      +0.036    n/a        0      818,997 um2
    69   02bec3b   three PASS        +0.113     0.00      +0.036    n/a        0      818,997 um2
    70   282b385   1.2 release PASS  +0.113     0.00      +0.036    n/a        0      818,997 um2
+   71   0715e66   1.2 power split   n/a        n/a       n/a       n/a        n/a    n/a
+   72   70d9b93   1.3 layout        +0.012     0.00      +0.066    1          0      803,990 um2
+   73   cc8b844   1.3 sign-off      n/a        n/a       -0.017    n/a        n/a    803,924 um2
+   74   70d9b93   stopped (memory)  n/a        n/a       n/a       n/a        n/a    n/a
+   75   9d69e99   run of record     +0.059     0.00      +0.073    n/a        0      803,990 um2
+   76   6a409d1   1.3 release PASS  +0.059     0.00      +0.073    n/a        0      803,990 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============

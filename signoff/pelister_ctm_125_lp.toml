@@ -23,8 +23,8 @@ gds   = "build/lp125/6_final.gds"
 # Drop-in for release 1.0
 # ----------------------------------------------------------------------------
 
-# Against the final 1.0 layout. The grade is placed and routed anew, so only
-# the outline, the ports and their pins and order are held.
+# Against the final 1.0 layout. Release 1.3 is placed and routed anew, so
+# only the outline, the ports and their pins and order are held.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
@@ -175,6 +175,7 @@ reason = "each reset enters its domains only through their reset synchronizers"
 # Faults of the grade's patches
 # ----------------------------------------------------------------------------
 
+# Release 1.3 has no RTL patch of its own, so its faults are the grade's.
 # Each fault edits one changed line of the grade's RTL patches: the macro
 # chosen by the high bits again on either side, the macros addressed by the
 # low bits, a read enable held for two cycles, a pipeline tag or valid one
