@@ -117,3 +117,29 @@ with that commit's files. The two commits differ in the floorplan check's
 window at placement for release 1.3 (which no script of ``make signoff``
 uses), a make rule for the layout picture, run records, documents and
 ``runs/signoff.csv``, and in nothing that any stage or view is built from.
+
+Excerpts
+========
+
+The clock report of release 1.3 at the slow corner (``make
+lp125-clock-report``, extracted wires; columns: sinks, gated sinks, mean,
+skew, first, last)::
+
+   func_s  slow  cfg_clk       306      0     2.668     0.016     2.659     2.675
+   func_s  slow  ing_clk       483      0     2.994     0.078     2.963     3.042
+   func_s  slow  sys_clk      6772   3690     2.638     0.229     2.520     2.749
+   func_w  slow  ing_clk       483      0     2.982     0.078     2.952     3.030
+   shift   slow  scan_clk     7581   3690     2.971     0.367     2.804     3.171
+   ing_clk insertion differs by 0.011 ns between func_s and func_w at the slow corner
+   clock report: 0 misses
+
+The worst setup path of the sign-off (FUNC_S, slow), and the worst hold
+path (SHIFT, fast), which is the same input::
+
+   Startpoint: scan_in[0] (input port clocked by sys_clk)
+   Endpoint: u_clock_reset.u_ing_mux.settle_count[2]$_DFFE_PP0P_
+      7.6569   data required time
+     -7.5981   data arrival time
+      0.0588   slack (MET)
+   hold/SHIFT/fast_1p32V_m40C  0.0729  scan_in[0] to settle_count[2]/SCD
+   next setup: 0.1972  free_onehot[14] to u_sdram_ctrl.u_scheduler.data_upper[17]
