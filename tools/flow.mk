@@ -54,9 +54,18 @@ FLOW_ECO_SETUP   ?=
 FLOW_ECO_HOLD    ?=
 FLOW_GATED        = $(if $(FLOW_CLOCK_GATES), gated)
 
+# A level may set spare cell clusters after the first global placement
+# (FLOW_SPARES, their mix) and begin and end every scan chain on a sys_clk
+# flop beside its ports (FLOW_CHAIN_ENDS=1). Both enter the placement's
+# signature.
+FLOW_SPARES      ?=
+FLOW_CHAIN_ENDS  ?=
+FLOW_PLACE_EXTRA  = $(if $(FLOW_SPARES), spares)$(if $(FLOW_CHAIN_ENDS), ends)
+
 FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
            $(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) $(if $(FLOW_DECAP),FLOW_DECAP=$(FLOW_DECAP)) \
-           $(if $(FLOW_ECO_SETUP),FLOW_ECO_SETUP=$(FLOW_ECO_SETUP)) $(if $(FLOW_ECO_HOLD),FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
+           $(if $(FLOW_ECO_SETUP),FLOW_ECO_SETUP=$(FLOW_ECO_SETUP)) $(if $(FLOW_ECO_HOLD),FLOW_ECO_HOLD=$(FLOW_ECO_HOLD)) \
+           $(if $(FLOW_SPARES),FLOW_SPARES=$(FLOW_SPARES)) $(if $(FLOW_CHAIN_ENDS),FLOW_CHAIN_ENDS=$(FLOW_CHAIN_ENDS))
 
 .PHONY: flow-force
 flow-force:
@@ -102,7 +111,7 @@ $(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/power.sig
 	  || { tail -20 $(FLOW_BUILD)/2_power.log; exit 1; }
 
 $(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/2_power.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(FLOW_THREADS)$(FLOW_GATED))
+	$(call flow_signature,$(FLOW_BUILD)/2_power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(if $(FLOW_SPARES),flow/spares.tcl $(FLOW_SPARES)) $(FLOW_SDC),$(FLOW_THREADS)$(FLOW_GATED)$(FLOW_PLACE_EXTRA))
 
 $(FLOW_BUILD)/3_2_detail_place.odb: $(FLOW_BUILD)/place.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/2_power.odb \
