@@ -100,6 +100,16 @@ set placement_density 0.6
 global_placement -timing_driven -virtual_cts -density $placement_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A level with spare cells (FLOW_SPARES, their mix) sets its clusters where
+# this placement put the logic, fixed ahead of the stitch.
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source flow/spares.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

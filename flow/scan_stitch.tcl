@@ -125,6 +125,33 @@ proc serpentine {insts band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Where a level asks for it (FLOW_CHAIN_ENDS=1), each chain begins and ends
+# on a sys_clk flop beside its scan port, so that no port path meets a
+# sample clock. Those flops are taken out of the walk before it is cut.
+set chain_ends [expr {[info exists ::env(FLOW_CHAIN_ENDS)] && $::env(FLOW_CHAIN_ENDS) eq "1"}]
+set heads {}
+set tails {}
+if {$chain_ends} {
+  set free [lmap inst [dict get $flops sys] {
+    expr {[dict exists $second_of $inst] || $inst in $second_stages || [string match spare_* [$inst getName]] ? [continue] : $inst}
+  }]
+  foreach kind {in out} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      lassign [pin_location [$block findBTerm "scan_${kind}\[$chain\]"]] px py
+      set best ""
+      set best_distance Inf
+      foreach inst $free {
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($x - $px, $y - $py)}]
+        if {$distance < $best_distance} { set best_distance $distance; set best $inst }
+      }
+      set free [lsearch -all -inline -not -exact $free $best]
+      if {$kind eq "in"} { lappend heads $best } else { lappend tails $best }
+    }
+  }
+  dict set flops sys [lmap inst [dict get $flops sys] { expr {$inst in $heads || $inst in $tails ? [continue] : $inst} }]
+}
+
 # No domain starts on a synchroniser, so that a first stage never takes its
 # scan data from another clock or from a port.
 set order {}
@@ -153,6 +180,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   while {$end < $total && [lindex $order $end 0] in $second_stages} { incr end }
   lappend chains [lrange $order $start [expr {$end - 1}]]
   set start $end
+}
+
+# Steps between clocks that the functional constraints bound. sys_clk and
+# cfg_clk are related and timed as one.
+set bounded {{strip wide} {wide strip} {sys strip} {strip sys} {wide sys} {sys ing} {ing sys} {ing cfg} {sys cfg} {cfg sys}}
+if {$chain_ends} {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set body [lindex $chains $chain]
+    set first [lindex $body 0 1]
+    set last  [lindex $body end 1]
+    if {$first ne "sys" && [list sys $first] ni $bounded} { error "scan stitch: chain $chain would step from sys_clk to $first unbounded" }
+    if {$last ne "sys" && [list $last sys] ni $bounded} { error "scan stitch: chain $chain would step from $last to sys_clk unbounded" }
+    lset chains $chain [list [list [lindex $heads $chain] sys] {*}$body [list [lindex $tails $chain] sys]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -244,5 +285,6 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set lengths [lmap chain $chains { llength $chain }]
-puts "scan stitch: [llength $order] flops in $chain_count chains of $lengths, [llength $lockups] lockup latches, [dict size $second_of] synchroniser stages kept in pairs"
+puts "scan stitch: [tcl::mathop::+ {*}$lengths] flops in $chain_count chains of $lengths, [llength $lockups] lockup latches, [dict size $second_of] synchroniser stages kept in pairs"
 foreach domain $domain_order { puts "scan stitch: domain $domain [llength [dict get $flops $domain]] flops" }
+if {$chain_ends} { puts "scan stitch: chain ends [lmap inst [concat $heads $tails] { $inst getName }]" }
