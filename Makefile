@@ -55,13 +55,15 @@ long:
 # earlier one fails, and the target fails at the end if any did.
 SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
-# All four releases are built. The sign-off runs go two at a time, since
-# four design rule checks side by side took more than the 47 GB of memory
-# and one run was killed. The scripts of each release follow.
+# All five releases are built. The sign-off runs go two at a time, the two
+# longest first, since four design rule checks side by side took more than
+# the 47 GB of memory and one run was killed. The scripts of each release
+# follow.
 signoff: route views
 	@status=0; \
-	$(MAKE) -k -j 2 lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run || status=1; \
-	$(MAKE) -k -j 4 signoff-scripts eco-signoff-scripts g125-signoff-scripts lp125-signoff-scripts || status=1; \
+	$(MAKE) -k -j 2 sp125-signoff-run lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run || status=1; \
+	$(MAKE) -k -j 4 sp125-signoff-scripts lp125-signoff-scripts signoff-scripts eco-signoff-scripts g125-signoff-scripts \
+	  || status=1; \
 	exit $$status
 
 signoff-run:
@@ -532,6 +534,182 @@ lp125-lef-compare-fault: lp125-views
 	@echo "abstract comparison failed on the moved pin, as it must"
 
 # ----------------------------------------------------------------------------
+# Release 1.4: the grade with spare cells
+# ----------------------------------------------------------------------------
+
+# Release 1.4 is placed and routed anew from release 1.3's synthesized
+# netlist, with clusters of spare cells set after the first global
+# placement and every scan chain begun and ended on a sys_clk flop beside
+# its ports. Its source is release 1.3's.
+SP125          := sp125
+SP125_BUILD    := build/sp125
+SP125_CONFIG   := signoff/$(TOP)_125_lp_spare.toml
+SP125_VIEWS    := $(SP125_BUILD)/views
+SP125_HANDOFF  := handoff/1.4
+SP125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(SP125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
+                    FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
+                    FLOW_ECO_HOLD=0.02 FLOW_CHECK_GROWTH="placed 1.8" FLOW_SPARES=$(SP125)/spares.txt FLOW_CHAIN_ENDS=1 \
+                    FLOW_RTL="$(LP125_RTL)" VIEWS=$(SP125_VIEWS) VIEWS_FINAL=$(SP125_BUILD)/6_final.odb \
+                    VIEWS_RELEASED= SIGNOFF_CONFIG=$(SP125_CONFIG)
+
+# The synthesized netlist is release 1.3's own, copied with its signature,
+# so that the level's make finds it current.
+.PHONY: sp125-src
+sp125-src: lp125-src
+	$(LP125_MAKE) flow-synth
+	@mkdir -p $(SP125_BUILD)/synth
+	rsync -a --exclude '*.new.*' $(LP125_BUILD)/synth/ $(SP125_BUILD)/synth/
+
+# Any stage of the flow on release 1.4: make sp125-flow-place and so on.
+sp125-%: sp125-src
+	$(SP125_MAKE) $*
+
+.PHONY: sp125-views sp125-handoff sp125-signoff-run sp125-signoff-record sp125-signoff-release
+
+sp125-views: sp125-src
+	$(SP125_MAKE) views-only route-gds
+
+views: sp125-views
+
+sp125-handoff: sp125-views
+	@mkdir -p $(SP125_HANDOFF)
+	cp $(addprefix $(SP125_VIEWS)/,$(G125_FILES)) $(SP125_HANDOFF)/
+	@cd $(SP125_HANDOFF) && sha256sum $(G125_FILES)
+
+sp125-signoff-run: sp125-src
+	signoff run $(SP125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/sp125
+
+sp125-signoff-record: sp125-src
+	signoff run $(SP125_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/sp125
+
+sp125-signoff-release: sp125-src
+	signoff run $(SP125_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/sp125-release
+
+# ----------------------------------------------------------------------------
+# Release 1.4 scripts
+# ----------------------------------------------------------------------------
+
+SP125_SCRIPTS  := sp125-check-routed sp125-check-spares sp125-check-spare-faults sp125-check-gate-faults \
+                  sp125-clock-report sp125-scan-flush sp125-xreset sp125-mux sp125-long sp125-inside \
+                  sp125-integration sp125-lef-compare sp125-lef-compare-fault sp125-max-delay sp125-max-delay-fault \
+                  sp125-power-compare sp125-power-compare-fault sp125-decap-tiles
+
+.PHONY: sp125-signoff-scripts $(SP125_SCRIPTS)
+
+sp125-signoff-scripts:
+	@failed=""; for script in $(SP125_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "1.4 scripts failed:$$failed"; exit 1; fi; echo "1.4 scripts passed"
+
+# The floorplan, scan and clock gate check on the routed DEF, with the
+# chain ends judged
+sp125-check-routed: sp125-src
+	$(SP125_MAKE) $(SP125_BUILD)/6_final.def
+	CHECK_DEF=$(SP125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_CHAIN_ENDS=1 \
+	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
+	  | tee $(SP125_BUILD)/check_floorplan_routed.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(SP125_BUILD)/check_floorplan_routed.txt
+
+sp125-check-gate-faults: sp125-src
+	$(SP125_MAKE) $(SP125_BUILD)/6_final.def
+	$(MAKE) --no-print-directory lp125-check-gate-faults LP125_GATE_DEF=$(SP125_BUILD)/6_final.def LP125_GATE_STAGE=routed
+
+sp125-clock-report: sp125-views
+	$(SP125_MAKE) clock-report CLOCK_DB= CLOCK_DEF=$(SP125_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(SP125_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(SP125_BUILD)/clock_routed
+
+sp125-scan-flush: sp125-views
+	SCAN_BUILD=$(CURDIR)/$(SP125_BUILD)/scan tests/scan/run.sh $(SP125_VIEWS)/$(FLOW_TOP).v
+
+# Release 1.4's source is release 1.3's, so the source's tests run on that
+# copy, each in a folder of the level.
+sp125-xreset: sp125-src
+	XRESET_BUILD=$(CURDIR)/$(SP125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(LP125_SRC)/rtl
+
+sp125-mux: sp125-src
+	MUX_SOURCE=$(CURDIR)/$(LP125_SRC) MUX_BUILD=$(CURDIR)/$(SP125_BUILD)/tb/mux $(LP125_SRC)/tests/mux/run.sh
+
+sp125-long: sp125-src
+	LONG_BUILD=$(CURDIR)/$(SP125_BUILD)/tb/long $(LP125_SRC)/tests/long/run.sh
+
+sp125-inside: sp125-src
+	INSIDE_BUILD=$(CURDIR)/$(SP125_BUILD)/tb/inside $(LP125_SRC)/tests/inside/run.sh
+
+sp125-integration: sp125-views
+	INTEGRATION_BUILD=$(CURDIR)/$(SP125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(SP125_BUILD)/6_final.def \
+	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(SP125_VIEWS) $(wildcard $(SIGNOFF_OUT)/sp125/parasitics)
+
+sp125-lef-compare: sp125-views
+	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(SP125_VIEWS)/$(FLOW_TOP).lef
+
+sp125-lef-compare-fault: sp125-views
+	perl -pe 'if (!$$moved && $$in_pin && /^\s+RECT\s+[-0-9.]+/) { s/RECT\s+[-0-9.]+/RECT 1.000/; $$moved = 1 } $$in_pin = 1 if /^  PIN /' \
+	  $(SP125_VIEWS)/$(FLOW_TOP).lef > $(SP125_BUILD)/moved_pin.lef
+	@! $(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(SP125_BUILD)/moved_pin.lef > $(SP125_BUILD)/lef_fault.txt
+	@grep '^lef compare' $(SP125_BUILD)/lef_fault.txt
+	@grep -q 'FAIL, 1 lines differ' $(SP125_BUILD)/lef_fault.txt
+	@echo "abstract comparison failed on the moved pin, as it must"
+
+SP125_MAXDELAY_ENV = MAXDELAY_DB=$(SP125_BUILD)/6_final.odb MAXDELAY_SPEF=$(SP125_VIEWS)/$(FLOW_TOP)_slow.spef
+
+sp125-max-delay: sp125-views
+	@for mode in func_s func_w; do \
+	  $(SP125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(SP125_BUILD)/max_delay_$$mode.txt \
+	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(SP125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
+	  echo "$$mode"; cat $(SP125_BUILD)/max_delay_$$mode.txt; tail -1 $(SP125_BUILD)/max_delay_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+sp125-max-delay-fault: sp125-views
+	@! $(SP125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(SP125_BUILD)/max_delay_fault.txt \
+	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(SP125_BUILD)/max_delay_fault.log 2>&1
+	@grep -q 'max delay report: FAIL' $(SP125_BUILD)/max_delay_fault.log
+	@echo "max delay report failed on bounds of 0.5 ns, as it must"
+
+# Worst setup and hold slack of the scan ports in each mode at the slow and
+# fast corners, for a level's routed layout (SCAN_PORTS_LEVEL=lp125 or
+# sp125). A report with no pass bar.
+SCAN_PORTS_LEVEL ?= sp125
+
+.PHONY: scan-ports
+scan-ports:
+	@for mode in func_s func_w shift; do for corner in slow fast; do \
+	  PORTS_DB=build/$(SCAN_PORTS_LEVEL)/6_final.odb PORTS_SPEF=build/$(SCAN_PORTS_LEVEL)/views/$(FLOW_TOP)_$$corner.spef \
+	    PORTS_SDC=$(G125_SDC_DIR)/$$mode.sdc PORTS_CORNER=$$corner PORTS_OUT=build/$(SCAN_PORTS_LEVEL)/scan_ports_$${mode}_$$corner.txt \
+	    $(FLOW_PNR) -exit scripts/scan_port_slack.tcl > build/$(SCAN_PORTS_LEVEL)/scan_ports_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 build/$(SCAN_PORTS_LEVEL)/scan_ports_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(foreach mode,func_s func_w shift,$(foreach corner,slow fast,build/$(SCAN_PORTS_LEVEL)/scan_ports_$(mode)_$(corner).txt)) \
+	  | tee build/$(SCAN_PORTS_LEVEL)/scan_ports.txt
+
+# Power over the steady window as for release 1.3. The window is found by
+# the source's bench, which is release 1.3's, in the level's own folder.
+.PHONY: sp125-power-window
+sp125-power-window: sp125-views
+	WINDOW_SOURCE=$(CURDIR)/$(LP125_SRC) WINDOW_BUILD=$(CURDIR)/$(SP125_BUILD)/tb/window tests/window/run.sh \
+	  | tee $(SP125_BUILD)/window.txt; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1
+	from=$$(sed -n 's/^window: first egress sample at \([0-9]*\).*/\1/p' $(SP125_BUILD)/window.txt); \
+	  scripts/power_window.sh $(SP125_CONFIG) $$from $(SIGNOFF_OUT)/sp125-power-window 3 && \
+	  python3 scripts/power_split.py $(SIGNOFF_OUT)/sp125-power-window --output $(SP125_BUILD)/power_split_window.rst
+
+sp125-power-compare: g125-power-window sp125-power-window
+	python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
+	  $(SIGNOFF_OUT)/sp125-power-window/report.json $(LP125_WINDOW_SHARE)
+
+sp125-power-compare-fault:
+	@! python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
+	  $(SIGNOFF_OUT)/sp125-power-window/report.json 0.5 > $(SP125_BUILD)/power_compare_fault.txt
+	@grep -q 'POWER COMPARE FAIL' $(SP125_BUILD)/power_compare_fault.txt
+	@echo "power comparison failed against half of release 1.2's power, as it must"
+
+sp125-decap-tiles: sp125-views
+	python3 scripts/decap_capacitance.py $(CURDIR)/$(SP125_BUILD)/decap
+	python3 scripts/decap_tiles.py --def $(SP125_BUILD)/6_final.def \
+	  --power $(SIGNOFF_OUT)/sp125-power-window/power/instances.tsv \
+	  --decap $(SP125_BUILD)/decap/decap_capacitance.tsv --out $(SP125_BUILD)/decap_tiles.txt
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
@@ -549,6 +727,14 @@ doc/images/layout.png: $(FLOW_BUILD)/6_final_layout.png
 
 doc/images/congestion.png: $(FLOW_BUILD)/5_1_congestion.png
 	convert $< -colors 16 $@
+
+# Release 1.4's picture spans the die, with each spare cluster boxed.
+doc/images/layout_14.png: sp125-src
+	$(SP125_MAKE) $(SP125_BUILD)/6_final.def
+	PICTURE_DEF=$(SP125_BUILD)/6_final.def PICTURE_PNG=$(SP125_BUILD)/6_final_die.png PICTURE_DIE=1 QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -exit flow/picture.tcl > $(SP125_BUILD)/6_final_die.log 2>&1
+	python3 scripts/spare_picture.py $(SP125_BUILD)/6_final.def $(SP125_BUILD)/6_final_die.png $(SP125_BUILD)/6_final_spares.png
+	convert $(SP125_BUILD)/6_final_spares.png -colors 64 $@
 
 doc/images/layout_13.png: lp125-src
 	$(LP125_MAKE) $(LP125_BUILD)/6_final_layout.png

@@ -19,7 +19,17 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 
-save_image -resolution [expr {$width / 640.0}] \
+# With PICTURE_DIE=1 the picture spans the die exactly, 4 um a pixel, so
+# that marks can be drawn over it from die coordinates.
+set frame [list -resolution [expr {$width / 640.0}]]
+if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
+  set die [$block getDieArea]
+  set frame [list -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {$value / double([$block getDbUnitsPerMicron])}
+  }] -width [expr {round($width / 4.0)}]]
+}
+
+save_image {*}$frame \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} \

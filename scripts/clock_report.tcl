@@ -112,11 +112,13 @@ proc measure {} {
     set first [tcl::mathfunc::min {*}$values]
     set last  [tcl::mathfunc::max {*}$values]
     set behind_gates 0
+    set spares 0
     foreach pin [dict keys $times] {
       if {[dict exists $gated [string map {\\ {}} [file dirname $pin]]]} { incr behind_gates }
+      if {[string match spare_* [file dirname $pin]]} { incr spares }
     }
-    puts $figures [format "%s %s %s %d %.4f %.4f %.4f %.4f %d" $mode $corner $name [llength $values] \
-      $mean [expr {$last - $first}] $first $last $behind_gates]
+    puts $figures [format "%s %s %s %d %.4f %.4f %.4f %.4f %d %d" $mode $corner $name [llength $values] \
+      $mean [expr {$last - $first}] $first $last $behind_gates $spares]
   }
   close $figures
 }
@@ -140,7 +142,7 @@ proc judge {files} {
     exit 1
   }
 
-  puts [format "%-7s %-5s %-10s %6s %6s %9s %9s %9s %9s" mode corner clock sinks gated "mean(ns)" "skew(ns)" "first" "last"]
+  puts [format "%-7s %-5s %-10s %6s %6s %6s %9s %9s %9s %9s" mode corner clock sinks gated spare "mean(ns)" "skew(ns)" "first" "last"]
   set misses {}
   set ing {}
   set order {func_s 0 func_w 1 shift 2 slow 0 typ 1 fast 2}
@@ -149,8 +151,9 @@ proc judge {files} {
   }]
   foreach entry [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 -integer $keyed]]] {
     set row [lindex $entry 3]
-    lassign $row mode corner clock sinks mean skew first last gated
-    puts [format "%-7s %-5s %-10s %6d %6d %9.3f %9.3f %9.3f %9.3f" $mode $corner $clock $sinks $gated $mean $skew $first $last]
+    lassign $row mode corner clock sinks mean skew first last gated spares
+    if {$spares eq ""} { set spares 0 }
+    puts [format "%-7s %-5s %-10s %6d %6d %6d %9.3f %9.3f %9.3f %9.3f" $mode $corner $clock $sinks $gated $spares $mean $skew $first $last]
     if {$corner ne "slow"} continue
     if {$skew > $target(skew_limit)} {
       lappend misses [format "%s %s skew %.3f ns over %.3f ns" $mode $clock $skew $target(skew_limit)]
