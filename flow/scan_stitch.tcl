@@ -125,19 +125,77 @@ proc serpentine {insts band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Each domain's walk, with no domain starting on a synchroniser, so that a
+# first stage never takes its scan data from another clock or from a port.
+# A synchroniser's two stages stay one unit.
+proc units_of {walk} {
+  global second_of second_stages
+  foreach inst $walk {
+    if {![dict exists $second_of $inst] && $inst ni $second_stages} {
+      set walk [linsert [lsearch -all -inline -not -exact $walk $inst] 0 $inst]
+      break
+    }
+  }
+  set units {}
+  foreach inst $walk {
+    if {$inst in $second_stages} continue
+    lappend units [expr {[dict exists $second_of $inst] ? [list $inst [dict get $second_of $inst]] : [list $inst]}]
+  }
+  return $units
+}
+
+proc entries_of {units domain} {
+  set entries {}
+  foreach unit $units {
+    foreach inst $unit { lappend entries [list $inst $domain] }
+  }
+  return $entries
+}
+
+# Steps between clocks that the functional constraints bound. sys_clk and
+# cfg_clk are related and timed as one.
+set bounded {{strip wide} {wide strip} {sys strip} {strip sys} {wide sys} {sys ing} {ing sys} {ing cfg} {sys cfg} {cfg sys}}
+set band [expr {round($band_height * $to_dbu)}]
+
 # Where a level asks for it (FLOW_CHAIN_ENDS=1), each chain begins and ends
-# on a sys_clk flop beside its scan port, so that no port path meets a
-# sample clock. Those flops are taken out of the walk before it is cut.
+# on a sys_clk flop beside its scan ports, so that no port path meets a
+# sample clock. The sys_clk flops are then cut into eight sectors around the
+# ports, each walked out and back, so that both ends of a chain's walk lie
+# near its ports. The other domains join the chain whose walk passes
+# nearest, each as one block.
 set chain_ends [expr {[info exists ::env(FLOW_CHAIN_ENDS)] && $::env(FLOW_CHAIN_ENDS) eq "1"}]
-set heads {}
-set tails {}
-if {$chain_ends} {
+
+if {!$chain_ends} {
+  set order {}
+  foreach domain $domain_order {
+    lappend order {*}[entries_of [units_of [serpentine [dict get $flops $domain] $band]] $domain]
+  }
+
+  # Equal lengths, with a cut moved on by one where it would part a
+  # synchroniser's stages.
+  set chains {}
+  set start 0
+  set total [llength $order]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chain_count}]
+    while {$end < $total && [lindex $order $end 0] in $second_stages} { incr end }
+    lappend chains [lrange $order $start [expr {$end - 1}]]
+    set start $end
+  }
+} else {
+  # Chain ends, the sys_clk flops nearest each scan port
   set free [lmap inst [dict get $flops sys] {
     expr {[dict exists $second_of $inst] || $inst in $second_stages || [string match spare_* [$inst getName]] ? [continue] : $inst}
   }]
+  set heads {}
+  set tails {}
+  set port_x 0.0
+  set port_y 0.0
   foreach kind {in out} {
     for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign [pin_location [$block findBTerm "scan_${kind}\[$chain\]"]] px py
+      set port_x [expr {$port_x + $px / (2.0 * $chain_count)}]
+      set port_y [expr {$port_y + $py / (2.0 * $chain_count)}]
       set best ""
       set best_distance Inf
       foreach inst $free {
@@ -149,50 +207,152 @@ if {$chain_ends} {
       if {$kind eq "in"} { lappend heads $best } else { lappend tails $best }
     }
   }
-  dict set flops sys [lmap inst [dict get $flops sys] { expr {$inst in $heads || $inst in $tails ? [continue] : $inst} }]
-}
+  set sys_flops [lmap inst [dict get $flops sys] { expr {$inst in $heads || $inst in $tails ? [continue] : $inst} }]
 
-# No domain starts on a synchroniser, so that a first stage never takes its
-# scan data from another clock or from a port.
-set order {}
-foreach domain $domain_order {
-  set walk [serpentine [dict get $flops $domain] [expr {round($band_height * $to_dbu)}]]
-  foreach inst $walk {
-    if {![dict exists $second_of $inst] && $inst ni $second_stages} {
-      set walk [linsert [lsearch -all -inline -not -exact $walk $inst] 0 $inst]
-      break
+  # sys_clk units by angle around the ports
+  proc polar {inst} {
+    global port_x port_y
+    lassign [$inst getLocation] x y
+    list [expr {atan2($y - $port_y, $x - $port_x)}] [expr {hypot($x - $port_x, $y - $port_y)}]
+  }
+  set keyed {}
+  foreach unit [units_of $sys_flops] {
+    lappend keyed [list {*}[polar [lindex $unit 0]] $unit]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+
+  # Blocks of the other domains, each with its centre's angle
+  set blocks {}
+  foreach group {{strip wide} ing cfg} {
+    set entries {}
+    foreach domain $group {
+      lappend entries {*}[entries_of [units_of [serpentine [dict get $flops $domain] $band]] $domain]
     }
+    set sx 0.0
+    set sy 0.0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $entries]}]
+    set cy [expr {$sy / [llength $entries]}]
+    lappend blocks [list [expr {atan2($cy - $port_y, $cx - $port_x)}] $entries]
   }
-  foreach inst $walk {
-    if {$inst in $second_stages} continue
-    lappend order [list $inst $domain]
-    if {[dict exists $second_of $inst]} { lappend order [list [dict get $second_of $inst] $domain] }
-  }
-}
 
-# Equal lengths, with a cut moved on by one where it would part a
-# synchroniser's stages.
-set chains {}
-set start 0
-set total [llength $order]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chain_count}]
-  while {$end < $total && [lindex $order $end 0] in $second_stages} { incr end }
-  lappend chains [lrange $order $start [expr {$end - 1}]]
-  set start $end
-}
-
-# Steps between clocks that the functional constraints bound. sys_clk and
-# cfg_clk are related and timed as one.
-set bounded {{strip wide} {wide strip} {sys strip} {strip sys} {wide sys} {sys ing} {ing sys} {ing cfg} {sys cfg} {cfg sys}}
-if {$chain_ends} {
+  # Chain lengths, and the sectors' sizes once each block's chain is known.
+  # A block joins the sector whose angles hold its centre.
+  set total [expr {[llength $heads] + [llength $tails] + [llength $sys_flops]}]
+  foreach block_entry $blocks { incr total [llength [lindex $block_entry 1]] }
+  set lengths {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set body [lindex $chains $chain]
-    set first [lindex $body 0 1]
-    set last  [lindex $body end 1]
-    if {$first ne "sys" && [list sys $first] ni $bounded} { error "scan stitch: chain $chain would step from sys_clk to $first unbounded" }
-    if {$last ne "sys" && [list $last sys] ni $bounded} { error "scan stitch: chain $chain would step from $last to sys_clk unbounded" }
-    lset chains $chain [list [list [lindex $heads $chain] sys] {*}$body [list [lindex $tails $chain] sys]]
+    lappend lengths [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  }
+  set block_chain [lrepeat [llength $blocks] -1]
+  for {set round 0} {$round < 4} {incr round} {
+    set sizes {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set size [expr {[lindex $lengths $chain] - 2}]
+      foreach block_entry $blocks owner $block_chain {
+        if {$owner == $chain} { incr size -[llength [lindex $block_entry 1]] }
+      }
+      lappend sizes $size
+    }
+    set sectors {}
+    set index 0
+    set placed 0
+    set wanted 0
+    foreach size $sizes {
+      incr wanted $size
+      set sector {}
+      while {$index < [llength $keyed] && ($placed < $wanted || [llength $sectors] == $chain_count - 1)} {
+        # A synchroniser's two stages would overshoot by one: the next
+        # single flop is taken first.
+        if {$wanted - $placed == 1 && [llength [lindex $keyed $index 2]] == 2} {
+          for {set next [expr {$index + 1}]} {$next < [llength $keyed]} {incr next} {
+            if {[llength [lindex $keyed $next 2]] == 1} {
+              set single [lindex $keyed $next]
+              set keyed [linsert [lreplace $keyed $next $next] $index $single]
+              break
+            }
+          }
+        }
+        lappend sector [lindex $keyed $index]
+        incr placed [llength [lindex $keyed $index 2]]
+        incr index
+      }
+      lappend sectors $sector
+    }
+    set owners {}
+    foreach block_entry $blocks {
+      set angle [lindex $block_entry 0]
+      set owner [expr {$chain_count - 1}]
+      for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+        set sector [lindex $sectors $chain]
+        if {[llength $sector] && $angle <= [lindex $sector end 0]} { set owner $chain; break }
+      }
+      lappend owners $owner
+    }
+    if {$owners eq $block_chain} break
+    set block_chain $owners
+  }
+
+  # Each sector walked out along its first half of angles and back along the
+  # second, ring by ring, each ring in alternate directions
+  proc rings {units outward} {
+    global band
+    set keyed {}
+    foreach unit $units {
+      lassign $unit angle distance members
+      set ring [expr {int($distance / $band)}]
+      lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $members]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 {*}[expr {$outward ? "" : "-decreasing"}] $keyed]
+    lmap entry $keyed { lindex $entry 2 }
+  }
+
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set sector [lindex $sectors $chain]
+    set half [expr {[llength $sector] / 2}]
+    set walk [concat [rings [lrange $sector 0 [expr {$half - 1}]] 1] [rings [lrange $sector $half end] 0]]
+    set body [entries_of $walk sys]
+
+    # Blocks go in where they lengthen the walk least, and never ahead of a
+    # synchroniser's first stage.
+    foreach block_entry $blocks owner $block_chain {
+      if {$owner != $chain} continue
+      set entries [lindex $block_entry 1]
+      lassign [[lindex $entries 0 0] getLocation] fx fy
+      lassign [[lindex $entries end 0] getLocation] lx ly
+      set best [llength $body]
+      set best_cost Inf
+      for {set i 1} {$i < [llength $body]} {incr i} {
+        set after [lindex $body $i 0]
+        if {[lindex $body $i 1] ne "sys" || [lindex $body [expr {$i - 1}] 1] ne "sys"} continue
+        if {$after in $second_stages || [dict exists $second_of $after]} continue
+        lassign [[lindex $body [expr {$i - 1}] 0] getLocation] x0 y0
+        lassign [$after getLocation] x1 y1
+        set cost [expr {abs($x0 - $fx) + abs($y0 - $fy) + abs($lx - $x1) + abs($ly - $y1) - abs($x1 - $x0) - abs($y1 - $y0)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $i }
+      }
+      set body [linsert $body $best {*}$entries]
+    }
+    lappend chains [list [list [lindex $heads $chain] sys] {*}$body [list [lindex $tails $chain] sys]]
+  }
+
+  # Every step from one clock to another must be one that the constraints
+  # bound, since an unbounded one fails sign-off.
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set previous ""
+    foreach entry [lindex $chains $chain] {
+      set domain [lindex $entry 1]
+      if {$previous ne "" && $domain ne $previous && [list $previous $domain] ni $bounded} {
+        error "scan stitch: chain $chain steps from $previous to $domain unbounded"
+      }
+      set previous $domain
+    }
   }
 }
 
@@ -287,4 +447,9 @@ global_connect
 set lengths [lmap chain $chains { llength $chain }]
 puts "scan stitch: [tcl::mathop::+ {*}$lengths] flops in $chain_count chains of $lengths, [llength $lockups] lockup latches, [dict size $second_of] synchroniser stages kept in pairs"
 foreach domain $domain_order { puts "scan stitch: domain $domain [llength [dict get $flops $domain]] flops" }
-if {$chain_ends} { puts "scan stitch: chain ends [lmap inst [concat $heads $tails] { $inst getName }]" }
+if {$chain_ends} {
+  puts "scan stitch: chain ends [lmap inst [concat $heads $tails] { $inst getName }]"
+  foreach block_entry $blocks owner $block_chain {
+    puts "scan stitch: [lsort -unique [lmap entry [lindex $block_entry 1] { lindex $entry 1 }]] in chain $owner"
+  }
+}

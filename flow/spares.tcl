@@ -42,14 +42,84 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  set site [$row getSite]
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc on_row {x y} {
+  global rows_at row_height
+  foreach {row_y segments} $rows_at {
+    if {$y < $row_y || $y >= $row_y + $row_height} continue
+    foreach segment $segments {
+      if {$x >= [lindex $segment 0] && $x <= [lindex $segment 1]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Long port wires
+# ----------------------------------------------------------------------------
+
+# Repair buffers the wires from an input port to loads beyond the far
+# distance, such as scan_mode's to the clock roots at the notch, where no
+# logic lies at this placement. Points along both L-shaped routes of each,
+# where they cross rows, are covered as the logic is.
+set far [expr {[dict get $rule far] * $to_dbu}]
+set paths {}
+set step [expr {25 * $to_dbu}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [$box xMin]
+  set py [$box yMin]
+  set pending [lmap term [[$bterm getNet] getITerms] { $term getInst }]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach term [[$output getNet] getITerms] {
+          if {![$term isOutputSignal]} { lappend pending [$term getInst] }
+        }
+      }
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $px) + abs($y - $py) <= $far} continue
+    foreach corner [list [list $x $py] [list $px $y]] {
+      lassign $corner cx cy
+      foreach {x0 y0 x1 y1} [list $px $py $cx $cy $cx $cy $x $y] {
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        for {set d 0} {$d <= $length} {incr d $step} {
+          set share [expr {$length ? double($d) / $length : 0}]
+          set sx [expr {round($x0 + $share * ($x1 - $x0))}]
+          set sy [expr {round($y0 + $share * ($y1 - $y0))}]
+          if {[on_row $sx $sy]} { lappend paths [list $sx $sy] }
+        }
+      }
+    }
+  }
+}
+set paths [lsort -unique $paths]
+
+# ----------------------------------------------------------------------------
 # Cluster centres
 # ----------------------------------------------------------------------------
 
 # One centre at the logic's centroid in each tile of the grid that holds
 # logic, then more at the densest logic still beyond the near distance
-# until the rule holds.
+# until the rule holds with a margin, since repair and the trees add cells
+# after this placement.
 set near [expr {[dict get $rule near] * $to_dbu}]
-set far  [expr {[dict get $rule far] * $to_dbu}]
 set tile [expr {round(2 * $near)}]
 set tile_min 20
 
@@ -88,7 +158,7 @@ proc uncovered {logic centres limit} {
 set share [dict get $rule near_share]
 while 1 {
   set beyond [uncovered $logic $centres $near]
-  set outside [uncovered $logic $centres $far]
+  set outside [uncovered [concat $logic $paths] $centres [expr {0.9 * $far}]]
   set covered [expr {1.0 - double([llength $beyond]) / [llength $logic]}]
   if {$covered >= $share + 0.02 && ![llength $outside]} break
   set pool [expr {[llength $outside] ? $outside : $beyond}]
@@ -116,7 +186,7 @@ while 1 {
   foreach other $group { lassign $other ox oy; set sx [expr {$sx + $ox}]; set sy [expr {$sy + $oy}] }
   lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
 }
-puts "spares: [llength $centres] clusters for [llength $logic] cells, [format %.1f [expr {100.0 * $covered}]]% within [dict get $rule near] um at global placement"
+puts "spares: [llength $centres] clusters for [llength $logic] cells and [llength $paths] points on long port wires, [format %.1f [expr {100.0 * $covered}]]% within [dict get $rule near] um at global placement"
 
 # ----------------------------------------------------------------------------
 # Cluster footprint
@@ -182,15 +252,6 @@ set cluster_width [tcl::mathfunc::max {*}$row_width]
 
 # A cluster takes two rows one above the other, clear of fixed cells and of
 # other clusters, at the free place nearest its centre.
-set rows_at {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-  set site [$row getSite]
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
