@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci flow-ci early
+ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci sp125-ci flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -568,13 +568,14 @@ sp125-%: sp125-src
 
 sp125-views: sp125-src
 	$(SP125_MAKE) views-only route-gds
+	$(MAKE) --no-print-directory $(SP125_VIEWS)/spares.tsv
 
 views: sp125-views
 
 sp125-handoff: sp125-views
 	@mkdir -p $(SP125_HANDOFF)
-	cp $(addprefix $(SP125_VIEWS)/,$(G125_FILES)) $(SP125_HANDOFF)/
-	@cd $(SP125_HANDOFF) && sha256sum $(G125_FILES)
+	cp $(addprefix $(SP125_VIEWS)/,$(G125_FILES) spares.tsv) $(SP125_HANDOFF)/
+	@cd $(SP125_HANDOFF) && sha256sum $(G125_FILES) spares.tsv
 
 sp125-signoff-run: sp125-src
 	signoff run $(SP125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/sp125
@@ -589,12 +590,12 @@ sp125-signoff-release: sp125-src
 # Release 1.4 scripts
 # ----------------------------------------------------------------------------
 
-SP125_SCRIPTS  := sp125-check-routed sp125-check-spares sp125-check-spare-faults sp125-check-gate-faults \
+SP125_SCRIPTS  := sp125-check-routed sp125-check-spares sp125-check-spare-faults sp125-check-chain-end-fault sp125-check-gate-faults \
                   sp125-clock-report sp125-scan-flush sp125-xreset sp125-mux sp125-long sp125-inside \
                   sp125-integration sp125-lef-compare sp125-lef-compare-fault sp125-max-delay sp125-max-delay-fault \
                   sp125-power-compare sp125-power-compare-fault sp125-decap-tiles
 
-.PHONY: sp125-signoff-scripts $(SP125_SCRIPTS)
+.PHONY: sp125-signoff-scripts sp125-check-chain-end-fault $(SP125_SCRIPTS)
 
 sp125-signoff-scripts:
 	@failed=""; for script in $(SP125_SCRIPTS); do \
@@ -610,6 +611,52 @@ sp125-check-routed: sp125-src
 	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
 	  | tee $(SP125_BUILD)/check_floorplan_routed.txt
 	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(SP125_BUILD)/check_floorplan_routed.txt
+
+# Placement, the floorplan and scan check with the chain ends, the spare
+# check and its faults on the placed DEF, and the equivalence of the placed
+# netlist, for continuous integration
+.PHONY: sp125-ci
+sp125-ci: sp125-src
+	CHECK_CHAIN_ENDS=1 $(SP125_MAKE) flow-check flow-equiv
+	$(MAKE) --no-print-directory sp125-check-spares sp125-check-spare-faults sp125-check-chain-end-fault \
+	  SP125_SPARE_DEF=$(SP125_BUILD)/3_2_detail_place.def SP125_SPARE_STAGE=placed
+
+# The spare check on the routed DEF
+SP125_SPARE_DEF   ?= $(SP125_BUILD)/6_final.def
+SP125_SPARE_STAGE ?= routed
+SP125_SPARE_ENV  = CHECK_DEF=$(SP125_SPARE_DEF) SPARE_MIX=$(SP125)/spares.txt
+
+sp125-check-spares: sp125-src
+	$(SP125_MAKE) $(SP125_SPARE_DEF)
+	$(SP125_SPARE_ENV) $(FLOW_VIEWER) -exit scripts/check_spares.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(SP125_BUILD)/check_spares.txt
+	@grep -q '^spares: [0-9]* passed, 0 failed' $(SP125_BUILD)/check_spares.txt
+
+# The same check must fail on a floating spare input, a resized spare
+# register and a spare gate given a load, each under its own item.
+sp125-check-spare-faults: sp125-src
+	$(SP125_MAKE) $(SP125_SPARE_DEF)
+	@for fault in floating_input:spare-inputs resized_register:spare-registers loaded_output:spare-outputs; do \
+	  move=$${fault%%:*}; item=$${fault#*:}; \
+	  $(SP125_SPARE_ENV) CHECK_MOVE=$$move $(FLOW_VIEWER) -exit scripts/check_spares.tcl \
+	    > $(SP125_BUILD)/check_spares_$$move.txt 2>&1; \
+	  grep "^FAIL $$item" $(SP125_BUILD)/check_spares_$$move.txt || exit 1; \
+	  ! grep -q '^spares: [0-9]* passed, 0 failed' $(SP125_BUILD)/check_spares_$$move.txt || exit 1; \
+	done; echo "spare check failed on each fault, as it must"
+
+# The chain-end check on a chain begun on a sample clock flop must fail.
+sp125-check-chain-end-fault: sp125-src
+	$(SP125_MAKE) $(SP125_SPARE_DEF)
+	CHECK_DEF=$(SP125_SPARE_DEF) CHECK_FLOW=flow CHECK_STAGE=$(SP125_SPARE_STAGE) CHECK_CHAIN_ENDS=1 CHECK_MOVE=chain_end_sample \
+	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl > $(SP125_BUILD)/check_chain_end_fault.txt 2>&1; \
+	  grep '^FAIL chain-ends' $(SP125_BUILD)/check_chain_end_fault.txt
+	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(SP125_BUILD)/check_chain_end_fault.txt
+	@echo "chain-end check failed on a chain begun on a sample clock flop, as it must"
+
+# The spare table, which sign-off holds to handoff/1.4
+$(SP125_VIEWS)/spares.tsv: $(SP125_BUILD)/6_final.def scripts/spare_table.tcl
+	SPARE_DEF=$< SPARE_TABLE=$@ $(FLOW_VIEWER) -exit scripts/spare_table.tcl > $(SP125_BUILD)/spare_table.log 2>&1 \
+	  || { tail -5 $(SP125_BUILD)/spare_table.log; exit 1; }
 
 sp125-check-gate-faults: sp125-src
 	$(SP125_MAKE) $(SP125_BUILD)/6_final.def

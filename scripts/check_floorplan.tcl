@@ -5,8 +5,10 @@
 # and CHECK_FLOW (the flow's folder) set. CHECK_STAGE (placed, cts or routed)
 # picks the utilisation window. CHECK_MOVE=macro_in_notch first moves a FIFO
 # macro into the notch, CHECK_MOVE=scan_break cuts one scan flop out of its
-# chain, and CHECK_MOVE=pin_swap swaps two pins, to show that the check
-# catches each.
+# chain, CHECK_MOVE=pin_swap swaps two pins, and CHECK_MOVE=chain_end_sample
+# begins chain 0 on a strip-domain flop, to show that the check catches each.
+# CHECK_CHAIN_ENDS=1 judges the chain ends (within CHECK_CHAIN_END_DISTANCE um
+# of their ports, 400 by default) as well as reporting them.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -562,13 +564,41 @@ if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "scan_break"} {
   puts "disconnected the scan input of [$broken getName]"
 }
 
+# The strip flop leaves its place in its chain to its successor and takes
+# the scan data of chain 0's first flop, which then follows it.
+if {[info exists ::env(CHECK_MOVE)] && $::env(CHECK_MOVE) eq "chain_end_sample"} {
+  set head_input [lindex [scan_successor [[$block findBTerm "scan_in\[0\]"] getNet] "scan_out\[0\]"] 0]
+  set head [$head_input getInst]
+  foreach inst [$block getInsts] {
+    if {$inst eq $head || [$inst findITerm SCD] eq "NULL" || [regexp {\.stage(\\\[\d+\\\])?\$} [$inst getName]]} continue
+    if {[string match *u_strip_root* [clock_root [$inst findITerm CLK]]]} {
+      set sample $inst
+      break
+    }
+  }
+  set sample_input  [[$sample findITerm SCD] getNet]
+  set sample_output [[$sample findITerm Q] getNet]
+  set successor [lindex [scan_successor $sample_output ""] 0]
+  $successor disconnect
+  $successor connect $sample_input
+  [$sample findITerm SCD] disconnect
+  [$sample findITerm SCD] connect [$head_input getNet]
+  $head_input disconnect
+  $head_input connect $sample_output
+  puts "moved [string map {\\ {}} [$sample getName]] to the head of chain 0, ahead of [string map {\\ {}} [$head getName]]"
+}
+
 set scan_flops [lmap inst [$block getInsts] { expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : [continue]} }]
 set faults  {}
+set chain_ends {}
 set lengths {}
 set visited 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set lockups 0
+  set first_flop ""
+  set last_flop ""
   set launch ""
   set ended ""
   while {1} {
@@ -580,9 +610,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend faults "chain $chain: lockup latch [$inst getName] is not on the launching tree"
       }
       set launch ""
+      incr lockups
       set net [[$inst findITerm Q] getNet]
       continue
     }
+    if {$first_flop eq ""} { set first_flop $inst }
+    set last_flop $inst
     set root [clock_root [$inst findITerm CLK]]
     if {$launch ne "" && $root ne $launch} {
       lappend faults "chain $chain: [$inst getName] changes tree without a lockup latch"
@@ -602,6 +635,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$ended eq ""} { lappend faults "chain $chain does not reach scan_out\[$chain\] after $length flops" }
   lappend lengths $length
+  lappend chain_ends [list $first_flop $last_flop $lockups]
 }
 if {$visited != [llength $scan_flops]} {
   lappend faults "the chains hold $visited of [llength $scan_flops] scan flops"
@@ -636,6 +670,48 @@ if {[llength $faults]} {
   verdict FAIL scan-chains "[llength $faults] faults, such as [lrange $faults 0 2]"
 } else {
   verdict PASS scan-chains "$chain_count chains of $lengths flops, scan_en tree fanout at most $widest"
+}
+
+# Chain ends
+# Each chain's first and last flop with its domain and its distance from
+# the chain's port. No end may lie on a sample clock (strip, wide, or ing,
+# which one of them drives), nor far from its port.
+proc end_place {inst port_name} {
+  global block to_um
+  if {$inst eq ""} { return [list none "" ""] }
+  set domain none
+  regexp {u_(\w+)_root} [clock_root [$inst findITerm CLK]] -> domain
+  set box [$inst getBBox]
+  set pin [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
+  set distance [expr {hypot((([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) / 2.0, \
+    (([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2.0) * $to_um}]
+  list [string map {\\ {}} [$inst getName]] $domain $distance
+}
+
+set end_reach [expr {[info exists ::env(CHECK_CHAIN_END_DISTANCE)] ? $::env(CHECK_CHAIN_END_DISTANCE) : 400.0}]
+set end_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $chain_ends $chain] first_flop last_flop lockups
+  set shown {}
+  foreach inst [list $first_flop $last_flop] end {first last} port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    lassign [end_place $inst $port] name domain distance
+    if {$name eq "none"} {
+      lappend shown "no $end flop"
+      lappend end_faults "chain $chain has no $end flop"
+      continue
+    }
+    lappend shown [format "%s %s (%s) %.0f um from %s" $end $name $domain $distance $port]
+    if {$domain ni {sys cfg}} { lappend end_faults "chain $chain's $end flop $name is on the $domain clock" }
+    if {$distance > $end_reach} { lappend end_faults [format "chain %d's %s flop lies %.0f um from its port" $chain $end $distance] }
+  }
+  puts "chain $chain: [lindex $lengths $chain] flops, $lockups lockup latches, [join $shown {, }]"
+}
+if {[info exists ::env(CHECK_CHAIN_ENDS)] && $::env(CHECK_CHAIN_ENDS) eq "1"} {
+  if {[llength $end_faults]} {
+    verdict FAIL chain-ends "[llength $end_faults] faults, such as [lrange $end_faults 0 2]"
+  } else {
+    verdict PASS chain-ends "every chain begins and ends on a sys_clk or cfg_clk flop within $end_reach um of its port"
+  }
 }
 
 # ----------------------------------------------------------------------------
