@@ -60,12 +60,17 @@ FLOW_GATED        = $(if $(FLOW_CLOCK_GATES), gated)
 # signature.
 FLOW_SPARES      ?=
 FLOW_CHAIN_ENDS  ?=
+
+# A level may allow the clock insertion trim after routing more rounds
+# than four (FLOW_CLOCK_ROUNDS), which enters that stage's signature.
+FLOW_CLOCK_ROUNDS ?=
 FLOW_PLACE_EXTRA  = $(if $(FLOW_SPARES), spares)$(if $(FLOW_CHAIN_ENDS), ends)
 
 FLOW_ENV = FLOW_OUT=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
            $(if $(FLOW_CLOCK_GATES),FLOW_CLOCK_GATES=$(FLOW_CLOCK_GATES)) $(if $(FLOW_DECAP),FLOW_DECAP=$(FLOW_DECAP)) \
            $(if $(FLOW_ECO_SETUP),FLOW_ECO_SETUP=$(FLOW_ECO_SETUP)) $(if $(FLOW_ECO_HOLD),FLOW_ECO_HOLD=$(FLOW_ECO_HOLD)) \
-           $(if $(FLOW_SPARES),FLOW_SPARES=$(FLOW_SPARES)) $(if $(FLOW_CHAIN_ENDS),FLOW_CHAIN_ENDS=$(FLOW_CHAIN_ENDS))
+           $(if $(FLOW_SPARES),FLOW_SPARES=$(FLOW_SPARES)) $(if $(FLOW_CHAIN_ENDS),FLOW_CHAIN_ENDS=$(FLOW_CHAIN_ENDS)) \
+           $(if $(FLOW_CLOCK_ROUNDS),FLOW_CLOCK_ROUNDS=$(FLOW_CLOCK_ROUNDS))
 
 .PHONY: flow-force
 flow-force:

@@ -49,7 +49,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route_detail.sig
 # Inverter pairs are added behind the delay chains and routed, measured with
 # extracted wires at the slow corner in every mode.
 $(FLOW_BUILD)/clock_eco.sig: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco_clock.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES)$(if $(FLOW_DECAP), decap))
+	$(call flow_signature,$(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS) flow/eco_clock.tcl $(if $(FLOW_DECAP),flow/decap.tcl) $(FLOW_SDC),$(ROUTE_THREADS) $(ROUTE_MODES)$(if $(FLOW_DECAP), decap)$(if $(FLOW_CLOCK_ROUNDS), rounds $(FLOW_CLOCK_ROUNDS)))
 
 $(FLOW_BUILD)/5_3_clock_eco.odb: $(FLOW_BUILD)/clock_eco.sig
 	$(FLOW_ENV) FLOW_MODES="$(ROUTE_MODES)" FLOW_CORNERS=slow ROUTE_THREADS=$(ROUTE_THREADS) \
