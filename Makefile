@@ -549,6 +549,7 @@ SP125_HANDOFF  := handoff/1.4
 SP125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(SP125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
                     FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
                     FLOW_ECO_HOLD=0.02 FLOW_CHECK_GROWTH="placed 1.8" FLOW_SPARES=$(SP125)/spares.txt FLOW_CHAIN_ENDS=1 \
+                    FLOW_CLOCK_ROUNDS=8 \
                     FLOW_RTL="$(LP125_RTL)" VIEWS=$(SP125_VIEWS) VIEWS_FINAL=$(SP125_BUILD)/6_final.odb \
                     VIEWS_RELEASED= SIGNOFF_CONFIG=$(SP125_CONFIG)
 

@@ -799,3 +799,58 @@ ID reads the same as in 1.2                    the RTL is release 1.2's, so soft
 dynamic drop not analysed                      no tool analyses it for any release. The per-tile decap
                                                estimate gives a pessimistic bound and has no pass bar
 =============================================  =============================================================
+
+14. Release 1.4
+===============
+
+Release 1.4 replaces release 1.3 as the 125 MHz grade. Its RTL, function,
+registers, reset values and constraints are release 1.3's, and its layout
+is built anew from release 1.3's synthesized netlist with 48 clusters of
+spare cells in the base layers (specification, Section 10). A later
+functional change can then be made in the metal and via layers alone. Its
+sign-off holds the ports, pins, pin order and outline to the final 1.0
+layout, so the chip can take it in place of release 1.3.
+
+14.1 What stays
+---------------
+
+The chip keeps the items below from release 1.3.
+
+- the outline and notch, every pin with its layer and position, and the
+  pin order, with the pin tables of ``handoff/``
+- the TopMetal1 supply pins and the obstructions
+- the clocks, the port budgets, the resets, the PHY obligations and the
+  scan settings (Sections 2, 3, 4, 8, 9 and 12), with scan_en held high
+  for the whole shift as in Section 13.3
+- the SDC of each mode, which is the grade's constraints as handed off
+  (Section 12.4), taken from ``handoff/1.4/``
+- the ports, protocols and registers of the interface document, with the
+  grade's reset values of the timing registers
+
+The abstract of release 1.4 equals 1.0's once the antenna lines are left
+out. The SDCs' reference pins are chosen on the 1.4 layout, so they must be
+taken with the 1.4 views.
+
+14.2 What changes
+-----------------
+
+The chip changes the items below.
+
+========================  ==========================================================
+Item                      Release 1.4
+========================  ==========================================================
+timing models             the six models in ``handoff/1.4/``
+abstract                  ``handoff/1.4/pelister_ctm.lef``, with the antenna figures
+                          of the 1.4 routing
+netlist, SPEF, GDS        built from the 1.4 layout in ``build/sp125``
+spare table               ``handoff/1.4/spares.tsv``, for a later metal-only change
+power                     the figures below
+========================  ==========================================================
+
+The chip's antenna check must read the 1.4 abstract. Each chain now begins
+and ends on a sys_clk flop beside its scan ports, so the scan ports' setup
+and hold slack grow (specification, Section 10.2). The chains keep their
+ports and length within one flop of each other, and the tester's patterns
+must be generated again from the 1.4 netlist, because the order of the
+flops in each chain changed and the 96 spare registers shift with their
+chains (they hold 0 in function).

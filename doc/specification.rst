@@ -1772,3 +1772,126 @@ grade's, because the RTL patches are the same. The project scripts of
 release 1.2 run on release 1.3 as well. The clock gate check with its two
 fault cases, the steady-window power of both releases against 85% (with
 its fault case at 50%) and the decap tiles are added.
+
+10. Release 1.4: spare cells in the 125 MHz grade
+=================================================
+
+Release 1.4 replaces release 1.3 as the 125 MHz grade, with spare cells in
+its base layers so that a later functional change can be made in the metal
+and via layers alone. The level is ``pelister_ctm_125_lp-spare``. Its RTL,
+clock gate list and synthesized netlist are those of release 1.3, and so
+are its function, constraints (``grade125/constraints``), clocks, port
+budgets, uncertainties, OCV, insertion and skew targets, utilisation
+window, power bounds, outline, ports, pins, pin order, signal layers, eight
+macros and limits. The layout is built anew in ``build/sp125``, and its
+views and spare table are committed under ``handoff/1.4``.
+
+10.1 Spare cells
+----------------
+
+The kit has no gate-array cells for changes, so the spares are ordinary
+library cells, in clusters of the mix below (``sp125/spares.txt``). The mix
+covers a wrong or missing term, a changed condition, a register bit and a
+counter stage, and a hold or drive fix. A metal-only change can add no
+cell, so hold repair needs delay cells in place and a rerouted net that
+breaks an antenna rule needs a diode in place. A changed bit of a gated
+bank becomes an ungated register with its hold multiplexer, hence two
+mux2 a cluster.
+
+====================  =====  ========================================
+Cell                  Count  Inputs
+====================  =====  ========================================
+sg13g2_inv_2          2      tied low
+sg13g2_nand2_2        2      tied low
+sg13g2_nor2_2         2      tied low
+sg13g2_a21oi_2        1      tied low
+sg13g2_o21ai_1        1      tied low
+sg13g2_xor2_1         1      tied low
+sg13g2_buf_4          1      tied low
+sg13g2_dlygate4sd3_1  1      tied low
+sg13g2_mux2_2         2      tied low
+sg13g2_sdfrbpq_1      2      D tied low, RESET_B tied high, CLK, SCD
+                             and SCE on the tree, chain and scan_en
+sg13g2_antennanp      2      open
+sg13g2_tielo          5      four drive the low inputs, one is spare
+sg13g2_tiehi          2      one drives the two resets, one is spare
+====================  =====  ========================================
+
+A cluster thus has 24 cells and 355.6 um2, and its 30 tied inputs are on
+its own tie cells, at most seven loads each (the Liberty fanout limit is
+8). No spare input is on a rail or floats, and no spare gate output has a
+load. A spare register drives only the next scan input of its chain. Its
+reset is held high, so it shifts with its chain and holds 0 in function.
+A register that a change needs to reset to 1 takes an inverter ahead of D
+and one after Q, because the kit's scan flops reset only to 0.
+
+The clusters are set after the first global placement and before the
+chains are stitched. One centre goes to the centroid of the logic in each
+300 um tile that holds at least 20 cells, and further centres go to the
+densest logic still beyond 150 um, until 97% of the logic lies within
+150 um of a centre and every cell and every point on the wires from an
+input port to loads beyond 300 um (scan_mode and scan_en to the clock roots
+at the notch) within 270 um. Each cluster is laid in two rows at the free
+place nearest its centre, clear of fixed cells, and fixed. The logic fills
+about a quarter of the free rows, in the three channels and the central
+and north-west rows, so the rule gives 48 clusters, which the picture of
+the README shows.
+
+Spare gates and ties are dont_touch, so no repair, resizing, buffering or
+removal step takes them. Spare registers are not, because a dont_touch
+flop stops the tree builder. Each sits on the tree of the domain of the
+nearest register (never behind a clock gate, never in the clock and reset
+unit), joins a chain of that domain, and is held by its fixed place and the
+spare table. The spares are named ``spare_<cluster>_<cell>_<n>``.
+
+The table below gives the spares on the routed layout, from the spare
+check (``make sp125-check-spares``), which also fails on a floating spare
+input, a resized spare register and a spare gate given a load (``make
+sp125-check-spare-faults``). A logic cell is every standard cell that is
+not a spare, fill, decap or antenna diode, and the distance is from its
+centre to the centre of the nearest whole cluster.
+
+=================================================  ======================================
+Figure                                             Release 1.4
+=================================================  ======================================
+clusters, cells, area                              48, 1,152, 17,070 um2
+spare registers by domain                          84 on sys_clk, 8 on ing_clk, 4 on cfg_clk
+tie cells, most loads on one                       336, 7
+logic cells within 150 um                          97.4% (rule 95%), 95th percentile 140.6 um
+farthest logic cell                                282.5 um (rule 300 um)
+=================================================  ======================================
+
+The spare table ``handoff/1.4/spares.tsv`` lists each spare's cell,
+cluster, place, clock, chain and position. It is written by
+``scripts/spare_table.tcl`` from the routed DEF and held to the built copy
+by the sign-off's rebuilt check.
+
+10.2 Scan chains
+----------------
+
+In release 1.3 the worst setup and hold path was scan_in[0] into the first
+flop of chain 0, the ingest mux's settle counter on smp_clk_s, about
+1.6 mm from its pin. In FUNC_S its input is bound by the grade's 8 ns
+maximum delay without the capture insertion, and in SHIFT at the fast
+corner its hold takes in scan_clk's insertion.
+
+In release 1.4 every chain begins and ends on a sys_clk flop, the free
+flops nearest its scan_in and scan_out pins, 198 to 260 um from them. The
+other sys_clk flops are cut into eight sectors by angle around the scan
+ports, of equal count once the other domains are placed, and each sector
+is walked out and back in rings of 40 um, so both ends of each walk lie
+near the ports. The sample-clock flops (one block, strip then wide), the
+ing_clk flops and the cfg_clk flops each join, as one block, the chain and
+the place in it that lengthen it least. Every step between domains is one
+that the functional constraints bound: sys_clk with smp_clk_s and with
+ing_clk in both directions, smp_clk_s with smp_clk_w in both directions,
+smp_clk_w into sys_clk and ing_clk into cfg_clk. sys_clk and cfg_clk are
+related and timed as one. The stitch stops on any other step. The synchronizer rules of
+Section 6.4 hold.
+
+The chains hold 957 or 958 flops, the 96 spare registers included, with
+seven lockup latches: two in chain 0 around the cfg_clk block and five in
+chain 7 around the sample-clock and ing_clk blocks. The floorplan and scan
+check reports each chain's first and last flop, its domain and its
+distance from the pin, and fails on a chain that begins on a sample-clock
+flop (``make sp125-check-chain-end-fault``).

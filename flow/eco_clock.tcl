@@ -28,7 +28,11 @@ array set domain_clock {
 set chain_cell   sg13g2_inv_2
 set rules_file   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set slow_spef    $out_dir/5_3_clock_eco_slow.spef
-set max_rounds   4
+# A level whose trees come out of routing further from their targets may
+# allow more rounds (FLOW_CLOCK_ROUNDS). A pair added behind a chain of one
+# pair gains far less than the chain's own pair, whose last inverter drives
+# the tree, so such a chain grows by about one pair a round.
+set max_rounds [expr {[info exists ::env(FLOW_CLOCK_ROUNDS)] && $::env(FLOW_CLOCK_ROUNDS) ne "" ? $::env(FLOW_CLOCK_ROUNDS) : 4}]
 
 # ----------------------------------------------------------------------------
 # Extraction
