@@ -618,3 +618,91 @@ sit on the trunks, so there is no tree lever. The enables of the clock
 gates are checked at every corner by the slack check of the sign-off
 (gating checks). The per-tile decap estimate uses the steady window, leaves
 the macros out and has no pass bar.
+
+7. Review of the release 1.4 plan
+=================================
+
+The cases below were worked through against the released design's flow
+scripts, scan stitch, constraints and run records, and the kit's Liberty
+and LEF, before the flow changes of release 1.4 were written. Each is a
+failing case of release 1.4 as first planned (one tielo and one tiehi a
+cluster as spares, every spare kept by dont_touch, a trial judged by five
+checks, and a run of record of the releases in force only), with its fix
+as built and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cluster's cells have 30 inputs to tie, and one tielo and one
+       tiehi drive 16 loads at most at the Liberty fanout limit of 8, so
+       about 14 inputs a cluster break the limit in the electrical check
+       or stay untied. The plan also undercounted the cells of a cluster.
+     - serious
+     - Each cluster has tie cells of its own for its tied inputs, at most
+       seven loads each (four tielo and one tiehi), and one further tielo
+       and tiehi as spares, 24 cells and 355.6 um2 a cluster. The cluster
+       count follows from the distance rule (48 clusters, 1,152 cells,
+       17,070 um2).
+     - the spare check on the routed layout (``make sp125-check-spares``,
+       336 tie cells, at most 7 loads), the electrical check of the 1.4
+       sign-off (run 78), and the floorplan check of the routed layout
+       (``make sp125-check-routed``, 52.12%)
+   * - S2
+     - A dont_touch flop stops the tree builder, and the scan_en tree must
+       rewire each spare register's scan enable. Once stitched, each spare
+       register's output drives the next scan input, so the rule that no
+       spare output has a load fails on every one of them.
+     - serious
+     - Spare gates and ties are dont_touch, and spare registers are not.
+       They are held by their fixed places and the spare table, sit on
+       their nearest domain's tree, and may drive only the next scan input
+       of their chain.
+     - the 1.4 tree step and the clock report with 96 spare sinks
+       (``make sp125-clock-report``, 0 misses), and the spare check with
+       its three fault cases, a floating spare input, a resized spare
+       register and a spare gate given a load, each failing
+       (``make sp125-check-spare-faults``)
+   * - S3
+     - The flow clears antenna faults only by inserting diodes, a base-layer
+       freeze forbids new cells, and rerouted nets are known to break
+       antenna rules again. The trial's check list (frozen, equivalence,
+       DRC, LVS, slack) left out antenna, routing, electrical, clocks,
+       structure, crossings and rtl, so a trial could pass where the same
+       change as a release would fail.
+     - serious
+     - Two spare diodes a cluster and an antenna repair by layer hop or
+       spare diode. The trial configuration keeps the base layers
+       (cells_added 0) and runs every check that does not rest on the
+       bench, and the bench, which the trial change leaves valid.
+     - the trial's run record (run 79)
+   * - S4
+     - The plan signed off only the releases in force and held 1.2 and 1.3
+       to a list of digests, because five sign-offs were taken to run too
+       long. Run 75's 243 minutes for four scale to about 5.2 hours for
+       five at two at a time, and a digest list written from a new build
+       would only repeat the rebuilt check.
+     - serious
+     - ``make signoff`` signs off all five releases two at a time, 1.4 and
+       1.3 first, and the run is started on an idle machine ahead of other
+       work, with its wall time and peak memory recorded.
+     - the run of record from a clean clone (run 80)
+
+Smaller points were taken into the plan as well. The chain ends need a
+stitch order of their own, and every domain step of a chain must stay a
+crossing that the functional constraints bound, which the stitch now
+checks. The count of lockup latches changes from four to seven. The
+metal-only repair rewires spares by script, since no repair command reuses
+one. A changed bit of a gated bank needs an ungated register with its hold
+multiplexer, so each cluster holds two mux2. Spare registers join the
+buffered scan_en tree. The trial's sign-off never runs beside another
+sign-off's design rule check. A register that resets to 1 costs two
+inverters with the kit's reset-only scan flops, and the equivalence of the
+placed netlist in continuous integration lets off the 96 spare registers,
+which load only the chains.

@@ -57,3 +57,18 @@ pelister_ctm_125_lp,setup_slack_ns,0.058764
 pelister_ctm_125_lp,synth_cells,26124
 pelister_ctm_125_lp,timed_endpoints,49494
 pelister_ctm_125_lp,wire_length_um,2.48031e+06
+pelister_ctm_125_lp-spare,bench_cycles_per_sample,2
+pelister_ctm_125_lp-spare,cell_area_um2,817316
+pelister_ctm_125_lp-spare,core_area_um2,5.5378e+06
+pelister_ctm_125_lp-spare,die_area_um2,5.6454e+06
+pelister_ctm_125_lp-spare,excepted_endpoints,1260
+pelister_ctm_125_lp-spare,exceptions,31
+pelister_ctm_125_lp-spare,hold_slack_ns,0.057018
+pelister_ctm_125_lp-spare,max_delays_ns,8
+pelister_ctm_125_lp-spare,multicycles,3
+pelister_ctm_125_lp-spare,period_ns,8
+pelister_ctm_125_lp-spare,power_mw,45.6883
+pelister_ctm_125_lp-spare,setup_slack_ns,0.253063
+pelister_ctm_125_lp-spare,synth_cells,26124
+pelister_ctm_125_lp-spare,timed_endpoints,49791
+pelister_ctm_125_lp-spare,wire_length_um,2.49216e+06
