@@ -854,3 +854,69 @@ ports and length within one flop of each other, and the tester's patterns
 must be generated again from the 1.4 netlist, because the order of the
 flops in each chain changed and the 96 spare registers shift with their
 chains (they hold 0 in function).
+
+The power of releases 1.3 and 1.4 on the workload at 8 ns, in FUNC_S at
+the typical corner with extracted wires, is given below, with the steady
+window of Section 13.2.
+
+======================================  ==================  ==================
+Figure                                  Release 1.3         Release 1.4
+======================================  ==================  ==================
+whole run (power_mw of the sign-off)    45.52 mW (run 75)   45.69 mW (run 78)
+steady window                           48.56 mW (run 75)   48.73 mW (run 78)
+======================================  ==================  ==================
+
+14.3 Clocks and scan
+--------------------
+
+On the 1.4 layout, with extracted wires at the slow corner, the mean
+insertion is 2.673 ns on sys_clk and 2.702 ns on cfg_clk, with the 3,691
+sinks behind clock gates and the 88 spare registers on those trees
+included (specification, Section 10.2). The chip's tree must give its
+registers the block's insertion, as in Section 2.2.
+
+The scan ports keep their pins, budgets and roles. In function scan_in
+and scan_out now meet sys_clk flops within 260 um of their pins, with
++2.351 ns of setup and +0.125 ns of hold at worst against the budgets of
+Section 9, where release 1.3 had +0.012 and +0.066 ns.
+
+14.4 Hand-off files
+-------------------
+
+The hand-off files of release 1.4 are those of release 1.3 with the spare
+table added. ``make sp125-views`` builds them from the routed database into
+``build/sp125/views``, and ``make sp125-handoff`` copies the abstract, the
+models, the SDCs and the spare table into ``handoff/1.4/``. The sign-off
+check of rebuilt views holds each of them to the file just built, and the
+pin tables to 1.0's files in ``handoff/``.
+
+==============================  ===================================  ======================================
+File                            Made from                            Committed
+==============================  ===================================  ======================================
+pelister_ctm.lef                the 1.4 routed layout                ``handoff/1.4/``
+pelister_ctm_MODE_CORNER.lib    the 1.4 routed layout, six models    ``handoff/1.4/``
+                                as in Section 5.1
+pelister_ctm_MODE.sdc           the grade's constraints on the 1.4   ``handoff/1.4/``
+                                layout, three modes
+spares.tsv                      the 1.4 routed DEF, by               ``handoff/1.4/``
+                                ``scripts/spare_table.tcl``
+pins_EDGE.txt                   the 1.4 routed DEF                   no, proved equal to 1.0's files in
+                                                                     ``handoff/``
+pelister_ctm.v, SPEF, GDS       the 1.4 routed layout                no, built in ``build/sp125``
+==============================  ===================================  ======================================
+
+14.5 Known limits of release 1.4
+--------------------------------
+
+The limits of Section 13.6 hold for release 1.4, and the ones below are
+added.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+a metal-only change needs the spare table      the table of the released layout names every spare, its
+                                               place and its chain, and a change must start from that
+                                               layout's database, not from a new routing
+a spare register resets only to 0              the kit's scan flops have a reset to 0 alone, so a bit that
+                                               resets to 1 takes an inverter on each side
+=============================================  =============================================================

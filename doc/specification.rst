@@ -1753,7 +1753,7 @@ Variable            Setting in release 1.3
 FLOW_CLOCK_GATES    the bank file, ``lp125/clock_gates.txt``
 FLOW_DECAP          decap cells in the rows ahead of detailed routing
 FLOW_ECO_SETUP      setup repair after routing, margin 0.1 ns
-FLOW_ECO_HOLD       hold repair after routing, margin 0.05 ns, every mode at the slow
+FLOW_ECO_HOLD       hold repair after routing, margin 0.02 ns, every mode at the slow
                     and fast corners, each with its own extracted wires
 ==================  ==================================================================
 
@@ -1895,3 +1895,56 @@ chain 7 around the sample-clock and ing_clk blocks. The floorplan and scan
 check reports each chain's first and last flop, its domain and its
 distance from the pin, and fails on a chain that begins on a sample-clock
 flop (``make sp125-check-chain-end-fault``).
+
+10.4 Area, decoupling and power
+-------------------------------
+
+The spares are counted as cells in the utilisation, and the decap walk of
+Section 9.4 fills around the clusters. The figures below come from the
+routed layout (run 77) and its sign-off (run 78).
+
+===============================  ==============  ==============
+Figure                           Release 1.3     Release 1.4
+===============================  ==============  ==============
+cell area                        803,990 um2     817,316 um2
+spare cells                      none            1,152, 17,070 um2
+routed utilisation               51.84%          52.12%
+decap_8 and decap_4 cells        160,021, 7,457  159,205, 7,447
+decap share of the free sites    97.6%           97.71%
+whole run (power_mw)             45.52 mW        45.69 mW
+steady window                    48.56 mW        48.73 mW, 75.58% of 1.2
+===============================  ==============  ==============
+
+The power bounds of Section 9.5 hold (52.7 mW on the whole run, 85% of
+release 1.2's 64.47 mW over the steady window). The spares add 0.17 mW,
+the clock pins of the 96 spare registers and their share of the trees.
+
+10.5 Flow and sign-off
+----------------------
+
+Every flow change of release 1.4 is behind a variable that only its build
+sets and that is part of the stage signatures, listed below, beside those
+of release 1.3 in Section 9.6.
+
+==================  ==================================================================
+Variable            Setting in release 1.4
+==================  ==================================================================
+FLOW_SPARES         the spare mix and distance rule, ``sp125/spares.txt``
+FLOW_CHAIN_ENDS     chain ends on sys_clk flops beside the scan ports, sector walks
+FLOW_CLOCK_ROUNDS   eight rounds of the clock insertion trim after routing, where
+                    the block takes four
+==================  ==================================================================
+
+The sys_clk tree of release 1.4 came out of routing at 2.319 ns. A pair
+added behind a delay chain of one pair gains far less than that chain's own
+pair, whose last inverter drives the tree, so four rounds left it at
+2.578 ns, and eight end at 2.669 ns.
+
+The sign-off configuration ``signoff/pelister_ctm_125_lp_spare.toml``
+includes ``signoff/pelister_ctm_125_lp.limits.toml`` and runs FUNC_S,
+FUNC_W and SHIFT at the three corners with the grade's constraints and the
+grade's 40 faults on release 1.3's source. It keeps 1.0's ports, pins, pin
+order and outline, and holds the pin tables to 1.0's files and the
+abstract, models, SDCs and spare table to ``handoff/1.4``. The project
+scripts of release 1.3 run on release 1.4 as well, with the spare check
+and its three faults and the chain-end check and its fault added.

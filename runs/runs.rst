@@ -8,7 +8,8 @@ clock tree is shown for completeness only. Runs 41, 42, 50 and 60 give the
 flow's own routed timing with its extraction, one session for each mode and
 corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
 of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
-8 ns, and runs 71 and later of release 1.3, the grade at lower power.
+8 ns, runs 71 to 76 of release 1.3, the grade at lower power, and runs 77
+and later of release 1.4, the grade with spare cells.
 
 .. table:: Runs
 
@@ -52,4 +53,6 @@ of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
    74   70d9b93   stopped (memory)  n/a        n/a       n/a       n/a        n/a    n/a
    75   9d69e99   run of record     +0.059     0.00      +0.073    n/a        0      803,990 um2
    76   6a409d1   1.3 release PASS  +0.059     0.00      +0.073    n/a        0      803,990 um2
+   77   980e8bc   1.4 layout        +0.157     0.00      +0.049    1          0      817,316 um2
+   78   03e8df4   1.4 sign-off      +0.253     0.00      +0.057    n/a        0      817,316 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
