@@ -758,6 +758,30 @@ sp125-decap-tiles: sp125-views
 	  --decap $(SP125_BUILD)/decap/decap_capacitance.tsv --out $(SP125_BUILD)/decap_tiles.txt
 
 # ----------------------------------------------------------------------------
+# Metal-only change trial on release 1.4
+# ----------------------------------------------------------------------------
+
+# A trial change in sp125/trial/, made on a copy of the routed 1.4 layout in
+# the metal and via layers alone and never released. Its sign-off keeps the
+# base layers of 1.4 and runs every check that does not rest on the bench,
+# and the bench. The run with drc and lvs must never go beside another
+# sign-off's design rule check.
+METAL_CONFIG := signoff/$(TOP)_125_lp_spare_trial.toml
+METAL_CHECKS := lock,design,bench,equiv,rtl,structure,crossings,constrained,slack,electrical,clocks,antenna,routing,frozen
+
+include tools/metal.mk
+
+.PHONY: metal-bench metal-check metal-signoff-run
+metal-bench: metal-src
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/sp125-trial-bench
+
+metal-check: metal-gds
+	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS) -j 4 --out $(SIGNOFF_OUT)/sp125-trial
+
+metal-signoff-run: metal-gds
+	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS),drc,lvs -j 4 --out $(SIGNOFF_OUT)/sp125-trial
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
