@@ -57,11 +57,15 @@ SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flu
 
 # All five releases are built. The sign-off runs go two at a time, the two
 # longest first, since four design rule checks side by side took more than
-# the 47 GB of memory and one run was killed. The scripts of each release
-# follow.
+# the 47 GB of memory and one run was killed. The sources are made ready
+# first, so that the runs have no prerequisite left and start in the order
+# given. The scripts of each release follow.
+SIGNOFF_SOURCES_READY ?=
 signoff: route views
 	@status=0; \
-	$(MAKE) -k -j 2 sp125-signoff-run lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory sp125-src lp125-src g125-src eco-src || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_SOURCES_READY=1 sp125-signoff-run lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run \
+	  || status=1; \
 	$(MAKE) -k -j 4 sp125-signoff-scripts lp125-signoff-scripts signoff-scripts eco-signoff-scripts g125-signoff-scripts \
 	  || status=1; \
 	exit $$status
@@ -149,7 +153,7 @@ eco-handoff: eco-views
 	cp $(addprefix $(ECO_VIEWS)/,$(ECO_MODELS)) $(ECO_HANDOFF)/
 	@cd $(ECO_HANDOFF) && sha256sum $(ECO_MODELS)
 
-eco-signoff-run: eco-src
+eco-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,eco-src)
 	signoff run $(ECO_CONFIG) -j 5 --out $(SIGNOFF_OUT)/eco
 
 eco-signoff-record: eco-src
@@ -256,7 +260,7 @@ g125-handoff: g125-views
 	cp $(addprefix $(G125_VIEWS)/,$(G125_FILES)) $(G125_HANDOFF)/
 	@cd $(G125_HANDOFF) && sha256sum $(G125_FILES)
 
-g125-signoff-run: g125-src
+g125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,g125-src)
 	signoff run $(G125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/g125
 
 g125-signoff-record: g125-src
@@ -407,7 +411,7 @@ lp125-handoff: lp125-views
 	cp $(addprefix $(LP125_VIEWS)/,$(G125_FILES)) $(LP125_HANDOFF)/
 	@cd $(LP125_HANDOFF) && sha256sum $(G125_FILES)
 
-lp125-signoff-run: lp125-src
+lp125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,lp125-src)
 	signoff run $(LP125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/lp125
 
 lp125-signoff-record: lp125-src
@@ -578,7 +582,7 @@ sp125-handoff: sp125-views
 	cp $(addprefix $(SP125_VIEWS)/,$(G125_FILES) spares.tsv) $(SP125_HANDOFF)/
 	@cd $(SP125_HANDOFF) && sha256sum $(G125_FILES) spares.tsv
 
-sp125-signoff-run: sp125-src
+sp125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,sp125-src)
 	signoff run $(SP125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/sp125
 
 sp125-signoff-record: sp125-src

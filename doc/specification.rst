@@ -1896,6 +1896,44 @@ check reports each chain's first and last flop, its domain and its
 distance from the pin, and fails on a chain that begins on a sample-clock
 flop (``make sp125-check-chain-end-fault``).
 
+10.3 Metal-only change flow
+---------------------------
+
+A functional change of release 1.4 is made on its routed database in the
+metal and via layers alone, by ``make metal-route`` (``tools/metal.mk``,
+``flow/metal_change.tcl``). The changed source is synthesized with release
+1.3's clock gate list, and the changed cones are found as release 1.1
+found them: a register is changed where its next state differs from the
+layout's under random words, or where it is new, and the cones are cut at
+nets of the layout that compute alike. Each cone is mapped by synthesis
+onto the spare logic types (inv, nand2, nor2, a21oi, o21ai, xor2, mux2),
+with all of them and without o21ai, a21oi or both, and the mapping that
+the fewest whole clusters can hold is taken.
+
+Each new register takes the nearest free spare register on the root of its
+own domain, and each gate the nearest free spare of its type or of a type
+that does its job with some inputs tied. The spares' inputs leave their
+ties, the changed registers' data pins take the new nets, and only the
+touched nets are routed again, with every cell fixed. No repair command
+reuses a spare, so the step repairs by script: a spare delay gate ahead of
+a register whose hold is under 0.02 ns, a spare buffer on a net with a
+slew or load fault, and for an antenna fault first a hop to an upper layer
+and then a free spare diode. Setup is checked, and a miss stops the step.
+The step also stops on any cell added, moved or resized, and writes the DEF
+and GDS with the fill and decap unchanged. A new register behind a clock
+gate takes an ungated spare register with a spare mux2 that holds its
+value, and a register that resets to 1 a spare register between two
+spare inverters.
+
+The flow was tried once on a copy of the 1.4 layout, with a change that is
+never released: a register EVENTS at byte address 0x48 with a sticky
+cfg_clk flag (bit 31, an AXI read above the map) and a sticky sys_clk flag
+(bit 29, the refresh debt at URGENT_DEBT), cleared by a write, in
+``sp125/trial/``. Its cones hold 24 gates, which took 30 spare gates and 2
+spare registers in six clusters, 30 to 412 um from the gates they replace,
+with 78 nets routed again and no cell added, moved or resized. The trial's
+sign-off keeps the base layers of 1.4 (run 79).
+
 10.4 Area, decoupling and power
 -------------------------------
 
