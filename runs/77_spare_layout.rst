@@ -14,12 +14,16 @@ scripts equals the one before them (the same DEF digest, 6c957e92).
 Spare clusters
 ==============
 
-On release 1.3's placed DEF the logic lies in the central column, the
-three macro channels and the north-west rows. A first plan of one centre
-in each 300 um tile with logic, then more at the densest logic beyond
-150 um, gave 44 clusters and 97.2% of the logic within 150 um at global
-placement, and the spare check passed on the placed DEF (farthest cell
-282.5 um). On the routed layout it failed:
+The spread was first measured on release 1.3's global placement
+(``build/lp125/3_1_global_place.odb``, 31,689 cells), where the logic lies
+in the central column, the three macro channels and the north-west rows.
+The plan of one centre at the logic's centroid in each tile with logic,
+then more at the densest logic beyond 150 um, gave 74 clusters with tiles
+of 187 um (99.8% within 150 um) and 42 with tiles of 300 um (96.1%). The
+300 um tiles were kept, with the plan run on until 97% lies within 150 um.
+On release 1.4's own first placement that gave 44 clusters, and the spare
+check passed on the placed DEF (farthest cell 282.5 um). On the routed
+layout it failed:
 
 .. code-block:: text
 
