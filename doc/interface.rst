@@ -15,7 +15,9 @@ It differs from 1.1 in its clock frequencies (Sections 1.1 and 3), the reset
 values of four timing registers (Section 5.5) and one more sys_clk cycle of
 latency in the ingest FIFO (Section 4.1). Release 1.3 is release 1.2 at its
 ports and registers, cycle for cycle, with clock gates that only the
-netlist holds.
+netlist holds. Release 1.4 is release 1.3 at its ports and registers,
+cycle for cycle, with spare cells in its layout and a new order of the
+flops in each scan chain.
 
 1. Ports
 ========
