@@ -66,6 +66,7 @@ signoff: route views
 	$(MAKE) --no-print-directory sp125-src lp125-src g125-src eco-src || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_SOURCES_READY=1 sp125-signoff-run lp125-signoff-run signoff-run g125-signoff-run eco-signoff-run \
 	  || status=1; \
+	$(MAKE) --no-print-directory $(G125_WINDOW_REPORT) || status=1; \
 	$(MAKE) -k -j 4 sp125-signoff-scripts lp125-signoff-scripts signoff-scripts eco-signoff-scripts g125-signoff-scripts \
 	  || status=1; \
 	exit $$status
@@ -505,7 +506,15 @@ lp125-power-window: lp125-views
 # Release 1.3 draws at most 85% of release 1.2's power over the window.
 LP125_WINDOW_SHARE ?= 0.85
 
-lp125-power-compare: g125-power-window lp125-power-window
+# Release 1.2's window is measured once, into a file that both later
+# releases compare against, since two runs into one folder side by side
+# stop each other.
+G125_WINDOW_REPORT := $(SIGNOFF_OUT)/g125-power-window/report.json
+
+$(G125_WINDOW_REPORT): $(G125_BUILD)/6_final.def
+	$(MAKE) --no-print-directory g125-power-window
+
+lp125-power-compare: $(G125_WINDOW_REPORT) lp125-power-window
 	python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
 	  $(SIGNOFF_OUT)/lp125-power-window/report.json $(LP125_WINDOW_SHARE)
 
@@ -745,7 +754,7 @@ sp125-power-window: sp125-views
 	  scripts/power_window.sh $(SP125_CONFIG) $$from $(SIGNOFF_OUT)/sp125-power-window 3 && \
 	  python3 scripts/power_split.py $(SIGNOFF_OUT)/sp125-power-window --output $(SP125_BUILD)/power_split_window.rst
 
-sp125-power-compare: g125-power-window sp125-power-window
+sp125-power-compare: $(G125_WINDOW_REPORT) sp125-power-window
 	python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
 	  $(SIGNOFF_OUT)/sp125-power-window/report.json $(LP125_WINDOW_SHARE)
 
