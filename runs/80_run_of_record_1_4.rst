@@ -81,3 +81,10 @@ measured once into a report file that both comparisons read, made before
 the scripts (commit 811dc56). ``make lp125-power-compare`` then ran alone
 on run 80's build, with the result below. This is a miss of the run of
 record, which no whole ``make signoff`` has yet repeated without it.
+
+.. code-block:: text
+
+   before 64.470 mW over 3270680 ns (power check pass)
+   after  48.560 mW over 3270680 ns (power check pass)
+   ratio  0.7532, bound 0.8500 (54.799 mW)
+   power compare: PASS
