@@ -1932,7 +1932,8 @@ cfg_clk flag (bit 31, an AXI read above the map) and a sticky sys_clk flag
 ``sp125/trial/``. Its cones hold 24 gates, which took 30 spare gates and 2
 spare registers in six clusters, 30 to 412 um from the gates they replace,
 with 78 nets routed again and no cell added, moved or resized. The trial's
-sign-off keeps the base layers of 1.4 (run 79).
+sign-off keeps the base layers of 1.4 and passed every check that does not
+rest on the bench, the bench, DRC and LVS included (run 79).
 
 10.4 Area, decoupling and power
 -------------------------------

@@ -86,6 +86,20 @@ this layout passed every one, and gatesim passed alone.
 The frozen figures are cells_added 0, cells_moved 0, cells_removed 0 and
 cells_resized 0. Sign-off's worst slack is unchanged by the change
 (+0.253 ns setup, +0.057 ns hold), and SHIFT setup moves from +16.596 to
-+16.590 ns. The run with drc and lvs was started once the machine had no
++16.590 ns. A run with drc and lvs was started once the machine had no
 other sign-off, and stopped when the run of record's sign-offs began
-beside it, so that no two design rule checks would overlap.
+beside it, so that no two design rule checks would overlap. The design
+rule and LVS checks then ran once run 81's design rule check had ended,
+with only run 80's project scripts beside them, and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  frozen       5 of 5 items passed, 145 s
+   PASS  lvs          11 of 11 items passed, 1447 s
+   PASS  drc          3 of 3 items passed, 3087 s
+
+So every check of the trial's list passed on the trial layout, in two runs
+and gatesim alone, with cells_added 0. The clusters lacked no cell type or
+count, so the mix stayed as released.

@@ -55,7 +55,7 @@ and later of release 1.4, the grade with spare cells.
    76   6a409d1   1.3 release PASS  +0.059     0.00      +0.073    n/a        0      803,990 um2
    77   980e8bc   1.4 layout        +0.157     0.00      +0.049    1          0      817,316 um2
    78   03e8df4   1.4 sign-off      +0.253     0.00      +0.057    n/a        0      817,316 um2
-   79   5c15237   metal-only trial  +0.253     0.00      +0.057    n/a        n/a    cells_added 0
+   79   5c15237   metal-only trial  +0.253     0.00      +0.057    n/a        0      cells_added 0
    80   03e8df4   run of record     +0.253     0.00      +0.057    n/a        0      817,316 um2
    81   03e8df4   1.4 release PASS  +0.253     0.00      +0.057    n/a        0      817,316 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
