@@ -795,6 +795,25 @@ metal-signoff-run: metal-gds
 	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS),drc,lvs -j 4 --out $(SIGNOFF_OUT)/sp125-trial
 
 # ----------------------------------------------------------------------------
+# Release 1.5: the first metal-only revision of the grade
+# ----------------------------------------------------------------------------
+
+# Release 1.5 is the patches of mf125/ on release 1.3's source, made on a copy
+# of the routed 1.4 layout in the metal and via layers alone by the stage of
+# the trial, in build/mf125.
+MF125          := mf125
+MF125_BUILD    := build/mf125
+MF125_SRC      := $(MF125_BUILD)/src
+MF125_CONFIG   := signoff/$(TOP)_125_lp_mf.toml
+MF125_VIEWS    := $(MF125_BUILD)/views
+MF125_HANDOFF  := handoff/1.5
+MF125_MAKE      = $(MAKE) --no-print-directory METAL=$(MF125) METAL_BUILD=$(MF125_BUILD)
+
+.PHONY: mf125-src mf125-synth mf125-patch mf125-route mf125-gds
+mf125-src mf125-synth mf125-patch mf125-route mf125-gds: mf125-%:
+	$(MF125_MAKE) metal-$*
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
