@@ -62,10 +62,14 @@ $(METAL_LAYOUT_NETLIST): $(METAL_START) flow/views.tcl
 	  HANDOFF_SDC_DIR=$(G125_SDC_DIR) VIEW_KIND=abstract VIEW_CORNER=slow \
 	  $(FLOW_PNR) -exit flow/views.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-$(METAL_PATCH)/cone.v: $(METAL_NETLIST) $(METAL_LAYOUT_NETLIST) scripts/metal_patch.py eco/cone_patch.py
+# A change that names its changed registers and moved nets does so in
+# change.txt.
+METAL_CHANGE    = $(wildcard $(METAL)/change.txt)
+
+$(METAL_PATCH)/cone.v: $(METAL_NETLIST) $(METAL_LAYOUT_NETLIST) scripts/metal_patch.py eco/cone_patch.py $(METAL_CHANGE)
 	@mkdir -p $(@D)
 	python3 scripts/metal_patch.py cones $(METAL_NETLIST) $(METAL_LAYOUT_NETLIST) $(METAL_CELL_LIB) $(@D) \
-	  $(METAL_LEFS) > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	  $(METAL_LEFS) $(if $(METAL_CHANGE),--change $(METAL_CHANGE)) > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
 	@grep -v '^metal_patch: input ' $(@D)/cones.log
 
 # The cone is mapped onto every logic type, and again without the types of
@@ -85,14 +89,35 @@ $(METAL_PATCH)/mapped.done: $(METAL_PATCH)/cone.v tools/spare_map.tcl
 	@touch $@
 
 $(METAL_PATCH)/patch.tcl: $(METAL_PATCH)/mapped.done $(METAL_MIX) scripts/metal_patch.py
-	python3 scripts/metal_patch.py patch $(@D) $(METAL_MIX) > $(@D)/patch.log || { cat $(@D)/patch.log; exit 1; }
+	python3 scripts/metal_patch.py patch $(@D) $(METAL_MIX) $(METAL_LAYOUT_NETLIST) > $(@D)/patch.log \
+	  || { cat $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
+
+$(METAL_PATCH)/patched.v: $(METAL_PATCH)/patch.tcl ;
+
+# The layout's netlist with the patch is proved equal to the resynthesized
+# netlist before any spare is taken. The chains end on scan_out, which the
+# source ties low, so that port leaves both.
+METAL_EQUIV     = $(realpath $(METAL_BUILD))/equiv
+METAL_SRAM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(METAL_BUILD)/equiv.done: $(METAL_PATCH)/patched.v $(METAL_NETLIST) tools/metal_equivalence.yaml
+	rm -rf $(METAL_EQUIV) && mkdir -p $(METAL_EQUIV)/in
+	for pair in $(METAL_NETLIST):synthesized $(METAL_PATCH)/patched.v:patched; do \
+	  perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
+	    $${pair%%:*} > $(METAL_EQUIV)/in/$${pair#*:}.v || exit 1; \
+	done
+	libraries=$$(printf "'%s', " $(METAL_CELL_LIB) $(METAL_SRAM_LIBS)); \
+	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e 's|@THREADS@|$(FLOW_THREADS)|' tools/metal_equivalence.yaml > $(METAL_EQUIV)/job.yaml
+	cd $(METAL_EQUIV) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
-$(METAL_BUILD)/metal.sig: $(METAL_START) $(METAL_PATCH)/patch.tcl flow-force
+$(METAL_BUILD)/metal.sig: $(METAL_START) $(METAL_PATCH)/patch.tcl $(METAL_BUILD)/equiv.done flow-force
 	$(call flow_signature,$(METAL_START) $(METAL_PATCH)/patch.tcl $(FLOW_SCRIPTS) flow/metal_change.tcl $(G125_SDC_DIR)/*.sdc,$(ROUTE_THREADS) $(ROUTE_MODES))
 
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/metal.sig
@@ -110,10 +135,11 @@ $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.def flow/gds.py
 	  || { tail -20 $(METAL_BUILD)/6_final_gds.log; exit 1; }
 	@tail -1 $(METAL_BUILD)/6_final_gds.log
 
-.PHONY: metal-src metal-synth metal-patch metal-route metal-gds
+.PHONY: metal-src metal-synth metal-patch metal-equiv metal-route metal-gds
 metal-src:   $(METAL_BUILD)/src.done
 metal-synth: $(METAL_NETLIST)
 metal-patch: $(METAL_PATCH)/patch.tcl
+metal-equiv: $(METAL_BUILD)/equiv.done
 metal-route: $(METAL_BUILD)/6_final.odb
 metal-gds:   $(METAL_BUILD)/6_final.gds
 
