@@ -809,8 +809,8 @@ MF125_VIEWS    := $(MF125_BUILD)/views
 MF125_HANDOFF  := handoff/1.5
 MF125_MAKE      = $(MAKE) --no-print-directory METAL=$(MF125) METAL_BUILD=$(MF125_BUILD)
 
-.PHONY: mf125-src mf125-synth mf125-patch mf125-route mf125-gds
-mf125-src mf125-synth mf125-patch mf125-route mf125-gds: mf125-%:
+.PHONY: mf125-src mf125-synth mf125-patch mf125-equiv mf125-route mf125-gds
+mf125-src mf125-synth mf125-patch mf125-equiv mf125-route mf125-gds: mf125-%:
 	$(MF125_MAKE) metal-$*
 
 # ----------------------------------------------------------------------------

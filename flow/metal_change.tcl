@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source $::env(METAL_PATCH)
+if {![info exists metal_moves]} { set metal_moves {} }
 
 set rules_file     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set hold_margin    [expr {[info exists ::env(METAL_HOLD_MARGIN)] ? $::env(METAL_HOLD_MARGIN) : 0.02}]
@@ -275,6 +276,7 @@ foreach register $metal_registers {
 proc anchor_of {source} {
   global block
   lassign $source kind first second
+  if {$kind eq "moved"} { set kind net }
   switch $kind {
     net {
       set net [$block findNet $first]
@@ -330,6 +332,16 @@ foreach target $metal_targets {
   set kind [lindex $source 0]
   if {$kind eq "new"} { lappend net_items(target:[lindex $source 1]) $point }
   if {$kind eq "spare_q"} { lappend net_items(target:q:[lindex $source 1]) $point }
+}
+# The new net of a move pulls its driver towards the loads it takes over
+foreach move $metal_moves {
+  lassign $move layout_net source
+  set net [$block findNet $layout_net]
+  if {$net eq "NULL"} { error "metal: net $layout_net is not in the layout" }
+  if {[lindex $source 0] ne "new"} continue
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend net_items(target:[lindex $source 1]) [location [$term getInst]] }
+  }
 }
 foreach key [array names net_items] {
   if {[string match target:* $key]} continue
@@ -476,6 +488,8 @@ if {[llength $not_provided]} {
 global_route -start_incremental
 
 set touched [dict create]
+set tie_changes {}
+set move_records {}
 proc touch {net} {
   global touched
   if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -494,6 +508,9 @@ proc attach {term net} {
       lappend held $object
     }
   }
+  set where "[$inst getName]/[[$term getMTerm] getName]"
+  if {$old ne "NULL" && [tie_level $old] ne ""} { lappend ::tie_changes "$where off tie [$old getName]" }
+  if {[tie_level $net] ne ""} { lappend ::tie_changes "$where onto tie [$net getName]" }
   if {$old ne "NULL"} {
     $term disconnect
     touch $old
@@ -573,6 +590,12 @@ proc source_net {source point} {
       return [[$inst findITerm Q] getNet]
     }
     tie { return [tie_net $first $point] }
+    moved {
+      foreach move $::metal_moves {
+        if {[lindex $move 0] eq $first} { return [source_net [lindex $move 1] $point] }
+      }
+      error "metal: no move of net $first"
+    }
   }
   error "metal: no rule for a $kind source"
 }
@@ -592,6 +615,26 @@ foreach register $metal_registers {
   set inst [lindex [dict get $choice $name] 0]
   attach [$inst findITerm D] [source_net $d_source [location $inst]]
   if {[llength $reset_source]} { attach [$inst findITerm RESET_B] [source_net $reset_source [location $inst]] }
+}
+
+# Moves: every load of the layout net goes to the new net, before any spare
+# that reads the layout net is wired
+set moved_loads 0
+foreach move $metal_moves {
+  lassign $move layout_net source
+  set net [$block findNet $layout_net]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  if {![llength $loads]} { error "metal: net $layout_net has no load to move" }
+  set point [location [[lindex $loads 0] getInst]]
+  set target [source_net $source $point]
+  foreach term $loads { attach $term $target }
+  touch $net
+  incr moved_loads [llength $loads]
+  puts "metal: moved [llength $loads] loads of $layout_net onto [$target getName]"
+  lappend move_records [list [llength $loads] $layout_net [$target getName]]
 }
 
 foreach name $items {
@@ -618,6 +661,35 @@ foreach target $metal_targets {
   set inst [$block findInst $register]
   if {$inst eq "NULL"} { error "metal: register $register is not in the layout" }
   attach [$inst findITerm $pin] [source_net $source [location $inst]]
+}
+
+# The spare goes where its loads are (a delay gate), or between them and
+# the driver (a buffer).
+proc insert_spare {master net loads name {with_driver 1}} {
+  global block
+  set points {}
+  foreach term $loads { lappend points [location [$term getInst]] }
+  set driver [driver_term $net]
+  if {$with_driver && $driver ne "NULL"} { lappend points [location [$driver getInst]] }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  lassign [nearest_spare $master $point] inst gap
+  if {$inst eq "NULL"} { return "NULL" }
+  use_spare $inst
+  set input "NULL"
+  foreach term [signal_terms $inst] {
+    if {[$term isInputSignal]} { set input $term }
+  }
+  set new [odb::dbNet_create $block $name]
+  attach $input $net
+  attach [output_term $inst] $new
+  foreach term $loads { attach $term $new }
+  return $inst
 }
 
 # ----------------------------------------------------------------------------
@@ -683,7 +755,54 @@ foreach name [dict keys $touched] {
   if {[loads_of $net] > $fanout_limit} { lappend over "$name ([loads_of $net] loads)" }
 }
 puts "metal: [dict size $dead] gates left without a load, [llength $shed] of their inputs tied"
-if {[llength $over]} { error "metal: over the fanout limit of $fanout_limit: [join $over {, }]" }
+
+# A net still over the limit hands the spares that the patch put on it to a
+# spare buffer, which takes one load in their place.
+set taken_spares [dict create]
+dict for {name entry} $choice { dict set taken_spares [[lindex $entry 0] getName] 1 }
+set fanout_repairs {}
+set still_over {}
+foreach entry $over {
+  set name [lindex $entry 0]
+  set net [$block findNet $name]
+  set patch_loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [dict exists $taken_spares [[$term getInst] getName]]} { lappend patch_loads $term }
+  }
+  if {![llength $patch_loads]} {
+    lappend still_over $entry
+    continue
+  }
+  # Where the patch's loads are too few, the layout's loads nearest them
+  # join them behind the buffer.
+  set x 0
+  set y 0
+  foreach term $patch_loads {
+    lassign [location [$term getInst]] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set centre [list [expr {$x / [llength $patch_loads]}] [expr {$y / [llength $patch_loads]}]]
+  set others {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [lsearch -exact $patch_loads $term] < 0} {
+      lappend others [list [distance $centre [location [$term getInst]]] $term]
+    }
+  }
+  foreach pair [lsort -real -index 0 $others] {
+    if {[loads_of $net] - [llength $patch_loads] + 1 <= $fanout_limit} break
+    lappend patch_loads [lindex $pair 1]
+  }
+  if {[loads_of $net] - [llength $patch_loads] + 1 > $fanout_limit || [llength $patch_loads] > $fanout_limit} {
+    lappend still_over $entry
+    continue
+  }
+  set inst [insert_spare sg13g2_buf_4 $net $patch_loads "metal_fanout_[llength $fanout_repairs]" 0]
+  if {$inst eq "NULL"} { error "metal: no free spare buffer for the fanout of $name" }
+  lappend fanout_repairs [list fanout $name [$inst getName] "[llength $patch_loads] loads"]
+  puts "metal: [$inst getName] takes the patch's [llength $patch_loads] loads of $name ([loads_of $net] loads left)"
+}
+if {[llength $still_over]} { error "metal: over the fanout limit of $fanout_limit: [join $still_over {, }]" }
 
 # ----------------------------------------------------------------------------
 # Incremental route
@@ -792,35 +911,6 @@ foreach register $metal_registers {
   lappend patch_ends [[lindex [dict get $choice [lindex $register 0]] 0] findITerm D]
 }
 
-# The spare goes where its loads are (a delay gate), or between them and
-# the driver (a buffer).
-proc insert_spare {master net loads name {with_driver 1}} {
-  global block
-  set points {}
-  foreach term $loads { lappend points [location [$term getInst]] }
-  set driver [driver_term $net]
-  if {$with_driver && $driver ne "NULL"} { lappend points [location [$driver getInst]] }
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  lassign [nearest_spare $master $point] inst gap
-  if {$inst eq "NULL"} { return "NULL" }
-  use_spare $inst
-  set input "NULL"
-  foreach term [signal_terms $inst] {
-    if {[$term isInputSignal]} { set input $term }
-  }
-  set new [odb::dbNet_create $block $name]
-  attach $input $net
-  attach [output_term $inst] $new
-  foreach term $loads { attach $term $new }
-  return $inst
-}
-
 # Pins over their slew or load limit, by the timer's report
 proc limit_pins {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -831,7 +921,7 @@ proc limit_pins {} {
   return $pins
 }
 
-set repairs {}
+set repairs $fanout_repairs
 for {set round 0} {$round < 3} {incr round} {
   extract_corners after_$round
   global_route -start_incremental
@@ -929,6 +1019,8 @@ puts $report "cells added      0"
 puts $report "cells moved      0"
 puts $report "spares taken     [dict size $choice]"
 puts $report "antenna found    $antenna_found"
+puts $report "loads moved      $moved_loads"
+puts $report "tie pins changed [llength $tie_changes]"
 puts $report "dead inputs tied [llength $shed]"
 puts $report "diodes taken     [llength $diodes_taken]"
 puts $report "repairs          [llength $repairs]"
@@ -947,6 +1039,13 @@ foreach entry $patch_slacks {
   puts $report [format "%-52s %10s %10s" $name [ns $setup] [ns $hold]]
 }
 puts $report ""
+foreach entry $move_records {
+  lassign $entry count layout_net target
+  set driver [driver_term [$block findNet $target]]
+  set by [expr {$driver eq "NULL" ? "no driver" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+  puts $report "moved $count loads of $layout_net onto $target, driven by $by"
+}
+foreach entry $tie_changes { puts $report "tie $entry" }
 foreach entry $repairs { puts $report "repair [join $entry { }]" }
 foreach entry $diodes_taken { puts $report "diode [join $entry { }] um" }
 foreach entry $shed { puts $report "tied $entry" }
