@@ -440,3 +440,10 @@ built     = "build/sp125/views/pelister_ctm_*.sdc"
 [[rebuilt]]
 committed = "handoff/1.4/spares.tsv"
 built     = "build/sp125/views/spares.tsv"
+
+# The record of the released base layers: each GDS layer's digest, and every
+# cell's master, place and orientation, fill and decap included. A rebuild
+# that moved one cell would no longer fit the base masks of the release.
+[[rebuilt]]
+committed = "handoff/1.4/base_layers.txt"
+built     = "build/sp125/views/base_layers.txt"
