@@ -1098,6 +1098,15 @@ doc/images/layout_14.png: sp125-src
 	python3 scripts/spare_picture.py $(SP125_BUILD)/6_final.def $(SP125_BUILD)/6_final_die.png $(SP125_BUILD)/6_final_spares.png
 	convert $(SP125_BUILD)/6_final_spares.png -colors 64 $@
 
+# Release 1.5's picture spans the die, with each spare cluster boxed and each
+# spare that the revision takes marked.
+doc/images/layout_15.png: mf125-views
+	PICTURE_DEF=$(MF125_BUILD)/6_final.def PICTURE_PNG=$(MF125_BUILD)/6_final_die.png PICTURE_DIE=1 QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -exit flow/picture.tcl > $(MF125_BUILD)/6_final_die.log 2>&1
+	python3 scripts/spare_picture.py $(MF125_BUILD)/6_final.def $(MF125_BUILD)/6_final_die.png $(MF125_BUILD)/6_final_spares.png \
+	  $(MF125_VIEWS)/spares.tsv
+	convert $(MF125_BUILD)/6_final_spares.png -colors 64 $@
+
 doc/images/layout_13.png: lp125-src
 	$(LP125_MAKE) $(LP125_BUILD)/6_final_layout.png
 	convert $(LP125_BUILD)/6_final_layout.png -colors 64 $@

@@ -2,11 +2,12 @@
 # ============================================================================
 # spare_picture.py    Spare clusters marked on a layout picture
 # ============================================================================
-"""Usage: spare_picture.py DEF PICTURE OUTPUT
+"""Usage: spare_picture.py DEF PICTURE OUTPUT [SPARE_TABLE]
 
 PICTURE spans the DEF's die exactly (flow/picture.tcl with PICTURE_DIE=1).
 Each spare cluster is drawn as a box around its cells, at least 10 pixels
-wide.
+wide. With a spare table that shows each spare's use (spare_table.tcl with
+SPARE_USE=1), every taken spare is marked by a red square.
 """
 
 import re
@@ -15,9 +16,18 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    def_path, picture, output = sys.argv[1:]
+    def_path, picture, output = sys.argv[1:4]
+    taken = set()
+    if len(sys.argv) == 5:
+        lines = [line.rstrip("\n").split("\t") for line in open(sys.argv[4]) if not line.startswith("#")]
+        header, rows = lines[0], lines[1:]
+        if "use" not in header:
+            sys.exit("spare picture: %s has no use column" % sys.argv[4])
+        taken = {row[0] for row in rows if row[header.index("use")] == "taken"}
+        if not taken:
+            sys.exit("spare picture: no taken spare in " + sys.argv[4])
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.findall(r"-?\d+", re.search(r"DIEAREA ([^;]*);", text).group(1))]
@@ -30,10 +40,13 @@ def main():
     scale_y = height / (y1 - y0)
 
     clusters = {}
+    spots = []
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"- (spare_(\d+)_\S+) \S+ .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
         cluster = int(match.group(2))
         x, y = int(match.group(3)), int(match.group(4))
+        if match.group(1) in taken:
+            spots.append((x, y))
         box = clusters.setdefault(cluster, [x, y, x, y])
         box[0], box[1] = min(box[0], x), min(box[1], y)
         box[2], box[3] = max(box[2], x + 20 * units), max(box[3], y + 4 * units)
@@ -49,9 +62,19 @@ def main():
         pad_x = max(0.0, (10 - (right - left)) / 2)
         pad_y = max(0.0, (10 - (bottom - top)) / 2)
         draw += ["-draw", "rectangle %d,%d %d,%d" % (left - pad_x, top - pad_y, right + pad_x, bottom + pad_y)]
-    command = ["convert", picture, "-fill", "none", "-stroke", "cyan", "-strokewidth", "2"] + draw + [output]
-    subprocess.run(command, check=True)
-    print("spare picture: %d clusters marked on %s" % (len(clusters), output))
+    marks = []
+    for x, y in spots:
+        px = (x - x0) * scale_x
+        py = height - (y - y0) * scale_y
+        marks += ["-draw", "rectangle %d,%d %d,%d" % (px - 3, py - 3, px + 3, py + 3)]
+    if taken and len(spots) != len(taken):
+        sys.exit("spare picture: %d taken spares in the table, %d found in the DEF" % (len(taken), len(spots)))
+    command = ["convert", picture, "-fill", "none", "-stroke", "cyan", "-strokewidth", "2"] + draw
+    if marks:
+        command += ["-fill", "red", "-stroke", "red", "-strokewidth", "1"] + marks
+    subprocess.run(command + [output], check=True)
+    print("spare picture: %d clusters marked on %s%s" % (len(clusters), output,
+          ", %d taken spares in red" % len(spots) if spots else ""))
 
 
 if __name__ == "__main__":
