@@ -17,7 +17,10 @@ latency in the ingest FIFO (Section 4.1). Release 1.3 is release 1.2 at its
 ports and registers, cycle for cycle, with clock gates that only the
 netlist holds. Release 1.4 is release 1.3 at its ports and registers,
 cycle for cycle, with spare cells in its layout and a new order of the
-flops in each scan chain.
+flops in each scan chain. Release 1.5 is release 1.4 with a clear of the
+error counters that acts at one sys_clk edge (Sections 5.6 and 6) and with
+the STATUS bits start_error, revision and stop_error (Section 5.4).
+Software tells release 1.5 from release 1.4 by STATUS bit 30.
 
 1. Ports
 ========
@@ -475,7 +478,8 @@ Bits     Field   Access  Reset         Description
 [31:0]   id      RO      0x43544D01    block identifier
 =======  ======  ======  ============  ================================
 
-ID reads the same in every release.
+ID reads the same in every release. Software tells release 1.5 from
+release 1.4 by STATUS bit 30 (Section 5.4).
 
 5.3 CTRL (0x04)
 ---------------
@@ -483,7 +487,9 @@ ID reads the same in every release.
 CTRL issues commands and reads 0. Writing 1 to a bit issues the command and
 writing 0 does nothing. A command is taken by the sys_clk domain within one
 cfg_clk cycle, and is taken only in the state given below. A command that is
-not taken is dropped without a flag, except an apply, which sets apply_error.
+not taken is dropped. An apply that is dropped sets apply_error. A start or
+stop that is dropped sets no flag in release 1.4 and earlier, and sets
+start_error or stop_error in release 1.5 (Section 5.4).
 
 =====  ======  ======  =====  ==========================================================
 Bit    Field   Access  Reset  Description
@@ -501,7 +507,9 @@ Bit    Field   Access  Reset  Description
 -----------------
 
 STATUS shows the sys_clk domain's state, read through timed paths. The reset
-values are those after rst_sys_n, so STATUS reads 0x10 after reset.
+values are those after rst_sys_n, so STATUS reads 0x10 after reset in
+release 1.4 and earlier and 0x4000_0010 in release 1.5. Bits 29 to 31 are
+reserved and read 0 in release 1.4 and earlier.
 
 =====  ===============  ======  =====  ===========================================================
 Bit    Field            Access  Reset  Description
@@ -519,7 +527,23 @@ Bit    Field            Access  Reset  Description
                                        1 smp_clk_w, as the mux has switched
 [7]    command_pending  RO      0      a CTRL command has not yet been taken by the sys_clk
                                        domain
+[29]   start_error      RO      0      release 1.5: a start was seen and not taken, cleared by
+                                       the next start that is taken
+[30]   revision         RO      1      release 1.5: reads 1, where release 1.4 and earlier read
+                                       0
+[31]   stop_error       RO      0      release 1.5: a stop was seen and not taken, cleared by
+                                       the next stop that is taken
 =====  ===============  ======  =====  ===========================================================
+
+A start is not taken while running or draining, before the first apply,
+while the SDRAM is initialised, or in the write of an apply that is taken.
+A stop is not taken unless the block is running. rst_sys_n clears both
+flags. An apply, a command of the other kind and rst_cfg_n leave them as
+they are. A STATUS read taken at the edge of the CTRL write's response
+returns the flags as they were, and one taken at the next cfg_clk edge
+returns them as the command left them, as for apply_error. The outcomes of
+a start and a stop together, and of commands at the end of rst_sys_n, are
+given in Section 6.
 
 5.5 Staged registers (0x0C to 0x20)
 -----------------------------------
@@ -588,10 +612,12 @@ APERTURES_OUT       sys_clk    rst_sys_n  wraps   ignored  egr_last samples take
 The three error counters saturate. Each event adds one until the count
 reaches 0xFFFF, where it holds, so a count of 0xFFFF means at least 65,535
 events since the last clear or reset. A write to the counter's address clears it
-to 0 whatever the data and the write strobes, and its response is OKAY like
+whatever the data and the write strobes, and its response is OKAY like
 that of every write. A write to any other address clears none of them. The
-edges at which a clear acts are given in Section 6. In release 1.0 the error
-counters wrap to 0 like the others, and writes to them are ignored.
+edges at which a clear acts and the count that it leaves, 0 in release 1.4
+and earlier and 0 or 1 in release 1.5, are given in Section 6. In release
+1.0 the error counters wrap to 0 like the others, and writes to them are
+ignored.
 
 The other six counters wrap in both releases. FRAMES, APERTURES_IN and
 APERTURES_OUT count progress modulo 2\ :sup:`16`. SAMPLES_DROPPED,
@@ -618,14 +644,29 @@ Case                                             Outcome
 AXI read and write of one register in one cycle  the read returns the value before the write, except
                                                  that a read of an error counter whose address is taken
                                                  at the edge at which axi_bvalid rises for a write that
-                                                 clears it returns 0
+                                                 clears it returns the count after the clear edge. That
+                                                 is 0 in release 1.4 and earlier, and in release 1.5 it
+                                                 is 1 with an event at the clear edge and 0 without
 AXI read of a counter while it counts            order free, the value before or after the count
-clear of an error counter and an event           the clear is applied at two sys_clk rising edges, the
-                                                 one at which axi_bvalid rises and the one before it,
+clear of an error counter and an event,          the clear is applied at two sys_clk rising edges, the
+release 1.4 and earlier                          one at which axi_bvalid rises and the one before it,
                                                  and wins at both. An event that the counter would take
                                                  at either edge is lost. The first event counted after
                                                  the clear is one taken at the sys_clk edge after the
                                                  one at which axi_bvalid rises
+clear of an error counter and an event,          the clear is applied at one sys_clk rising edge, the
+release 1.5                                      clear edge, which is the one before the edge at which
+                                                 axi_bvalid rises. There the count becomes 1 with an
+                                                 event and 0 without, and at the edge of axi_bvalid the
+                                                 counter counts as usual. A read after the clear returns
+                                                 the events from the clear edge on
+read of an error counter and then a clear of it  the events counted from the edge that takes the read's
+                                                 address to the edge before the clear edge are lost, in
+                                                 every release. With the read and the write taken at one
+                                                 cfg_clk edge, only the events of that edge are lost
+clears in back-to-back writes                    a write is made only after the previous response has
+                                                 been taken, so the clear edges are at least four
+                                                 sys_clk edges apart and each clear acts on its own
 read and write of one SDRAM location             the write of line l of half aperture h is enqueued only
                                                  after every read of word group floor(l/4) of h-2. A
                                                  request waits to enter the queue while it holds one of
@@ -641,23 +682,39 @@ refresh due during a burst                       the burst completes, then every
 reads of a tile and egress buffer space          reads are enqueued only into a reserved free tile, so no
                                                  read waits in the queue for buffer space
 apply while running or draining                  ignored, working copies unchanged, apply_error set
-apply and start in one CTRL write                apply is taken and start is dropped
+apply and start in one CTRL write                apply is taken and start is dropped. Release 1.5 sets
+                                                 start_error
+start and stop in one CTRL write, release 1.4    each is taken on its own condition, and at most one
+and earlier                                      of them is taken
+start and stop in one CTRL write, release 1.5    while idle with a start that can be taken, the start
+                                                 is taken and stop_error is set. While running, the
+                                                 stop is taken and start_error is set. In any other
+                                                 state, or with an apply that is taken, neither is taken
+                                                 and both flags are set
 start or stop while another command is pending   each command has its own toggle, so both are taken in the
                                                  cycle the sys_clk domain sees them, each on its own
                                                  condition. A command is pending for one cfg_clk cycle at
                                                  most, less than an AXI write takes
-start while the SDRAM is being initialised       dropped, start must be written again once sdram_ready is 1
-command written while rst_sys_n is asserted      dropped, command_pending is 1 until that reset ends
+start while the SDRAM is being initialised       dropped, start must be written again once sdram_ready is 1.
+                                                 Release 1.5 sets start_error
+command written while rst_sys_n is asserted      dropped, command_pending is 1 until that reset ends. No
+                                                 flag is set in any release
+command answered at the first or second sys_clk  dropped, because the sys_clk domain loads its copy of the
+edge after rst_sys_n rises                       command toggles at the third edge with every command
+                                                 masked. No flag is set in any release. A command
+                                                 answered at the third edge or later is seen
 rst_cfg_n during an AXI transfer                 the transfer is abandoned and the master starts it again
                                                  after the reset. Staged registers return to their reset
                                                  values, whether or not the write took effect. The reset
-                                                 issues no command and leaves running traffic untouched
+                                                 issues no command and leaves running traffic untouched,
+                                                 and in release 1.5 start_error and stop_error as well
 rst_sys_n during egress and DFI traffic          egr_valid falls without egr_ready, and the half aperture
                                                  in progress is lost. Issued reads are abandoned and the
                                                  PHY drops their beats. A beat that still arrives after
                                                  the reset is dropped and counted in STRAY_BEATS. The
                                                  SDRAM is deselected with dfi_cke 0 and is initialised
-                                                 again at the next apply
+                                                 again at the next apply. The error counters, and in
+                                                 release 1.5 start_error and stop_error, return to 0
 rst_sys_n during ingest traffic                  the FIFO is cleared on both sides and the ingest waits for
                                                  a new apply, start and ing_frame
 rst_ing_n during a line                          the line in progress, which may already be partly

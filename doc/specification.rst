@@ -1987,3 +1987,128 @@ order and outline, and holds the pin tables to 1.0's files and the
 abstract, models, SDCs and spare table to ``handoff/1.4``. The project
 scripts of release 1.3 run on release 1.4 as well, with the spare check
 and its three faults and the chain-end check and its fault added.
+
+11. Release 1.5: the first metal-only revision of the 125 MHz grade
+===================================================================
+
+Release 1.5 replaces release 1.4 as the 125 MHz grade. It is made from the
+routed database of release 1.4 in the metal and via layers alone, on the
+spare cells of Section 10.1, so that a chip with the base masks of release
+1.4 takes it with new metal masks only. The level is
+``pelister_ctm_125_lp-mf``. Its patches of the RTL, reference model,
+testbench and project tests are in ``mf125/`` and are applied to a copy of
+release 1.3's source in ``build/mf125``. All that this section does not
+change is as in release 1.4.
+
+11.1 Counter clears and command flags
+-------------------------------------
+
+The revision changes the clear of the three error counters and gives three
+more bits of STATUS a meaning. It differs from release 1.4 at the registers
+as listed below.
+
+=============================================  ==========================  ==================================
+Item                                           Release 1.4                 Release 1.5
+=============================================  ==========================  ==================================
+clear of ECC_CORRECTED, ECC_UNCORRECTABLE or   at two sys_clk edges, the   at one sys_clk edge, an event
+STRAY_BEATS                                    events there lost           there counted
+start or stop that is not taken                dropped                     dropped, start_error or
+                                                                           stop_error set
+STATUS bits 29, 30 and 31                      0                           start_error, revision at 1,
+                                                                           stop_error
+=============================================  ==========================  ==================================
+
+A write of any value to ECC_CORRECTED (0x24), ECC_UNCORRECTABLE (0x28) or
+STRAY_BEATS (0x44) clears that counter. As in release 1.1 (Section 4.7) the
+clear is high during the cfg_clk cycle in which the write is made, which
+ends with axi_bvalid rising. cfg_clk is sys_clk divided by two with aligned
+rising edges, so the counter sees the clear at two sys_clk edges. The first
+is the clear edge, one sys_clk period before axi_bvalid rises, and the
+second is the response edge, at which it rises. Release 1.5 clears at the
+clear edge alone. There the count becomes 1 if the counter's event arrives
+at that edge and 0 otherwise, and at the response edge the counter counts
+as usual. A read after a clear therefore returns the events counted from
+the clear edge on. The count still holds at 0xFFFF, and a full counter is
+cleared like any other.
+
+The count after the response edge depends on the events at the two edges
+as follows.
+
+==================  ==================  ===========  ===========
+Clear edge          Response edge       Release 1.4  Release 1.5
+==================  ==================  ===========  ===========
+no event            no event            0            0
+event               no event            0            1
+no event            event               0            1
+event               event               0            2
+==================  ==================  ===========  ===========
+
+A read returns the count that the counter holds at the cfg_clk edge that
+takes the read's address. A read taken at the same edge as the address and
+data of the clearing write returns the count before the clear. One taken at
+the response edge returns the count after the clear edge, which is 1 with
+an event at the clear edge and 0 without, where release 1.4 returns 0. One
+taken at the next cfg_clk edge returns the count after the response edge.
+
+Software that reads a counter and then clears it still loses the events
+counted from the edge that takes the read's address to the edge before the
+clear edge. With the read and the write taken at one cfg_clk edge, the
+events of that edge alone are lost. A write is made only after the response
+of the previous write has been taken, so two writes are made at least two
+cfg_clk cycles apart. Two clears in back-to-back writes, of one counter or
+of two, therefore act at clear edges at least four sys_clk edges apart,
+each as above.
+
+The commands and the conditions under which the sys_clk domain takes them
+are those of Section 4.3. A start is taken while idle, with config_valid
+and sdram_ready, and not in the cycle of an accepted apply or the two
+cycles after it. A stop is taken while running, unless a start is taken in
+the same cycle. In release 1.5 a start or stop that the sys_clk domain sees
+and does not take sets start_error or stop_error. The flag stays set until
+a command of its kind is taken, which clears it, or until rst_sys_n. An
+apply, a command of the other kind and rst_cfg_n leave it as it is. The
+flags reach STATUS through the same timed paths as apply_error, so a STATUS
+read taken at the response edge of the CTRL write returns the flags as they
+were, and one taken at the next cfg_clk edge returns them as the command
+left them.
+
+A single start or stop sets or clears its flag as given below.
+
+=======  ====================================================  ==========  ==============
+Command  State when seen                                       Taken       Flag after it
+=======  ====================================================  ==========  ==============
+start    idle, config_valid and sdram_ready, no accepted       yes         start_error 0
+         apply in the same or the two previous cycles
+start    running or draining                                   no          start_error 1
+start    config_valid 0, before the first apply                no          start_error 1
+start    sdram_ready 0, while the SDRAM is initialised         no          start_error 1
+start    in the CTRL write of an apply that is taken           no          start_error 1
+stop     running                                               yes         stop_error 0
+stop     idle or draining                                      no          stop_error 1
+=======  ====================================================  ==========  ==============
+
+A start and a stop written together are seen in the same cycle. A start is
+taken only while idle and a stop only while running, so at most one of the
+two is taken. The outcomes are as follows.
+
+==================================================  ==============  ==============  ===========  ==========
+State when seen                                     Start           Stop            start_error  stop_error
+==================================================  ==============  ==============  ===========  ==========
+idle with a start that can be taken                 taken           not taken       0            1
+running                                             not taken       taken           1            0
+any other state, or with an apply that is taken     not taken       not taken       1            1
+==================================================  ==============  ==============  ===========  ==========
+
+The sys_clk domain leaves rst_sys_n at the third rising edge of sys_clk
+after the pin rises (interface document, Section 3). At that edge it loads
+its copy of the command toggles with every command masked, as in release
+1.4. A command written while rst_sys_n is asserted, or whose write response
+rises at the first or second sys_clk edge after rst_sys_n rises, is
+therefore dropped without a flag. A command whose response rises at the
+third edge or later is seen and is taken or flagged as above. rst_sys_n
+clears both flags, and rst_cfg_n alone leaves them and issues no command.
+
+ID reads the same in every release. STATUS bit 30 (revision) reads 1 in
+release 1.5 and 0 in release 1.4 and earlier, in every state and during
+rst_sys_n, so software tells the two apart by that bit. STATUS reads
+0x4000_0010 after reset.
