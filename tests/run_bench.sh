@@ -10,7 +10,18 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# A release's copy of the tests has no tools folder, so the checkout that
+# holds the copy is searched upwards.
+tools=$root
+while [ ! -x "$tools/tools/simulate.sh" ] && [ "$tools" != / ]; do
+  tools=$(dirname "$tools")
+done
+simulate=$tools/tools/simulate.sh
+if [ ! -x "$simulate" ]; then
+  echo "bench: no tools/simulate.sh in $root or above"
+  exit 1
+fi
 
 runs=()
 seed=+seed=1
@@ -30,16 +41,7 @@ mkdir -p "$build/logs"
 # Build
 # ----------------------------------------------------------------------------
 
-verilator --binary --timing -Wno-fatal --top-module ctm_tb \
-  -Mdir "$build/obj" --build-jobs 4 \
-  "$root"/rtl/*.sv "$root"/tb/*.sv \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  > "$build/build.log" 2>&1
+"$simulate" compile bench ctm_tb "$build/obj" "$root"/rtl/*.sv "$root"/tb/*.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "bench: build failed, see $build/build.log"
   exit 1
@@ -60,11 +62,9 @@ for run in "${runs[@]}"; do
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  # Lines that start with "- " are the simulator's own closing report.
-  last=$(grep -v '^- ' "$log" | grep -v '%Error' | tail -1)
   cycles=$(sed -n 's/.*: \([0-9]*\) sys_clk cycles.*/\1/p' "$log")
   figure=$(sed -n 's/^FIGURE cycles_per_sample //p' "$log")
-  if [ "$last" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
+  if "$simulate" verdict "$log"; then
     result=PASS
     passed=$((passed + 1))
   else

@@ -13,9 +13,21 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source_tree=${MUX_SOURCE:-$root}
 build=${MUX_BUILD:-$root/build/tb/mux}
 threshold_ps=${1:-5200}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-jobs=4
+# Each case keeps about 1.3 cores busy, so three run side by side.
+jobs=3
 case_limit_s=600
+
+# A release's copy of the tests has no tools folder, so the checkout that
+# holds the copy is searched upwards.
+tools=$root
+while [ ! -x "$tools/tools/simulate.sh" ] && [ "$tools" != / ]; do
+  tools=$(dirname "$tools")
+done
+simulate=$tools/tools/simulate.sh
+if [ ! -x "$simulate" ]; then
+  echo "MUX FAIL: no tools/simulate.sh in $root or above"
+  exit 1
+fi
 
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
@@ -24,15 +36,8 @@ rm -f "$build"/logs/*.log
 # Build
 # ----------------------------------------------------------------------------
 
-verilator --binary --timing -Wno-fatal --top-module ctm_mux_tb \
-  -Mdir "$build/obj" --build-jobs $jobs \
+"$simulate" compile mux ctm_mux_tb "$build/obj" \
   "$source_tree"/rtl/*.sv "$source_tree"/tb/*.sv "$root"/tests/mux/ctm_mux_tb.sv \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "mux test: build failed, see $build/build.log"
@@ -125,15 +130,16 @@ summary=$build/summary.txt
 : > "$summary"
 while read -r name _; do
   log="$build/logs/$name.log"
-  # Lines that start with "- " are the simulator's own closing report.
-  result=$(grep -v -e '^- ' -e '^exit ' -e '^MUX [a-z]*:' "$log" 2>/dev/null | tail -1 \
-             | sed -n 's/^BENCH \(PASS\|FAIL\)$/\1/p')
-  if ! grep -q '^exit 0$' "$log" 2>/dev/null; then
-    result=FAIL
+  result=FAIL
+  if grep -q '^exit 0$' "$log" 2>/dev/null && "$simulate" verdict "$log"; then
+    result=PASS
   fi
   high=$(sed -n 's/^MUX [a-z]*:.*shortest high \([0-9.]*\) ns.*/\1/p' "$log" 2>/dev/null)
   low=$(sed -n 's/^MUX [a-z]*:.*shortest low \([0-9.]*\) ns.*/\1/p' "$log" 2>/dev/null)
   overlaps=$(sed -n 's/^MUX [a-z]*:.*, \([0-9]*\) overlaps.*/\1/p' "$log" 2>/dev/null)
+  if [ -z "$high" ] || [ -z "$low" ] || [ -z "$overlaps" ]; then
+    result=FAIL
+  fi
   printf "%-26s %-5s %-10s %-10s %s\n" "$name" "${result:-FAIL}" "${high:--}" "${low:--}" \
     "${overlaps:--}" >> "$summary"
 done < "$cases"

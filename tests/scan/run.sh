@@ -20,6 +20,7 @@ fi
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 name=$(basename "$netlist" .v)
 build=${SCAN_BUILD:-$root/build/scan}/$name
+simulate=$root/tools/simulate.sh
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 macro_libs="$kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
@@ -36,55 +37,27 @@ fail() {
 }
 
 # ----------------------------------------------------------------------------
-# Cell models
-# ----------------------------------------------------------------------------
-# Standard cells come from the Liberty functions. The macros are black boxes,
-# because no chain runs through them and their outputs reach only functional
-# data inputs of the flops. Unused state in the cell models (the inverted
-# output of a flop without Q_N) is purged, because the simulator's compiler
-# otherwise spends over a minute removing it.
-
-read_macros=""
-for lib in $macro_libs; do
-  read_macros="$read_macros read_liberty -lib $lib;"
-done
-
-yosys -q -l "$build/models.log" \
-  -p "read_liberty -ignore_miss_func $cell_lib; opt_clean -purge;
-      write_verilog -noattr $build/cells.v" \
-  > /dev/null 2>&1 || fail "cell models not written, see $build/models.log"
-yosys -q -l "$build/macros.log" \
-  -p "$read_macros write_verilog -noattr -blackboxes $build/macros.v" \
-  > /dev/null 2>&1 || fail "macro models not written, see $build/macros.log"
-
-# ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
+# The Liberty files tell the scan flops, latches, buffers and inverters
+# apart, and each chain is followed from scan_in to scan_out.
 
-yosys -q -l "$build/netlist.log" \
-  -p "read_liberty -lib $cell_lib; $read_macros read_verilog $netlist;
-      hierarchy -check -top $top; flatten; write_json $build/netlist.json" \
-  > /dev/null 2>&1 || fail "netlist not read, see $build/netlist.log"
-
-python3 "$here/trace_chains.py" "$build/netlist.json" $top $chains \
+python3 "$here/trace_chains.py" "$netlist" $top $chains "$build/chains.plusargs" \
   "$cell_lib" $macro_libs | tee "$build/chains.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "chains not traced"
 
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
+# The netlist runs with the kit's cell and SRAM models from unknown state.
 
-iverilog -g2012 -s ctm_scan_tb -o "$build/flush.vvp" \
-  "$here/ctm_scan_tb.sv" "$here/ctm_scan_cells.v" \
-  "$build/cells.v" "$build/macros.v" "$netlist" \
-  > "$build/build.log" 2>&1 || fail "simulation not built, see $build/build.log"
-
-vvp -n "$build/flush.vvp" $(cat "$build/netlist.plusargs") \
-  > "$build/flush.log" 2>&1
+"$simulate" gates ctm_scan_tb "$build/cache" "$here/ctm_scan_tb.sv" "$netlist" \
+  $(cat "$build/chains.plusargs") > "$build/flush.log" 2>&1
 status=$?
-grep -v '\$finish called' "$build/flush.log"
+sed -n '/^chain  *length/,/^SCAN /p' "$build/flush.log"
+grep -m 5 '^ERROR' "$build/flush.log"
 
-last=$(grep -v '\$finish' "$build/flush.log" | tail -1)
-[ $status -eq 0 ] && [ "$last" = "SCAN PASS" ] || fail "shift mismatch, see $build/flush.log"
+last=$(grep '^SCAN \(PASS\|FAIL\)$' "$build/flush.log" | tail -1)
+[ $status -eq 0 ] && [ "$last" = "SCAN PASS" ] || fail "shift mismatch or simulation error (exit $status), see $build/flush.log"
 
 echo "scan flush: PASS, $netlist, $(( $(date +%s) - start )) s"

@@ -3,10 +3,10 @@
 # trace_chains.py    Scan chains traced through a gate-level netlist
 # ============================================================================
 #
-# Usage: trace_chains.py NETLIST.json TOP CHAINS LIBERTY... > table
-# NETLIST.json is the netlist as Yosys writes it with write_json.
+# Usage: trace_chains.py NETLIST.v TOP CHAINS PLUSARGS LIBERTY... > table
+# NETLIST.v is a flat gate-level netlist. PLUSARGS receives each chain's
+# length and inversion for the shift simulation.
 
-import json
 import re
 import sys
 
@@ -28,7 +28,7 @@ def read_liberty(path):
             kind, name = head.group(1), head.group(2)
             if kind == "cell" and depth == 1:
                 cell = cells.setdefault(name, {"pins": {}, "state": None})
-            elif cell is not None and depth == 2 and kind == "pin":
+            elif cell is not None and depth == 2 and kind in ("pin", "bus"):
                 pin = cell["pins"].setdefault(name, {})
             elif cell is not None and depth == 2 and kind in ("ff", "latch", "statetable"):
                 group = kind
@@ -85,9 +85,166 @@ def classify(cell):
 
 
 library = {}
-for path in sys.argv[4:]:
+directions = {}
+for path in sys.argv[5:]:
     for name, cell in read_liberty(path).items():
         library[name] = classify(cell)
+        directions[name] = {pin: data.get("direction") for pin, data in cell["pins"].items()}
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# The netlist is read into the form that the tracing below walks: ports and
+# cell pins hold lists of net numbers, and a constant bit is a string.
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]")
+
+
+def statements(tokens, top):
+    start = None
+    for index in range(len(tokens) - 1):
+        if tokens[index] == "module" and tokens[index + 1].lstrip("\\") == top:
+            start = index
+            break
+    if start is None:
+        sys.exit(f"ERROR the netlist has no module {top}")
+    statement = []
+    for token in tokens[start:]:
+        if token == "endmodule":
+            break
+        if token == ";":
+            yield statement
+            statement = []
+        else:
+            statement.append(token)
+
+
+def constant_bits(token):
+    width, value = token.split("'")
+    base, digits = value[0].lower(), value[1:].replace("_", "").lower()
+    if base == "b":
+        bits = digits
+    elif base == "h":
+        bits = "".join("x" * 4 if d == "x" else "z" * 4 if d == "z" else f"{int(d, 16):04b}" for d in digits)
+    elif base == "o":
+        bits = "".join("x" * 3 if d == "x" else "z" * 3 if d == "z" else f"{int(d, 8):03b}" for d in digits)
+    else:
+        bits = f"{int(digits):b}"
+    bits = bits.rjust(int(width), "0")[-int(width):]
+    return [bit if bit in "01" else "x" for bit in bits]
+
+
+def read_netlist(path, top):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", open(path).read(), flags=re.S)
+    tokens = TOKEN.findall(text)
+    ranges = {}
+    port_list = []
+    instances = []
+    aliases = []
+
+    for statement in statements(tokens, top):
+        if not statement or statement[0] == "module":
+            continue
+        keyword = statement[0]
+        if keyword in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+            words = [w for w in statement[1:] if w not in ("wire", "reg", "signed")]
+            bounds = None
+            if words and words[0] == "[":
+                bounds = (int(words[1]), int(words[3]))
+                words = words[5:]
+            for name in words[::2]:
+                if bounds:
+                    ranges[name] = bounds
+                if keyword in ("input", "output", "inout"):
+                    port_list.append((name, keyword))
+        elif keyword == "assign":
+            equal = statement.index("=")
+            aliases.append((statement[1:equal], statement[equal + 1:]))
+        else:
+            cell_type, rest = statement[0], statement[1:]
+            if rest and rest[0] == "#":
+                depth = 0
+                for index, token in enumerate(rest[1:], 1):
+                    depth += (token == "(") - (token == ")")
+                    if depth == 0:
+                        rest = rest[index + 1:]
+                        break
+            name = rest[0].lstrip("\\")
+            connections = {}
+            index = 2
+            while index < len(rest) and rest[index] == ".":
+                pin = rest[index + 1]
+                depth = 0
+                for end in range(index + 2, len(rest)):
+                    depth += (rest[end] == "(") - (rest[end] == ")")
+                    if depth == 0:
+                        break
+                connections[pin] = rest[index + 3:end]
+                index = end + 2
+            instances.append((name, cell_type, connections))
+
+    numbers = {}
+
+    def net(name):
+        return numbers.setdefault(name, len(numbers))
+
+    def bits(expression):
+        if not expression:
+            return []
+        if expression[0] == "{":
+            found = []
+            item = []
+            for token in expression[1:-1] + [","]:
+                if token == "{":
+                    sys.exit("ERROR the netlist holds a nested concatenation, which this reader does not take")
+                if token == ",":
+                    found += bits(item)
+                    item = []
+                else:
+                    item.append(token)
+            return found
+        first = expression[0]
+        if "'" in first:
+            return constant_bits(first)
+        if len(expression) == 4:
+            return [net(f"{first}[{expression[2]}]")]
+        if len(expression) == 6:
+            high, low = int(expression[2]), int(expression[4])
+            step = -1 if high >= low else 1
+            return [net(f"{first}[{i}]") for i in range(high, low + step, step)]
+        if first in ranges:
+            high, low = ranges[first]
+            step = -1 if high >= low else 1
+            return [net(f"{first}[{i}]") for i in range(high, low + step, step)]
+        return [net(first)]
+
+    same = {}
+    for left, right in aliases:
+        for target, source in zip(bits(left), bits(right)):
+            same[target] = source
+
+    def resolve(bit):
+        while bit in same:
+            bit = same[bit]
+        return bit
+
+    ports = {}
+    for name, direction in port_list:
+        high, low = ranges.get(name, (0, 0))
+        if name in ranges:
+            found = [resolve(net(f"{name}[{i}]")) for i in range(min(high, low), max(high, low) + 1)]
+        else:
+            found = [resolve(net(name))]
+        ports[name] = {"direction": direction, "bits": found, "offset": min(high, low)}
+
+    cells = {}
+    for name, cell_type, connections in instances:
+        pins = directions.get(cell_type, {})
+        cells[name] = {"type": cell_type,
+                       "connections": {pin: [resolve(b) for b in bits(e)] for pin, e in connections.items()},
+                       "port_directions": {pin: pins.get(pin) for pin in connections}}
+    return {"ports": ports, "cells": cells}
+
 
 # ----------------------------------------------------------------------------
 # Netlist connectivity
@@ -95,7 +252,7 @@ for path in sys.argv[4:]:
 
 top = sys.argv[2]
 chain_count = int(sys.argv[3])
-module = json.load(open(sys.argv[1]))["modules"][top]
+module = read_netlist(sys.argv[1], top)
 
 loads = {}
 port_bits = {}
@@ -256,7 +413,7 @@ print(f"scan flops {len(scan_flops)}, on chains {len(on_chain & set(scan_flops))
 for failure in failures:
     print(f"ERROR {failure}")
 
-with open(sys.argv[1].rsplit(".", 1)[0] + ".plusargs", "w") as plusargs:
+with open(sys.argv[4], "w") as plusargs:
     for result in chains:
         plusargs.write(f"+length{result['chain']}={result['flops']} "
                        f"+invert{result['chain']}={result['inversion']}\n")

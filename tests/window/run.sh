@@ -13,7 +13,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_tree=${WINDOW_SOURCE:-$root}
 build=${WINDOW_BUILD:-$root/build/tb/window}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+simulate=$root/tools/simulate.sh
 run_limit_s=900
 
 # The bench takes the first of repeated plusargs, so given ones go ahead of
@@ -34,17 +34,10 @@ rm -f "$build/run.log"
 # Build
 # ----------------------------------------------------------------------------
 
-# Same models and flags as the bench runs with checks inside the block
-verilator --binary --timing -Wno-fatal -DFUNCTIONAL --x-initial unique --x-assign unique \
-  --top-module ctm_window_tb \
-  -Mdir "$build/obj" --build-jobs 4 \
+# The window start is applied to the power check's own workload run, so the
+# bench is built and run as that check does.
+"$simulate" compile window ctm_window_tb "$build/obj" \
   "$source_tree"/rtl/*.sv "$source_tree"/tb/*.sv "$root"/tests/window/ctm_window_tb.sv \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "window: build failed, see $build/build.log"
@@ -56,7 +49,7 @@ fi
 # Run
 # ----------------------------------------------------------------------------
 
-timeout "$run_limit_s" "$build/obj/Vctm_window_tb" +verilator+seed+1 "${plusargs[@]}" > "$build/run.log" 2>&1
+timeout "$run_limit_s" "$simulate" run window "$build/obj/Vctm_window_tb" "${plusargs[@]}" > "$build/run.log" 2>&1
 status=$?
 
 # ----------------------------------------------------------------------------
@@ -66,7 +59,7 @@ status=$?
 grep -m 3 '^ERROR' "$build/run.log"
 window=$(grep '^window: ' "$build/run.log")
 echo "${window:-window: no result line}"
-if [ $status -ne 0 ] || ! grep -q '^BENCH PASS$' "$build/run.log" || grep -q '%Error' "$build/run.log"; then
+if [ $status -ne 0 ] || ! "$simulate" verdict "$build/run.log"; then
   echo "window: bench failed (exit $status), see $build/run.log"
   echo "WINDOW FAIL"
   exit 1
