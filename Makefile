@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci sp125-ci flow-ci early
+ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci sp125-ci mf125-ci flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -919,6 +919,13 @@ mf125-handoff: mf125-views
 
 mf125-bench: mf125-src
 	signoff run $(MF125_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/mf125-bench
+
+# The revision's bench, for continuous integration. Its faults and the
+# metal-only stage, which starts from the routed 1.4 layout, run in the
+# whole sign-off.
+.PHONY: mf125-ci
+mf125-ci: mf125-src
+	signoff run $(MF125_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/mf125-ci
 
 mf125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,mf125-views)
 	signoff run $(MF125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/mf125

@@ -706,3 +706,100 @@ sign-off's design rule check. A register that resets to 1 costs two
 inverters with the kit's reset-only scan flops, and the equivalence of the
 placed netlist in continuous integration lets off the 96 spare registers,
 which load only the chains.
+
+8. Review of the release 1.5 plan
+=================================
+
+The cases below were worked through against release 1.4's metal-only
+stage, its trial, the released layout's netlist and run records, and the
+run of record's make file, before the stage's changes for release 1.5 were
+written. Each is a failing case of release 1.5 as first planned (the clear
+rebuilt in every counter bit by the trial's stage, changed registers found
+by random words, scripts started beside the sign-offs, and the base layers
+held to a 1.4 rebuilt in the same run), with its fix as built and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At the second clear edge each of the 48 counter flops' data pins is
+       0 in 1.4 and the count in 1.5, so all 48 next-state functions
+       change. The stage rewires only changed registers' data pins and
+       never an existing gate, so each bit's cone is rebuilt in spares:
+       221 gates with every bit named by the trial's rules, and one clear
+       net with 16 loads a counter that the fanout repair cannot buffer.
+     - serious
+     - The stage moves the loads of an existing net (the clear net nearest
+       the root of its tree, one a counter) onto a spare that adds the
+       first-edge term, and bit 0 of each counter keeps its cone and takes
+       one term for the event. The cone step ran first on the real patch
+       and gave the estimate.
+     - the change list and run record (run 82: 3 moves of 18 loads, 35
+       synthesized gates on 79 spare gates and 3 registers, 3 spare
+       buffers), and the sign-off's equiv, electrical and frozen checks
+       on 1.5 (run 83)
+   * - T2
+     - A clear needs the held address, data, write alignment and a 6-bit
+       index together, a few words in 20,480, so random words found 25 of
+       the 48 counter bits changed; the other 23 would keep the two-edge
+       clear and fail the sign-off's equivalence with the resynthesized
+       netlist.
+     - serious
+     - The change names its changed registers and its moves
+       (``mf125/change.txt``); a register that differs and is not named
+       stops the step. The moved nets are found by words that justify each
+       candidate net to 1 and to 0. The patched netlist is proved equal to
+       the resynthesized one by the equivalence tool before the layout
+       step.
+     - that proof in the 1.5 build (``make mf125-equiv``, exit 0, run 82),
+       and the sign-off's equiv and rtl checks (run 83)
+   * - T3
+     - The trial integration read the sign-off's parasitics folder through
+       a wildcard, so a script started when the views existed dropped the
+       comparison with the sign-off's SPEF or failed on a half-written
+       folder. Three steady-window comparisons would again measure release
+       1.2's window in one folder at once, which failed run 80.
+     - serious
+     - ``make signoff`` runs the six sign-offs in two lanes, the longest
+       first, and starts each release's scripts when its own sign-off has
+       ended, one release's scripts at a time under a lock; release 1.2's
+       window report is made once before any comparison reads it. Every
+       trial integration is given its sign-off's parasitics folder and
+       fails when a file of it is missing.
+     - the run of record of six releases, with every script passing and
+       its wall time and peak memory recorded
+   * - T4
+     - 1.5's frozen start is the 1.4 DEF rebuilt in the same run, 1.4's
+       GDS is not committed, and 1.4's own frozen table holds only ports,
+       pins, pin order and outline against 1.0. A rebuild that moved one
+       decap cell by a site would pass both sign-offs, and 1.5's metal
+       masks would not fit wafers made with the released 1.4 base masks.
+     - serious
+     - A record of the released 1.4 base layers (each GDS layer's digest,
+       every cell's master, place and orientation with fill and decap) is
+       committed in ``handoff/1.4`` and held by a rebuilt entry of 1.4's
+       configuration; 1.5 has its own, and the layers whose digest differs
+       from 1.4's are the masks that the chip orders.
+     - the rebuilt checks of 1.4 and 1.5 in the run of record, a clean
+       rebuild that gave both records byte for byte (run 82), and the mask
+       list in the integration notes (nine metal and via masks)
+
+Smaller points were taken into the plan as well. The interface's row for a
+read taken at the clear edge changes, with the bench's two-edge clear model
+of release 1.1. The specification says that a command written during
+rst_sys_n or in the first two sys_clk cycles after it is dropped without a
+flag, and what a start and a stop written together leave. 1.4's spare table
+and spare check stay as released, and 1.5 has its own table with each
+spare's use and a check of its own rules. The LEF is held by the abstract
+comparison without antenna lines. Faults go on lines of logic, and four
+added lines that the pins cannot show have none. A read followed by a clear
+still loses the events between the read's capture and the clear edge,
+which the interface states. ID reads the same in every release, and STATUS
+bit 30 reads 1 in release 1.5.

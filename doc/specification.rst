@@ -2112,3 +2112,89 @@ ID reads the same in every release. STATUS bit 30 (revision) reads 1 in
 release 1.5 and 0 in release 1.4 and earlier, in every state and during
 rst_sys_n, so software tells the two apart by that bit. STATUS reads
 0x4000_0010 after reset.
+
+11.2 Metal-only change
+----------------------
+
+The revision is made by the stage of Section 10.3 (``make mf125-route``),
+with three additions that the trial did not need, from a copy of the
+routed 1.4 database in ``build/mf125``.
+
+- The change names its changed registers and its moved nets in
+  ``mf125/change.txt``. A clear needs the held address, data, write
+  alignment and a 6-bit index together, which random words reach a few
+  times in 20,480, so the stage does not find changed registers by random
+  words alone: a register that differs and that the change does not name
+  stops the step.
+- A move takes every load of one layout net onto the output of a spare.
+  For each counter the stage finds the net nearest the root through which
+  its 15 upper bits see the clear, by words under which each candidate net
+  is justified to 1 and to 0, and the spare that drives the new net adds
+  the first-edge term to the clear. The upper bits then keep their logic.
+- A changed register whose new next state is a small function of its old
+  one and of at most three layout nets keeps its cone and takes that
+  function alone. Bit 0 of each counter takes its old next state OR the
+  moved clear AND its event AND a reset term.
+
+The step writes the patched netlist (the layout's netlist with the patch),
+and the equivalence tool proves it equal to the resynthesized netlist
+before any spare is taken (``make mf125-equiv``). The gates of the moves
+and of the changed registers take the nearest free spares first, since
+their paths cross from cfg_clk or start at the address pins. A net that the
+patch takes over the fanout limit of 8 hands the patch's loads, and the
+nearest other loads, to a spare buffer.
+
+The revision takes 79 spare gates and 3 spare registers, with 3 spare
+buffers for fanout, moves 18 loads of three nets, and reroutes 173 nets;
+no cell is added, removed, resized or moved, and the fill and decap stay as
+in release 1.4 (run 82). Hold needed no spare delay gate and no antenna
+fault occurred, so those repairs, and the layer hop and spare diode, were
+not used. Setup is checked, not repaired, by the step; the first layout
+missed it at three patch ends by up to 1.304 ns, and the spare order and a
+smaller function for bit 0 brought every patch end to +0.608 ns or more.
+``handoff/1.5/spares.tsv`` gives each spare's use.
+
+11.3 Base layers and masks
+--------------------------
+
+A record of each release's base layers is committed with its views:
+``scripts/base_record.py`` writes a SHA-256 digest of each GDS layer's
+shapes after flattening, with its shape count, a digest of the text of
+each text layer, and a digest of every cell's master, place and
+orientation from the DEF, fill and decap included, with the count of each
+master. ``handoff/1.4/base_layers.txt`` holds the released 1.4 layout, and
+sign-off's check of rebuilt views holds it to the record of the layout
+just built, in the configurations of both releases. One decap cell moved by
+one site changes the placement digest and nine layer digests.
+
+``scripts/base_compare.py`` lists the layers whose digests differ between
+two records and fails when a base layer or the placement differs. Between
+1.4 and 1.5 the digests of Metal1 to Metal5 and Via1 to Via4 differ, and
+every other layer and the placement are equal (``make mf125-masks``). Those
+nine layers are the masks that a chip with the 1.4 base masks orders.
+
+11.4 Sign-off and views
+-----------------------
+
+The configuration ``signoff/pelister_ctm_125_lp_mf.toml`` (level
+``pelister_ctm_125_lp-mf``) includes
+``signoff/pelister_ctm_125_lp.limits.toml`` and runs FUNC_S, FUNC_W and
+SHIFT at the three corners with the grade's constraints, the bench of
+Section 11.1 on the patched source, gatesim, coverage and mutants, the
+grade's 40 faults on release 1.5's source and 19 faults of its own, one on
+each line of logic of the RTL patch that the pins can show. Four added
+lines cannot be seen at the pins and have no fault of their own: the term
+``!start_taken`` in ``stop_taken`` (a start is taken only while idle), the
+apply terms of ``start_taken`` for writes made apart, ``!clear_mark`` in
+the mark's update (a clear is never high for three edges), and the mark's
+reset value. Its frozen table starts from 1.4's final DEF and keeps
+base_layers, ports, pins, pin order and outline, and its goals hold cells
+added, removed, resized and moved at 0. The pin tables are held to 1.0's
+files and the Liberty, SDCs, base-layer record and spare table to
+``handoff/1.5``; the abstract is held by the abstract comparison without
+antenna lines. 1.4's spare table and spare check stay as released; 1.5's
+spare check (``scripts/check_spare_use.tcl``) holds that each spare of the
+change list drives a load off its ties, that every other spare drives
+nothing and sits on its ties, and fails on a free spare wired off its tie
+and on a taken spare whose load is cut. Every project script of release
+1.4 runs on release 1.5.
