@@ -59,13 +59,14 @@ SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flu
 # go in two lanes, so that at most two run at a time, since four design rule
 # checks side by side took more than the 47 GB of memory and one run was
 # killed. The longest start first: 1.3 (95 minutes in run 80), then 1.2 and
-# 1.1 in one lane; 1.4 (92), then 1.5 and 1.0 in the other. Each release's
+# 1.1 in one lane; 1.5 (about 92, as 1.4), then 1.4 and 1.0 in the other,
+# so that the new release's sign-off and scripts end first. Each release's
 # project scripts start when its own sign-off has ended, some of them
 # reading its parasitics, beside the running sign-offs.
 # Release 1.2's steady-window report is made once, before any comparison
 # reads it. A failed run or script does not hold up the others: each
 # writes its status, and the target fails at the end if any failed.
-SIGNOFF_RELEASES := lp125 sp125 mf125 g125 eco full
+SIGNOFF_RELEASES := lp125 mf125 sp125 g125 eco full
 SIGNOFF_STATUS   := $(SIGNOFF_OUT)/status
 signoff_target    = $(if $(filter full,$(1)),signoff-$(2),$(1)-signoff-$(2))
 
@@ -89,8 +90,8 @@ $(addprefix signoff-run-,$(SIGNOFF_RELEASES)): signoff-run-%:
 
 signoff-run-g125:  | signoff-run-lp125
 signoff-run-eco:   | signoff-run-g125
-signoff-run-mf125: | signoff-run-sp125
-signoff-run-full:  | signoff-run-mf125
+signoff-run-sp125: | signoff-run-mf125
+signoff-run-full:  | signoff-run-sp125
 
 # One release's scripts run at a time, under a lock, so that the lanes never
 # wait for a slot and the memory stays that of two sign-offs and one set of
