@@ -526,13 +526,17 @@ proc attach {term net} {
 }
 
 # A held level comes from the tie of its level nearest the spare that has a
-# load to spare, else from the cluster's spare tie.
+# load to spare. A cluster's spare tie has no net, and wiring it would add a
+# cell to the netlist that sign-off compares, so it is taken only where
+# METAL_SPARE_TIES is set.
 proc tie_net {level point} {
   global tie_nets tie_loads block
+  set spare_ties [expr {[info exists ::env(METAL_SPARE_TIES)] && $::env(METAL_SPARE_TIES)}]
   set best "NULL"
   set best_distance 0
   foreach entry [dict get $tie_nets $level] {
     lassign $entry inst net
+    if {$net eq "NULL" && !$spare_ties} continue
     if {$net ne "NULL" && [loads_of $net] >= $tie_loads} continue
     set gap [distance $point [location $inst]]
     if {$best eq "NULL" || $gap < $best_distance} {
