@@ -8,8 +8,10 @@ clock tree is shown for completeness only. Runs 41, 42, 50 and 60 give the
 flow's own routed timing with its extraction, one session for each mode and
 corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
 of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
-8 ns, runs 71 to 76 of release 1.3, the grade at lower power, and runs 77
-and later of release 1.4, the grade with spare cells.
+8 ns, runs 71 to 76 of release 1.3, the grade at lower power, runs 77 to
+81 of release 1.4, the grade with spare cells, and runs 82 and later of
+release 1.5, its first metal-only revision. Run 82's timing is the
+metal-only stage's own extraction.
 
 .. table:: Runs
 
@@ -58,4 +60,7 @@ and later of release 1.4, the grade with spare cells.
    79   5c15237   metal-only trial  +0.253     0.00      +0.057    n/a        0      cells_added 0
    80   03e8df4   run of record     +0.253     0.00      +0.057    n/a        0      817,316 um2
    81   03e8df4   1.4 release PASS  +0.253     0.00      +0.057    n/a        0      817,316 um2
+   82   b8f9327   1.5 layout        +0.154     0.00      +0.049    n/a        0      cells_added 0
+   83   82ffad4   1.5 sign-off      n/a        n/a       n/a       n/a        0      cells_added 2
+   84   9f616b3   1.5 sign-off      +0.248     0.00      +0.057    n/a        0      817,316 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============

@@ -57,6 +57,21 @@ pelister_ctm_125_lp,setup_slack_ns,0.058764
 pelister_ctm_125_lp,synth_cells,26124
 pelister_ctm_125_lp,timed_endpoints,49494
 pelister_ctm_125_lp,wire_length_um,2.48031e+06
+pelister_ctm_125_lp-mf,bench_cycles_per_sample,2
+pelister_ctm_125_lp-mf,cell_area_um2,817316
+pelister_ctm_125_lp-mf,core_area_um2,5.5378e+06
+pelister_ctm_125_lp-mf,die_area_um2,5.6454e+06
+pelister_ctm_125_lp-mf,excepted_endpoints,1260
+pelister_ctm_125_lp-mf,exceptions,31
+pelister_ctm_125_lp-mf,hold_slack_ns,0.057003
+pelister_ctm_125_lp-mf,max_delays_ns,8
+pelister_ctm_125_lp-mf,multicycles,3
+pelister_ctm_125_lp-mf,period_ns,8
+pelister_ctm_125_lp-mf,power_mw,45.6969
+pelister_ctm_125_lp-mf,setup_slack_ns,0.248176
+pelister_ctm_125_lp-mf,synth_cells,26378
+pelister_ctm_125_lp-mf,timed_endpoints,49800
+pelister_ctm_125_lp-mf,wire_length_um,2.52964e+06
 pelister_ctm_125_lp-spare,bench_cycles_per_sample,2
 pelister_ctm_125_lp-spare,cell_area_um2,817316
 pelister_ctm_125_lp-spare,core_area_um2,5.5378e+06
