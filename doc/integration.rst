@@ -920,3 +920,125 @@ a metal-only change needs the spare table      the table of the released layout 
 a spare register resets only to 0              the kit's scan flops have a reset to 0 alone, so a bit that
                                                resets to 1 takes an inverter on each side
 =============================================  =============================================================
+
+15. Release 1.5
+===============
+
+Release 1.5 replaces release 1.4 as the 125 MHz grade. It is release 1.4's
+layout changed in the metal and via layers alone, on 1.4's spare cells
+(specification, Section 11), so a chip that has the 1.4 base masks takes it
+with new metal masks only. Its sign-off holds every cell, fill and decap
+included, to 1.4's final layout, and the ports, pins, pin order and outline
+too.
+
+15.1 Masks
+----------
+
+The chip orders the masks of the layers whose digest differs between the
+base-layer records of the two releases (``handoff/1.4/base_layers.txt`` and
+``handoff/1.5/base_layers.txt``, ``make mf125-masks``):
+
+=================================  ====================================================
+Masks                              Layers
+=================================  ====================================================
+new for release 1.5                Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+                                   Via4, Metal5
+kept from release 1.4              every other layer, Activ, GatPoly, Cont, NWell, pSD
+                                   and the markers among them, and TopVia1 and
+                                   TopMetal1
+=================================  ====================================================
+
+The placement of all 223,578 cells is equal. A wafer started with the 1.4
+base masks takes the 1.5 metal masks; one started with the 1.4 metal masks
+stays a 1.4 chip.
+
+15.2 What stays
+---------------
+
+The chip keeps the items below from release 1.4.
+
+- the outline and notch, every pin with its layer and position, and the
+  pin order, with the pin tables of ``handoff/``
+- the TopMetal1 supply pins and the obstructions
+- the clocks, the port budgets, the resets, the PHY obligations and the
+  scan settings, and the chains with their ports and lengths
+- the SDC of each mode, the grade's constraints as handed off; the 1.5
+  SDCs keep 1.4's reference pins
+- the ports and protocols of the interface document, and every register
+  but those of Section 15.4
+
+The abstract of release 1.5 equals 1.0's once the antenna lines are left
+out, as 1.4's does (``make mf125-lef-compare``).
+
+15.3 What changes
+-----------------
+
+=========================  ==========================================================
+Item                       Release 1.5
+=========================  ==========================================================
+metal and via masks        the nine of Section 15.1
+timing models              the six models in ``handoff/1.5/``
+abstract                   ``handoff/1.5/pelister_ctm.lef``, with the antenna figures
+                           of the 1.5 routing
+netlist, SPEF, GDS         built from the 1.5 layout in ``build/mf125``
+spare table                ``handoff/1.5/spares.tsv``, with each spare's use
+base-layer record          ``handoff/1.5/base_layers.txt``
+software                   Section 15.4
+test patterns              generated again from the 1.5 netlist: three spare
+                           registers now hold state, and the changed logic has
+                           faults of its own
+=========================  ==========================================================
+
+15.4 Software
+-------------
+
+The registers change as the interface document gives, at the rows marked
+for release 1.5.
+
+- A write to ECC_CORRECTED, ECC_UNCORRECTABLE or STRAY_BEATS clears the
+  counter at the first sys_clk edge of the write's cfg_clk cycle, and an
+  event at that edge is counted, so a read after a clear returns the events
+  from the clear edge on; in release 1.4 the events at both edges of that
+  cycle were lost. A read followed by a clear still loses the events
+  between the read's capture and the clear edge.
+- STATUS bit 29 (start_error) and bit 31 (stop_error) are set by a start or
+  stop that the block sees and does not take, and cleared by the next one
+  of their kind that is taken and by rst_sys_n, as apply_error is for an
+  apply. A command written during rst_sys_n or just after it is dropped
+  without a flag.
+- STATUS bit 30 reads 1 in release 1.5 and 0 before it; ID reads the same
+  in every release, so software tells 1.5 from 1.4 by that bit. STATUS reads
+  0x4000_0010 after reset.
+
+15.5 Timing and power
+---------------------
+
+The timing models of ``handoff/1.5/`` replace 1.4's; the block's own worst
+paths are those of 1.4 within a few picoseconds (specification, Section
+11.4). The power on the workload at 8 ns, in FUNC_S at the typical corner
+with extracted wires, is given below.
+
+======================================  ==================  ==================
+Figure                                  Release 1.4         Release 1.5
+======================================  ==================  ==================
+whole run (power_mw of the sign-off)    45.69 mW (run 78)   45.70 mW (run 84)
+steady window                           48.73 mW (run 78)   48.74 mW (run 84)
+setup, FUNC_S and FUNC_W, slow          +0.253 ns           +0.248 ns
+hold, every mode, fast                  +0.057 ns           +0.057 ns
+======================================  ==================  ==================
+
+15.6 Known limits of release 1.5
+--------------------------------
+
+The limits of Section 14.5 hold for release 1.5, and the ones below are
+added.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+a second metal-only revision starts from 1.5   its spare table gives each spare's use, and 1.5's spares
+                                               are no longer free; 85 of 816 logic spares are taken
+the 1.5 metal masks fit only 1.4 base masks    the base-layer record of 1.4 is the one the masks were made
+                                               against; a chip with other base masks takes a release of its
+                                               own
+=============================================  =============================================================

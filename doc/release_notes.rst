@@ -5,7 +5,7 @@ Pelister-CTM release notes
 Pelister-CTM is one flat block, ``pelister_ctm``, in IHP SG13G2 on an
 L-shaped outline of 2,910 by 1,940 um with eight SRAM macros. Every release
 keeps the outline, ports, pins and pin order of release 1.0. Releases 1.0
-and 1.1 run sys_clk at 10.0 ns, and releases 1.2 to 1.4 are the 125 MHz
+and 1.1 run sys_clk at 10.0 ns, and releases 1.2 to 1.5 are the 125 MHz
 grade at 8.0 ns, each of which replaces the one before. The function is
 given in the Pelister-CTM specification, the ports and registers in the
 Pelister-CTM interface document, and what the chip changes for each
@@ -24,6 +24,8 @@ Release  Configuration                               Made as                 Run
 1.3      ``signoff/pelister_ctm_125_lp.toml``        new layout              run 75 (9d69e99)  run 76
 1.4      ``signoff/pelister_ctm_125_lp_spare.toml``  new layout from 1.3's   run 80 (03e8df4)  run 81
                                                      netlist
+1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    run 85, not       not yet
+                                                     1.4's layout            ended
 =======  ==========================================  ======================  ================  ===========
 
 1. Release 1.0
@@ -725,3 +727,135 @@ The items below are open for 1.4, beyond those of release 1.3 (Section
   them with later runs. ``make signoff`` now makes every source ready
   before the sign-off runs, which then start in the order given (commit
   db273fe), untried in a whole run.
+
+6. Release 1.5
+==============
+
+Release 1.5 replaces release 1.4 as the 125 MHz grade. It is the first
+metal-only revision: release 1.4's routed layout changed in the metal and
+via layers alone, on 1.4's spare cells, so that a chip with the 1.4 base
+masks takes it with new metal masks only (specification, Section 11). The
+layout of record was made from commit 9f616b3 and signed off in run 84.
+
+6.1 The change
+--------------
+
+A clear of ECC_CORRECTED, ECC_UNCORRECTABLE or STRAY_BEATS acts at one
+sys_clk edge, the first of the write's cfg_clk cycle, and an event at that
+edge is counted after it, so a read after a clear returns the events from
+the clear edge on. STATUS bit 29 (start_error) and bit 31 (stop_error) are
+set by a start or stop that the sys_clk domain sees and does not take, and
+cleared by the next command of their kind that is taken and by rst_sys_n;
+STATUS bit 30 reads 1 in release 1.5, by which software tells it from 1.4.
+The RTL, model, bench and test patches are in ``mf125/``, with 19 faults
+on the RTL patch's lines of logic. The bench runs each case of the clear
+table and of the flags inside its twelve sign-off runs, with rst_sys_n and
+rst_cfg_n alone in mid-traffic.
+
+6.2 The metal-only change
+-------------------------
+
+The cone step on the real patch, by the trial's rules, found 28 changed
+registers by random words (23 counter bits escaped it) and 221 gates with
+every counter bit named (run 82). The stage therefore gained three edits:
+the change names its changed registers and moves (``mf125/change.txt``),
+the loads of each counter's clear net move onto a spare that adds the
+first-edge term, and bit 0 of each counter keeps its cone with one term for
+its event. The patched netlist is proved equal to the resynthesized one by
+the equivalence tool before the layout step. The revision took 79 spare
+gates, 3 spare registers and 3 spare buffers (for fanout), moved 18 loads
+of three nets and rerouted 173 nets, with no cell added, removed, resized
+or moved. Its first layout missed setup at three patch ends by up to 1.304
+ns, which the spare order and a smaller function for bit 0 mended (run 82),
+and its first sign-off counted two spare ties that the stage had wired as
+added cells, which the stage no longer takes (run 83). ``handoff/1.5/
+spares.tsv`` gives each spare's use. The routed layout is shown below, with
+each cluster boxed and each taken spare in red.
+
+.. image:: images/layout_15.png
+   :width: 600
+   :alt: Routed release 1.5 with each spare cluster boxed and each taken spare marked
+
+6.3 Base layers and masks
+-------------------------
+
+The base-layer records ``handoff/1.4/base_layers.txt`` and
+``handoff/1.5/base_layers.txt`` hold a digest of each GDS layer and of
+every cell's master, place and orientation. Between them the digests of
+Metal1 to Metal5 and Via1 to Via4 differ, and every other layer and the
+placement of all 223,578 cells are equal: those nine are the masks that the
+chip orders. 1.4's configuration holds its record to the rebuilt layout by
+a rebuilt entry, and 1.5's holds its own.
+
+6.4 Make targets
+----------------
+
+The make targets of release 1.5 are those of release 1.4 with the prefix
+``mf125-``, with those below added or changed.
+
+======================================  =================================================
+Command                                 Does
+======================================  =================================================
+``make mf125-estimate``                 the cone step on the real patch by the trial's
+                                        rules, random words and every bit named
+``make mf125-patch``                    the changed cones with the change's list and
+                                        moves, mapped onto the spare types
+``make mf125-equiv``                    the patched netlist against the resynthesized
+                                        one, by the equivalence tool
+``make mf125-route``, ``mf125-gds``     the metal-only change on a copy of the routed 1.4
+                                        layout, and its GDS
+``make mf125-check-spares``             the spare use check of 1.5's rules, and
+                                        ``mf125-check-spare-faults`` its two faults
+``make mf125-masks``                    the layers whose digest differs from 1.4's, and
+                                        ``mf125-masks-fault`` its fault
+``make mf125-ci``                       the revision's bench, for continuous integration
+``make doc/images/layout_15.png``       the picture with the taken spares marked
+======================================  =================================================
+
+6.5 Sign-off
+------------
+
+Release 1.5's sign-off (run 84, ``make mf125-signoff-record`` on the
+layout of commit 9f616b3) gave **SIGNOFF PASS** with 32 checks in 4,611 s
+and wrote its 15 figures to ``runs/signoff.csv``. The checks include the
+bench, gatesim, coverage and mutants on the patched RTL, the 59 faults,
+equivalence with the resynthesized netlist, the rtl check with the patched
+RTL, DRC, LVS, the frozen base layers, ports, pins, pin order and outline
+against 1.4's DEF, the goals on cells added, removed, resized and moved
+(all 0), and the rebuilt pin tables, models, SDCs, base-layer record and
+spare table. Setup is +0.248 ns (the queue's free-slot path, +0.253 ns in
+1.4), hold +0.057 ns (an egress SRAM address at the fast corner), and SHIFT
+setup +16.588 ns. The power is 45.70 mW over the whole run and 48.74 mW
+over the steady window, 75.60% of release 1.2's. Every project script of
+release 1.4 passed on the 1.5 layout, with 1.5's spare use check and its
+two faults, the mask list and its fault, and the trial integration with
+the sign-off's parasitics (run 84). The first sign-off of the revision (run
+83) counted two spare ties that the stage had wired as added cells; the
+stage now takes a held level only from a tie that already drives a net.
+
+The run of record of the six releases is run 85, ``make -j 2 signoff`` from
+a clean clone of commit b5a07c4 with an empty build folder, started on an
+idle machine. It had not ended at the commit of this note, and the release
+run of 1.5 follows it on that build.
+
+6.6 Open items
+--------------
+
+The items below are open for 1.5, beyond those of release 1.4 (Section
+5.5).
+
+- The run of record of the six releases (run 85) and the release run of
+  1.5 on its build have not ended, so release 1.5 is not yet signed off as
+  a release.
+- The stage checks setup and does not repair it; 1.5 met setup by the
+  order in which gates take spares and by the smaller function of bit 0.
+  The delay-gate, layer-hop and spare-diode repairs were not needed and
+  stay untried on a layout. The fanout repair by spare buffer was made
+  three times.
+- The taken gates lie up to 720.5 um from the cells they connect (median
+  157 um), over the clusters of the register file and the read path.
+- Four added lines of the RTL patch cannot be seen at the pins and have no
+  fault of their own (specification, Section 11.4).
+- Moves and kept cones are found on random and justified words; the
+  equivalence proof before the layout step, not the words, is what holds
+  them.
