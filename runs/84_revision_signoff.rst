@@ -79,3 +79,9 @@ Every project script of release 1.4 ran on the 1.5 layout of record, with
 The fault cases of the max-delay report, the abstract comparison, the
 power comparison and the mask list each failed as they must. The window
 power of 48.736 mW is 75.60% of release 1.2's, as 1.4's 48.73 mW.
+
+Excerpts of the worst setup and hold paths of the sign-off, of the clock
+report and of the change list are in ``runs/excerpts/84_worst_paths.txt``,
+``84_clock_report.txt`` and ``84_change_list.txt``, cut from the run's
+reports and from the stage's ``metal_changes.txt`` and
+``metal_spares.txt``.
