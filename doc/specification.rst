@@ -2198,3 +2198,39 @@ change list drives a load off its ties, that every other spare drives
 nothing and sits on its ties, and fails on a free spare wired off its tie
 and on a taken spare whose load is cut. Every project script of release
 1.4 runs on release 1.5.
+
+11.5 Bench
+----------
+
+The sign-off keeps the twelve runs of Section 7.3, the most its design
+check allows, and each case of Section 11.1 runs inside one of them, and
+also as a run of its own in ``tests/run_bench.sh``, as listed below.
+
+===================  ======================  ==========================================================
+Case                 Inside sign-off run     Content
+===================  ======================  ==========================================================
+clear_idle           counters                STRAY_BEATS cleared with no event at either edge
+clear_first          counters                an event at the clear edge, counted after the clear
+clear_second         counters                an event at the response edge only
+clear_both           counters                events at both edges, the count 2 after the response edge
+clear_saturated      counters                a clear of a counter that holds 0xFFFF
+read_at_clear        counters                reads taken at the write's edge, the response edge and
+                                             the next cfg_clk edge
+clear_pair           counters                the tightest back-to-back clears, of two counters and of
+                                             one counter twice
+start_error          registers               each rule of Section 11.1 that sets or clears the flag
+stop_error           registers               the same for stop_error, a stop while draining included
+start_stop           registers               a start and a stop written together in each state
+revision             registers               STATUS bit 30 in every state and during rst_sys_n
+command_after_reset  reset_sys               a command whose response rises in the first cycles after
+                                             rst_sys_n, dropped without a flag
+===================  ======================  ==========================================================
+
+reset_sys also takes rst_sys_n alone in mid-traffic with both flags set
+and all three counters above 0, which clears them, and reset_cfg takes
+rst_cfg_n alone in mid-traffic with both flags set, which keeps them. The
+two ECC counters are held to the one-edge model in the errored-beat runs of
+release 1.1 (ecc and counters), and the exact-edge cases use STRAY_BEATS,
+whose beats the PHY model places at chosen edges. The reference model and
+the bench's counter model clear at one edge, and both carry the two-edge
+clear of release 1.1 as a fault that their own checks must find.
