@@ -2232,5 +2232,6 @@ rst_cfg_n alone in mid-traffic with both flags set, which keeps them. The
 two ECC counters are held to the one-edge model in the errored-beat runs of
 release 1.1 (ecc and counters), and the exact-edge cases use STRAY_BEATS,
 whose beats the PHY model places at chosen edges. The reference model and
-the bench's counter model clear at one edge, and both carry the two-edge
-clear of release 1.1 as a fault that their own checks must find.
+the bench's counter model clear at one edge, and the reference model
+carries the two-edge clear of release 1.1 and a silent flag as faults that
+its own check finds.
