@@ -24,8 +24,8 @@ Release  Configuration                               Made as                 Run
 1.3      ``signoff/pelister_ctm_125_lp.toml``        new layout              run 75 (9d69e99)  run 76
 1.4      ``signoff/pelister_ctm_125_lp_spare.toml``  new layout from 1.3's   run 80 (03e8df4)  run 81
                                                      netlist
-1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    run 85, not       not yet
-                                                     1.4's layout            ended
+1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    not yet           not yet
+                                                     1.4's layout
 =======  ==========================================  ======================  ================  ===========
 
 1. Release 1.0
@@ -833,10 +833,12 @@ the sign-off's parasitics (run 84). The first sign-off of the revision (run
 83) counted two spare ties that the stage had wired as added cells; the
 stage now takes a held level only from a tie that already drives a net.
 
-The run of record of the six releases is run 85, ``make -j 2 signoff`` from
-a clean clone of commit b5a07c4 with an empty build folder, started on an
-idle machine. It had not ended at the commit of this note, and the release
-run of 1.5 follows it on that build.
+The run of record of the six releases was started as run 85, ``make -j 2
+signoff`` from a clean clone of commit b5a07c4 with an empty build folder,
+on an idle machine. Release 1.3 had **SIGNOFF PASS** in it and release
+1.5 had passed every check but its faults when this note was written; the
+run ends after the session that started it, so it is not the run of
+record, and the release run of 1.5 has not run.
 
 6.6 Open items
 --------------
@@ -844,9 +846,9 @@ run of 1.5 follows it on that build.
 The items below are open for 1.5, beyond those of release 1.4 (Section
 5.5).
 
-- The run of record of the six releases (run 85) and the release run of
-  1.5 on its build have not ended, so release 1.5 is not yet signed off as
-  a release.
+- No run of record of the six releases has ended (run 85 runs past the
+  session's end), and the release run of 1.5 has not run, so release 1.5
+  is not yet signed off as a release.
 - The stage checks setup and does not repair it; 1.5 met setup by the
   order in which gates take spares and by the smaller function of bit 0.
   The delay-gate, layer-hop and spare-diode repairs were not needed and

@@ -1,0 +1,37 @@
+=====================================
+Run 85: run of record of six releases
+=====================================
+
+``make -j 2 signoff`` started at 01:19 UTC from a clean clone of commit
+b5a07c4 with an empty build folder, on an idle machine ahead of other
+work, with the six releases in two lanes of sign-offs (1.3, 1.2, 1.1 and
+1.5, 1.4, 1.0), each release's scripts after its own sign-off under one
+lock, and release 1.2's steady-window report made once at the start. A
+sampler read the memory in use every 30 s.
+
+State at the last entry of this record
+======================================
+
+.. table:: Phases of run 85 so far (UTC)
+
+   ==========================  ========  ========  ========================================
+   Phase                       Start     End       Result
+   ==========================  ========  ========  ========================================
+   six layouts and views       01:19     01:33     made; 1.5 by the metal-only stage
+   1.2's window report         01:33     01:52     64.470 mW over the window
+   sign-off of 1.3             01:33     02:46     **SIGNOFF PASS**, 33 checks
+   sign-off of 1.5             01:33     running   every check but faults passed, record
+                                                   17 of 17, rebuilt 16 of 16, goals 8 of 8
+   scripts of 1.3              02:46     running
+   sign-off of 1.2             02:46     running
+   ==========================  ========  ========  ========================================
+
+The memory in use peaked at 32.6 GB so far, with two sign-offs and the
+window report side by side. Release 1.5's faults take longest: 59 faults at
+five jobs, against 40 for the other releases of the grade.
+
+The run cannot end inside the session that started it: by run 80's times
+and this run's so far, the lane of 1.5, 1.4 and 1.0 ends at about 06:00
+UTC, after the session's end, and any stop ends all runs. The next run of
+record must start at the beginning of a session. The release run of 1.5
+follows it on the same build.
