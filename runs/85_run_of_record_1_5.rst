@@ -20,18 +20,29 @@ State at the last entry of this record
    six layouts and views       01:19     01:33     made; 1.5 by the metal-only stage
    1.2's window report         01:33     01:52     64.470 mW over the window
    sign-off of 1.3             01:33     02:46     **SIGNOFF PASS**, 33 checks
-   sign-off of 1.5             01:33     running   every check but faults passed, record
-                                                   17 of 17, rebuilt 16 of 16, goals 8 of 8
-   scripts of 1.3              02:46     running
-   sign-off of 1.2             02:46     running
+   sign-off of 1.5             01:33     03:32     **SIGNOFF PASS**, 33 checks, record 17
+                                                   of 17 against run 84's figures
+   scripts of 1.3              02:46     03:31     every script passed, the steady-window
+                                                   comparison among them
+   sign-off of 1.2             02:46     03:40     **SIGNOFF PASS**, 33 checks
+   scripts of 1.5              03:32     running
+   sign-off of 1.4             03:32     running   rebuilt 17 of 17, the base-layer record
+                                                   of the released 1.4 among them
+   sign-off of 1.1             03:40     running
    ==========================  ========  ========  ========================================
 
-The memory in use peaked at 32.6 GB so far, with two sign-offs and the
-window report side by side. Release 1.5's faults take longest: 59 faults at
-five jobs, against 40 for the other releases of the grade.
+Release 1.5's sign-off gave the figures of run 84 again (setup +0.248 ns,
+hold +0.057 ns, 45.697 mW, 26,378 synthesized cells), and its frozen check
+held the layout built in this run to 1.4's layout built in this run, whose
+base-layer record the rebuilt check of 1.4 held to the committed record of
+the released 1.4. Release 1.3's scripts read release 1.2's window report,
+made once before any comparison. The memory in use peaked at 32.6 GB so
+far, with two sign-offs and the window report side by side. Release 1.5's
+faults take longest: 59 faults at five jobs, against 40 for the other
+releases of the grade, and its sign-off took 119 minutes.
 
-The run cannot end inside the session that started it: by run 80's times
-and this run's so far, the lane of 1.5, 1.4 and 1.0 ends at about 06:00
-UTC, after the session's end, and any stop ends all runs. The next run of
-record must start at the beginning of a session. The release run of 1.5
-follows it on the same build.
+The run cannot end inside the session that started it: release 1.0's
+sign-off starts after 1.4's, at about 05:05 UTC, and ends after the
+session's end, and any stop ends all runs. The next run of record must
+start at the beginning of a session. The release run of 1.5 follows it on
+the same build.
