@@ -25,10 +25,15 @@ State at the last entry of this record
    scripts of 1.3              02:46     03:31     every script passed, the steady-window
                                                    comparison among them
    sign-off of 1.2             02:46     03:40     **SIGNOFF PASS**, 33 checks
-   scripts of 1.5              03:32     running
+   scripts of 1.5              03:32     04:26     every script passed: 1.5's spare use
+                                                   check and faults, the mask list
+                                                   (9 metal and via masks) and its fault,
+                                                   window 0.7560 of 1.2's, integration
+                                                   with the sign-off's parasitics
    sign-off of 1.4             03:32     running   rebuilt 17 of 17, the base-layer record
                                                    of the released 1.4 among them
-   sign-off of 1.1             03:40     running
+   sign-off of 1.1             03:40     04:29     **SIGNOFF PASS**, 33 checks
+   scripts of 1.2              04:26     running
    ==========================  ========  ========  ========================================
 
 Release 1.5's sign-off gave the figures of run 84 again (setup +0.248 ns,
@@ -36,8 +41,8 @@ hold +0.057 ns, 45.697 mW, 26,378 synthesized cells), and its frozen check
 held the layout built in this run to 1.4's layout built in this run, whose
 base-layer record the rebuilt check of 1.4 held to the committed record of
 the released 1.4. Release 1.3's scripts read release 1.2's window report,
-made once before any comparison. The memory in use peaked at 32.6 GB so
-far, with two sign-offs and the window report side by side. Release 1.5's
+made once before any comparison. The memory in use peaked at 37.5 GB so
+far, with two sign-offs and one release's scripts side by side. Release 1.5's
 faults take longest: 59 faults at five jobs, against 40 for the other
 releases of the grade, and its sign-off took 119 minutes.
 
