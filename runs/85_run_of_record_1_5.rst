@@ -30,8 +30,10 @@ State at the last entry of this record
                                                    (9 metal and via masks) and its fault,
                                                    window 0.7560 of 1.2's, integration
                                                    with the sign-off's parasitics
-   sign-off of 1.4             03:32     running   rebuilt 17 of 17, the base-layer record
-                                                   of the released 1.4 among them
+   sign-off of 1.4             03:32     04:45     **SIGNOFF PASS**, 33 checks, rebuilt 17
+                                                   of 17 with the base-layer record of
+                                                   the released 1.4
+   sign-off of 1.0             04:45     running
    sign-off of 1.1             03:40     04:29     **SIGNOFF PASS**, 33 checks
    scripts of 1.2              04:26     running
    ==========================  ========  ========  ========================================
@@ -47,7 +49,8 @@ faults take longest: 59 faults at five jobs, against 40 for the other
 releases of the grade, and its sign-off took 119 minutes.
 
 The run cannot end inside the session that started it: release 1.0's
-sign-off starts after 1.4's, at about 05:05 UTC, and ends after the
-session's end, and any stop ends all runs. The next run of record must
+sign-off started after 1.4's at 04:45 UTC, and it and the scripts of 1.2,
+1.1, 1.4 and 1.0 end after the session's end, and any stop ends all
+runs. The next run of record must
 start at the beginning of a session. The release run of 1.5 follows it on
 the same build.
