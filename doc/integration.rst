@@ -105,7 +105,10 @@ smp_clk_s (FUNC_S) or smp_clk_w (FUNC_W). Both sample clocks must keep
 running while the ingest select changes. A switch waits for the clock that
 must answer, and if that clock stops, ing_clk stays stopped until the
 recovery of Section 3. A sample clock that stops must rest low, because a
-clock gate holds its state while its clock is high.
+clock gate holds its state while its clock is high. The sample clock that
+carries ing_clk must run from a stop until STATUS.idle is 1. While it is
+stopped the drain waits, and asserting rst_ing_n lets it end, with the
+lines still in the FIFO discarded.
 
 2.2 Insertion delay
 -------------------

@@ -274,10 +274,11 @@ Case                                   Outcome
 line longer than 2N                    samples beyond 2N dropped, LINES_CUT incremented
 line shorter than 2N                   padded with zero samples to 2N
 FIFO full at a sample                  that sample and the rest of its line dropped, each dropped
-                                       sample counted in SAMPLES_DROPPED, the line in LINES_DAMAGED,
-                                       the line padded with zeros after the last stored sample
+                                       sample among the line's first 2N counted in SAMPLES_DROPPED,
+                                       the line in LINES_DAMAGED, the line padded with zeros after
+                                       the last stored sample
 line descriptor FIFO full at a line    the whole line dropped, counted in LINES_DAMAGED, and each of
-                                       its samples counted in SAMPLES_DROPPED
+                                       its first 2N samples counted in SAMPLES_DROPPED
 FIFO full at the first sample          the line leaves as 2N zero samples
 stop during a line                     the line closed at once as a short line, a sample in the
                                        cycle of the stop dropped and not counted
@@ -287,8 +288,9 @@ The full thresholds of the data FIFO and the descriptor FIFO are given in
 the specification (Section 2.7). A line dropped whole moves the later lines
 of its half aperture up by one, which is outside the specification. If that
 line carried the frame mark, the mark moves to the next line that is taken.
-A line longer than 2N is counted once in LINES_CUT, and its extra samples
-are not counted in SAMPLES_DROPPED.
+A line longer than 2N is counted once in LINES_CUT, whether it is taken,
+cut or dropped whole, and its samples beyond 2N are never counted in
+SAMPLES_DROPPED.
 
 In release 1.2 every sample spends one more sys_clk cycle in the ingest
 FIFO, because the FIFO macros are read over two cycles (specification,
@@ -380,7 +382,8 @@ corrected word is registered (Section 5.6).
 
 The controller keeps the SDRAM timing of the working copies (TIMING0,
 TIMING1, REFRESH) and the rules below, in cycles, each counted from the
-first command. A timing field of 0 or 1 is kept as 1. A cas_latency of 2
+first command. A pair is held to the value in force when its first command
+is issued. A timing field of 0 or 1 is kept as 1. A cas_latency of 2
 gives CL 2, and any other value is timed as CL 3 but written to the mode
 register as it stands, so only 2 and 3 may be used.
 
@@ -405,10 +408,12 @@ may be postponed, but the number issued is never more than eight behind the
 number of intervals that have ended.
 
 The SDRAM is initialised at the first apply after rst_sys_n, in this order.
-dfi_init_start is set to 1. dfi_cke rises in the cycle after
-dfi_init_complete is seen, and dfi_init_start falls one cycle later, because
-dfi_init_complete is registered. init_wait cycles after dfi_cke rises come
-PRECHARGE ALL, t_rp, AUTO REFRESH, t_rfc, AUTO REFRESH, t_rfc and LOAD MODE
+dfi_init_start is set to 1. dfi_cke rises and dfi_init_start falls at the
+same sys_clk edge, the second after the first edge that samples
+dfi_init_complete at 1, counting from the edge before dfi_init_start rises.
+A PHY that already holds dfi_init_complete high therefore sees
+dfi_init_start high for one cycle. init_wait + 1 cycles after dfi_cke rises
+come PRECHARGE ALL, t_rp, AUTO REFRESH, t_rfc, AUTO REFRESH, t_rfc and LOAD MODE
 REGISTER. Two cycles later STATUS.sdram_ready is set. Every later apply
 issues PRECHARGE ALL, waits t_rp, loads the mode register and sets
 sdram_ready two cycles later.
@@ -499,8 +504,9 @@ Bit    Field   Access  Reset  Description
 [1]    start   WO      0      start the ingest, only with config_valid, sdram_ready and
                               idle all 1, and not in the cycle of an apply or the two
                               sys_clk cycles after it
-[2]    stop    WO      0      stop the ingest at the next line boundary and read out
-                              every half aperture not yet output, only while running
+[2]    stop    WO      0      stop the ingest, closing a line in progress at once as a
+                              short line (Section 4.1), and read out every half
+                              aperture not yet output, only while running
 =====  ======  ======  =====  ==========================================================
 
 5.4 STATUS (0x08)
@@ -526,7 +532,9 @@ Bit    Field            Access  Reset  Description
 [6]    ing_clk_source   RO      0      the sample clock that ing_clk carries, 0 smp_clk_s,
                                        1 smp_clk_w, as the mux has switched
 [7]    command_pending  RO      0      a CTRL command has not yet been taken by the sys_clk
-                                       domain
+                                       domain. It reads 1 only for a command that rst_sys_n
+                                       holds back (Section 6), since any other is taken before
+                                       the next cfg_clk edge after its write
 [29]   start_error      RO      0      release 1.5: a start was seen and not taken, cleared by
                                        the next start that is taken
 [30]   revision         RO      1      release 1.5: reads 1, where release 1.4 and earlier read
@@ -569,7 +577,8 @@ TIMING1    [12:8]   t_rrd              RW      2         3         ACTIVE to ACT
 TIMING1    [20:16]  t_rfc              RW      7         9         AUTO REFRESH to any command
 TIMING1    [26:24]  cas_latency        RW      3         3         CL, 2 or 3
 REFRESH    [15:0]   refresh_interval   RW      780       975       mean cycles between refreshes
-INIT_WAIT  [15:0]   init_wait          RW      20000     25000     cycles from dfi_cke to PRECHARGE ALL
+INIT_WAIT  [15:0]   init_wait          RW      20000     25000     cycles from dfi_cke to PRECHARGE ALL,
+                                                                       less one
 =========  =======  =================  ======  ========  ========  =========================================
 
 Only CAS latencies of 2 and 3 are supported. The timing registers read as
@@ -722,8 +731,10 @@ rst_ing_n during a line                          the line in progress, which may
                                                  current half aperture is closed with the lines received so
                                                  far. Lines still in the FIFO are discarded, the FIFO is
                                                  cleared on both sides, and the ingest restarts at the next
-                                                 ing_frame. A frame line that starts in the first cycle
-                                                 after the release is ignored whole
+                                                 ing_frame. A frame line that starts before the FIFO
+                                                 clear handshake has ended is ignored whole. The
+                                                 handshake ends after ing_clk has restarted and the read
+                                                 side has completed the line in progress
 transfer in the first cycle after a reset ends   held off by the ready outputs (AXI, egress) or ignored
                                                  (ingest) until the domain is out of reset and, for the
                                                  ingest, until the next ing_frame

@@ -305,7 +305,8 @@ The block sustains one sample in and one sample out every two sys_clk
 cycles, refresh and row changes included. Each sample is written once and
 read once, so the SDRAM carries 0.5 words per cycle, half of its peak of one.
 The largest geometry at 10,000 lines per second offers 4,096 samples every
-100 us, 0.41 samples per cycle.
+100 us, 0.41 samples per cycle. The sustained rate counts a short line as
+2N samples and a short half aperture as a full page.
 
 A refresh costs at most a PRECHARGE ALL, t_rp, the AUTO REFRESH and t_rfc,
 10 cycles without data at the default timing. One refresh every 780 cycles
@@ -588,7 +589,9 @@ initialisation gives a short initialisation after it, and a short one waits
 for a refresh already under way. Requests are taken into the queue before
 sdram_ready is set and are held until it is.
 
-The refresh interval is counted from the end of initialisation. Every
+The refresh interval is counted from the end of the first initialisation
+after rst_sys_n and runs on across later applies. A new refresh_interval
+takes effect when the interval in progress ends. Every
 interval that ends adds one to a refresh debt of 0 to 8, and every AUTO
 REFRESH takes one off. A refresh starts when the debt is at least 1 and the
 queue and its input register are empty, or when the debt reaches 4. It is
