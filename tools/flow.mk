@@ -143,12 +143,16 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.sig
 # A grade may hold its port buffers through repair (FLOW_KEEP_PORT_BUFFERS=1).
 FLOW_KEEP_PORT_BUFFERS ?=
 
+# A level may keep the repairs from the tree on off the nets between
+# synchroniser stages (FLOW_SYNC_DIRECT=1), which enters this signature.
+FLOW_SYNC_DIRECT ?=
+
 $(FLOW_BUILD)/cts_repair.sig: $(FLOW_BUILD)/4_1_cts.odb flow-force
-	$(call flow_signature,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl $(FLOW_SDC),$(strip $(FLOW_THREADS) $(FLOW_KEEP_PORT_BUFFERS)))
+	$(call flow_signature,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SCRIPTS) flow/cts_repair.tcl $(if $(FLOW_SYNC_DIRECT),flow/sync_direct.tcl) $(FLOW_SDC),$(strip $(FLOW_THREADS) $(FLOW_KEEP_PORT_BUFFERS) $(if $(FLOW_SYNC_DIRECT),direct)))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts_repair.sig
 	$(FLOW_ENV) FLOW_START=$(FLOW_BUILD)/4_1_cts.odb FLOW_MODES="$(FLOW_MODES)" FLOW_CORNERS="slow fast" \
-	  FLOW_KEEP_PORT_BUFFERS=$(FLOW_KEEP_PORT_BUFFERS) \
+	  FLOW_KEEP_PORT_BUFFERS=$(FLOW_KEEP_PORT_BUFFERS) $(if $(FLOW_SYNC_DIRECT),FLOW_SYNC_DIRECT=$(FLOW_SYNC_DIRECT)) \
 	  $(FLOW_PNR) -exit flow/cts_repair.tcl > $(FLOW_BUILD)/4_2_cts_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/4_2_cts_repair.log; exit 1; }
 	@grep '^cts repair:' $(FLOW_BUILD)/4_2_cts_repair.log
