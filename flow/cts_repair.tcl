@@ -35,6 +35,12 @@ if {[info exists ::env(FLOW_KEEP_PORT_BUFFERS)] && $::env(FLOW_KEEP_PORT_BUFFERS
   puts "cts repair: [llength $port_buffers] port buffers held"
 }
 
+# A level may keep every repair of this and later stages off the nets
+# between synchroniser stages (FLOW_SYNC_DIRECT=1).
+if {[info exists ::env(FLOW_SYNC_DIRECT)] && $::env(FLOW_SYNC_DIRECT) ne ""} {
+  source flow/sync_direct.tcl
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

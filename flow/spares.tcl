@@ -16,7 +16,7 @@ set mix_file [open $spare_mix r]
 foreach line [split [read $mix_file] "\n"] {
   set line [string trim [regsub {#.*$} $line ""]]
   if {$line eq ""} continue
-  if {[regexp {^(near|near_share|far|tie_loads)\s+([0-9.]+)$} $line -> key value]} {
+  if {[regexp {^(near|near_share|far|tie_loads|plan)\s+([0-9.]+)$} $line -> key value]} {
     dict set rule $key $value
   } elseif {[regexp {^(sg13g2_\w+)\s+(\d+)\s+(.+)$} $line -> cell count tie]} {
     lappend mix [list $cell $count $tie]
@@ -39,6 +39,33 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set box [$inst getBBox]
   lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# With a plan distance in the mix, logic that global placement left over a
+# macro is taken at the macro's nearest edge, where legalisation puts it.
+# Such cells moved up to 170 um into a macro channel (run 87).
+if {[dict exists $rule plan]} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  set logic [lmap point $logic {
+    lassign $point x y
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+      incr moved
+      break
+    }
+    list $x $y
+  }]
+  puts "spares: $moved logic cells over a macro taken at its nearest edge"
 }
 
 # ----------------------------------------------------------------------------
@@ -155,13 +182,10 @@ proc uncovered {logic centres limit} {
   }
 }
 
-set share [dict get $rule near_share]
-while 1 {
-  set beyond [uncovered $logic $centres $near]
-  set outside [uncovered [concat $logic $paths] $centres [expr {0.9 * $far}]]
-  set covered [expr {1.0 - double([llength $beyond]) / [llength $logic]}]
-  if {$covered >= $share + 0.02 && ![llength $outside]} break
-  set pool [expr {[llength $outside] ? $outside : $beyond}]
+# The densest part of a pool of points, within the near distance of one of
+# them, and its centroid
+proc densest_group {pool} {
+  global near
   set best ""
   set best_count -1
   set stride [expr {max(1, [llength $pool] / 400)}]
@@ -184,7 +208,22 @@ while 1 {
   set sx 0
   set sy 0
   foreach other $group { lassign $other ox oy; set sx [expr {$sx + $ox}]; set sy [expr {$sy + $oy}] }
-  lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}] $group
+}
+
+# Every point is kept within the plan distance of a centre, 0.9 of the far
+# limit unless the mix gives one, since cells that repair and the trees add
+# later land farther out.
+set plan [expr {[dict exists $rule plan] ? [dict get $rule plan] * $to_dbu : 0.9 * $far}]
+set share [dict get $rule near_share]
+while 1 {
+  set beyond [uncovered $logic $centres $near]
+  set outside [uncovered [concat $logic $paths] $centres $plan]
+  set covered [expr {1.0 - double([llength $beyond]) / [llength $logic]}]
+  if {$covered >= $share + 0.02 && ![llength $outside]} break
+  set pool [expr {[llength $outside] ? $outside : $beyond}]
+  lassign [densest_group $pool] sx sy group
+  lappend centres [list $sx $sy]
 }
 puts "spares: [llength $centres] clusters for [llength $logic] cells and [llength $paths] points on long port wires, [format %.1f [expr {100.0 * $covered}]]% within [dict get $rule near] um at global placement"
 
@@ -280,12 +319,12 @@ proc clear {x0 y0 x1 y1} {
   return 1
 }
 
-proc find_place {cx cy} {
+proc find_place {cx cy {window 120}} {
   global rows_at site_width row_height cluster_width to_dbu
   set best ""
   set best_distance Inf
   dict for {y segments} $rows_at {
-    if {abs($y - $cy) > 120 * $to_dbu} continue
+    if {abs($y - $cy) > $window * $to_dbu} continue
     foreach segment $segments {
       lassign $segment x_low xmax orient
       set x_high [expr {$xmax - $cluster_width}]
@@ -368,6 +407,42 @@ proc nearest_domain {x y} {
     if {$d < $best_distance} { set best_distance $d; set best $domain }
   }
   return $best
+}
+
+# ----------------------------------------------------------------------------
+# Plan on legal places
+# ----------------------------------------------------------------------------
+
+# With a plan distance in the mix, each centre is taken where its cluster
+# can stand, the nearest within 300 um up or down, since a centre in a
+# channel narrower than a cluster lands far from it, and centres are added at legal places until every point
+# lies within the plan distance. Points that no legal place brings within
+# it are left to the far limit.
+if {[dict exists $rule plan]} {
+  proc legal_centre {centre} {
+    global cluster_width row_height
+    lassign $centre cx cy
+    set place [find_place $cx $cy 300]
+    if {$place eq ""} { return $centre }
+    lassign $place x y
+    list [expr {$x + $cluster_width / 2}] [expr {$y + $row_height}]
+  }
+  set centres [lsort -unique [lmap centre $centres { legal_centre $centre }]]
+  set points [concat $logic $paths]
+  set left_out 0
+  while 1 {
+    set outside [uncovered $points $centres $plan]
+    if {![llength $outside]} break
+    lassign [densest_group $outside] sx sy group
+    set centre [legal_centre [list $sx $sy]]
+    if {$centre in $centres || [llength [uncovered $group [list $centre] $plan]] == [llength $group]} {
+      set points [lmap point $points { expr {$point in $group ? [continue] : $point} }]
+      incr left_out [llength $group]
+      continue
+    }
+    lappend centres $centre
+  }
+  puts "spares: [llength $centres] clusters on legal places, [llength [uncovered $logic $centres $near]] logic cells beyond [dict get $rule near] um, $left_out points left to the far limit"
 }
 
 # ----------------------------------------------------------------------------

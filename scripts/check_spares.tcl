@@ -44,7 +44,7 @@ if {![file readable $mix_path]} {
     incr number
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} continue
-    if {[regexp {^(near|near_share|far|tie_loads)\s+([0-9.]+)$} $line -> key value] && [string is double $value]} {
+    if {[regexp {^(near|near_share|far|tie_loads|plan)\s+([0-9.]+)$} $line -> key value] && [string is double $value]} {
       dict set rule $key $value
       continue
     }
