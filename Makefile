@@ -22,7 +22,7 @@ all: flow-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci sp125-ci mf125-ci flow-ci early
+ci: bench eco-bench g125-bench g125-inside lp125-bench lp125-inside lp125-ci rv125-ci flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -55,24 +55,24 @@ long:
 # earlier one fails, and the target fails at the end if any did.
 SIGNOFF_SCRIPTS := flow-check-cts flow-check-routed clock-report-routed scan-flush xreset mux long integration
 
-# All six releases are built with their views first. The sign-off runs then
-# go in two lanes, so that at most two run at a time, since four design rule
-# checks side by side took more than the 47 GB of memory and one run was
-# killed. The longest start first: 1.3 (95 minutes in run 80), then 1.2 and
-# 1.1 in one lane; 1.5 (about 92, as 1.4), then 1.4 and 1.0 in the other,
-# so that the new release's sign-off and scripts end first. Each release's
-# project scripts start when its own sign-off has ended, some of them
-# reading its parasitics, beside the running sign-offs.
+# The six releases in service are built with their views first. The
+# sign-off runs then go in two lanes, so that at most two run at a time,
+# since four design rule checks side by side took more than the 47 GB of
+# memory and one run was killed. The longest start first: 1.3 (95 minutes
+# in run 80), then 1.2 and 1.1 in one lane; 1.6, then 1.4 and 1.0 in the
+# other, so that the new release's sign-off and scripts end first. Each
+# release's project scripts start when its own sign-off has ended, some of
+# them reading its parasitics, beside the running sign-offs.
 # Release 1.2's steady-window report is made once, before any comparison
 # reads it. A failed run or script does not hold up the others: each
 # writes its status, and the target fails at the end if any failed.
-SIGNOFF_RELEASES := lp125 mf125 sp125 g125 eco full
+SIGNOFF_RELEASES := lp125 rv125 sp125 g125 eco full
 SIGNOFF_STATUS   := $(SIGNOFF_OUT)/status
 signoff_target    = $(if $(filter full,$(1)),signoff-$(2),$(1)-signoff-$(2))
 
 signoff: route views
 	@status=0; rm -rf $(SIGNOFF_STATUS); \
-	$(MAKE) --no-print-directory mf125-src sp125-src lp125-src g125-src eco-src || status=1; \
+	$(MAKE) --no-print-directory rv125-src sp125-src lp125-src g125-src eco-src || status=1; \
 	$(MAKE) -k -j 4 SIGNOFF_SOURCES_READY=1 signoff-all || status=1; \
 	for release in $(SIGNOFF_RELEASES); do for step in run scripts; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$release.$$step 2>/dev/null || echo missing); \
@@ -90,7 +90,7 @@ $(addprefix signoff-run-,$(SIGNOFF_RELEASES)): signoff-run-%:
 
 signoff-run-g125:  | signoff-run-lp125
 signoff-run-eco:   | signoff-run-g125
-signoff-run-sp125: | signoff-run-mf125
+signoff-run-sp125: | signoff-run-rv125
 signoff-run-full:  | signoff-run-sp125
 
 # One release's scripts run at a time, under a lock, so that the lanes never
@@ -102,8 +102,8 @@ $(addprefix signoff-scripts-,$(SIGNOFF_RELEASES)): signoff-scripts-%: signoff-ru
 	  code=0; $(MAKE) --no-print-directory $(call signoff_target,$*,scripts) || code=$$?; \
 	  echo $$code > $(SIGNOFF_STATUS)/$*.scripts; echo "$* scripts end $$(date -u +%FT%TZ), status $$code"'
 
-# The comparisons of 1.3, 1.4 and 1.5 read release 1.2's window report.
-signoff-scripts-lp125 signoff-scripts-sp125 signoff-scripts-mf125: signoff-window
+# The comparisons of 1.3, 1.4 and 1.6 read release 1.2's window report.
+signoff-scripts-lp125 signoff-scripts-sp125 signoff-scripts-rv125: signoff-window
 
 .PHONY: signoff-window
 signoff-window:
@@ -809,93 +809,13 @@ sp125-decap-tiles: sp125-views
 	  --decap $(SP125_BUILD)/decap/decap_capacitance.tsv --out $(SP125_BUILD)/decap_tiles.txt
 
 # ----------------------------------------------------------------------------
-# Metal-only change trial on release 1.4
+# Release 1.4 layout and base-layer record
 # ----------------------------------------------------------------------------
 
-# A trial change in sp125/trial/, made on a copy of the routed 1.4 layout in
-# the metal and via layers alone and never released. Its sign-off keeps the
-# base layers of 1.4 and runs every check that does not rest on the bench,
-# and the bench. The run with drc and lvs must never go beside another
-# sign-off's design rule check.
-METAL_CONFIG := signoff/$(TOP)_125_lp_spare_trial.toml
-METAL_CHECKS := lock,design,bench,equiv,rtl,structure,crossings,constrained,slack,electrical,clocks,antenna,routing,frozen
-
-include tools/metal.mk
-
-.PHONY: metal-bench metal-check metal-signoff-run
-metal-bench: metal-src
-	signoff run $(METAL_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/sp125-trial-bench
-
-metal-check: metal-gds
-	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS) -j 4 --out $(SIGNOFF_OUT)/sp125-trial
-
-metal-signoff-run: metal-gds
-	signoff run $(METAL_CONFIG) --only $(METAL_CHECKS),drc,lvs -j 4 --out $(SIGNOFF_OUT)/sp125-trial
-
-# ----------------------------------------------------------------------------
-# Release 1.5: the first metal-only revision of the grade
-# ----------------------------------------------------------------------------
-
-# Release 1.5 is the patches of mf125/ on release 1.3's source, made on a copy
-# of the routed 1.4 layout in the metal and via layers alone by the stage of
-# the trial, in build/mf125.
-MF125          := mf125
-MF125_BUILD    := build/mf125
-MF125_SRC      := $(MF125_BUILD)/src
-MF125_CONFIG   := signoff/$(TOP)_125_lp_mf.toml
-MF125_VIEWS    := $(MF125_BUILD)/views
-MF125_HANDOFF  := handoff/1.5
-MF125_MAKE      = $(MAKE) --no-print-directory METAL=$(MF125) METAL_BUILD=$(MF125_BUILD)
-
-.PHONY: mf125-src mf125-synth mf125-patch mf125-equiv mf125-route mf125-gds mf125-fault
-mf125-src mf125-synth mf125-patch mf125-equiv mf125-route mf125-gds mf125-fault: mf125-%:
-	$(MF125_MAKE) metal-$*
-
-# The stage starts from 1.4's routed layout, made once in this make's graph
-# before 1.4's views and 1.5's stage, which may run side by side.
-mf125-patch mf125-equiv mf125-route mf125-gds mf125-fault: sp125-layout
-
+# The routed 1.4 layout alone, without its views
 .PHONY: sp125-layout
 sp125-layout: sp125-src
 	$(SP125_MAKE) $(SP125_BUILD)/6_final.def
-
-# The estimate of the change: the cone step with the trial's rules (changed
-# registers by random words, no moves), and with every counter bit named
-ifneq ($(wildcard scripts/metal_patch.py),)
-MF125_ESTIMATE := $(MF125_BUILD)/estimate
-.PHONY: mf125-estimate
-mf125-estimate: mf125-synth
-	$(MF125_MAKE) $(MF125_BUILD)/start/$(FLOW_TOP).v
-	@mkdir -p $(MF125_ESTIMATE)
-	python3 scripts/metal_patch.py cones $(MF125_BUILD)/synth/$(FLOW_TOP).v $(MF125_BUILD)/start/$(FLOW_TOP).v \
-	  $(METAL_CELL_LIB) $(MF125_ESTIMATE)/random $(METAL_LEFS) > $(MF125_ESTIMATE)/random.log
-	python3 scripts/metal_patch.py cones $(MF125_BUILD)/synth/$(FLOW_TOP).v $(MF125_BUILD)/start/$(FLOW_TOP).v \
-	  $(METAL_CELL_LIB) $(MF125_ESTIMATE)/named $(METAL_LEFS) \
-	  --registers 'u_read_path\.(ecc_corrected|ecc_uncorrectable|stray_beat)_count|u_regfile\.axi_rdata\[(29|30|31)\]' \
-	  > $(MF125_ESTIMATE)/named.log
-	@grep -h 'metal_patch: [0-9]' $(MF125_ESTIMATE)/random.log $(MF125_ESTIMATE)/named.log
-endif
-
-# ----------------------------------------------------------------------------
-# Release 1.5 views, sign-off and scripts
-# ----------------------------------------------------------------------------
-
-# The views are those of the metal-only database, made as 1.4's are. The
-# hand-off SDCs keep 1.4's reference pins.
-MF125_VIEWS_MAKE = $(MAKE) --no-print-directory FLOW_SDC_DIR=$(G125_SDC_DIR) VIEWS=$(MF125_VIEWS) \
-                     VIEWS_FINAL=$(MF125_BUILD)/6_final.odb VIEWS_RELEASED=$(SP125_HANDOFF)
-
-.PHONY: mf125-views mf125-handoff mf125-bench mf125-signoff-run mf125-signoff-record mf125-signoff-release
-mf125-views: mf125-gds
-	$(MF125_VIEWS_MAKE) views-only
-	$(MAKE) --no-print-directory $(MF125_VIEWS)/spares.tsv $(MF125_VIEWS)/base_layers.txt
-
-views: mf125-views
-
-# The spare table of 1.5 shows each spare's use.
-$(MF125_VIEWS)/spares.tsv: $(MF125_BUILD)/6_final.def scripts/spare_table.tcl
-	SPARE_USE=1 SPARE_DEF=$< SPARE_TABLE=$@ $(FLOW_VIEWER) -exit scripts/spare_table.tcl > $(MF125_BUILD)/spare_table.log 2>&1 \
-	  || { tail -5 $(MF125_BUILD)/spare_table.log; exit 1; }
 
 # Base-layer records: each GDS layer's digest, and every cell's master, place
 # and orientation
@@ -903,181 +823,237 @@ $(SP125_VIEWS)/base_layers.txt: $(SP125_BUILD)/6_final.gds $(SP125_BUILD)/6_fina
 	@mkdir -p $(@D)
 	$(ROUTE_PYTHON) scripts/base_record.py $(SP125_BUILD)/6_final.gds $(SP125_BUILD)/6_final.def $@
 
-$(MF125_VIEWS)/base_layers.txt: $(MF125_BUILD)/6_final.gds $(MF125_BUILD)/6_final.def scripts/base_record.py
-	@mkdir -p $(@D)
-	$(ROUTE_PYTHON) scripts/base_record.py $(MF125_BUILD)/6_final.gds $(MF125_BUILD)/6_final.def $@
 
-# The masks that a chip with the 1.4 base masks orders for 1.5
-.PHONY: mf125-masks mf125-masks-fault
-mf125-masks: $(MF125_VIEWS)/base_layers.txt
-	$(ROUTE_PYTHON) scripts/base_compare.py $(SP125_HANDOFF)/base_layers.txt $(MF125_VIEWS)/base_layers.txt \
-	  | tee $(MF125_BUILD)/masks.txt; exit $${PIPESTATUS[0]}
 
-mf125-handoff: mf125-views
-	@mkdir -p $(MF125_HANDOFF)
-	cp $(addprefix $(MF125_VIEWS)/,$(G125_FILES) spares.tsv base_layers.txt) $(MF125_HANDOFF)/
-	@cd $(MF125_HANDOFF) && sha256sum $(G125_FILES) spares.tsv base_layers.txt
 
-mf125-bench: mf125-src
-	signoff run $(MF125_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/mf125-bench
+# ----------------------------------------------------------------------------
+# Release 1.6: the grade's revision, laid out anew
+# ----------------------------------------------------------------------------
 
-# The revision's bench, for continuous integration. Its faults and the
-# metal-only stage, which starts from the routed 1.4 layout, run in the
-# whole sign-off.
-.PHONY: mf125-ci
-mf125-ci: mf125-src
-	signoff run $(MF125_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/mf125-ci
+# Release 1.6 is release 1.5's source (release 1.3's with the patches of
+# mf125/) with the patches of rv125/, synthesized and laid out anew as
+# release 1.4 was: spare clusters after the first global placement and every
+# scan chain begun and ended on a sys_clk flop beside its ports. The copy is
+# made again whenever a source or a patch changes.
+RV125          := rv125
+RV125_BUILD    := build/rv125
+RV125_SRC      := $(RV125_BUILD)/src
+RV125_PATCHES  := $(sort $(wildcard mf125/*.patch)) $(sort $(wildcard $(RV125)/*.patch))
+RV125_CONFIG   := signoff/$(TOP)_125_lp_rv.toml
+RV125_VIEWS    := $(RV125_BUILD)/views
+RV125_HANDOFF  := handoff/1.6
+RV125_RTL       = $(addprefix $(RV125_SRC)/,$(FLOW_RTL))
+RV125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(RV125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
+                    FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
+                    FLOW_ECO_HOLD=0.02 FLOW_CHECK_GROWTH="placed 1.8" FLOW_SPARES=$(RV125)/spares.txt FLOW_CHAIN_ENDS=1 \
+                    FLOW_CLOCK_ROUNDS=8 FLOW_SYNC_DIRECT=1 \
+                    FLOW_RTL="$(RV125_RTL)" VIEWS=$(RV125_VIEWS) VIEWS_FINAL=$(RV125_BUILD)/6_final.odb \
+                    VIEWS_RELEASED= SIGNOFF_CONFIG=$(RV125_CONFIG)
 
-mf125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,mf125-views)
-	signoff run $(MF125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/mf125
+.PHONY: rv125-src
+rv125-src: $(RV125_BUILD)/src.done
 
-mf125-signoff-record: mf125-views
-	signoff run $(MF125_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/mf125
+$(RV125_BUILD)/src.sig: $(LP125_BUILD)/src.done flow-force
+	$(call flow_signature,$(LP125_BUILD)/src.sig $(RV125_PATCHES),$(RV125_PATCHES))
 
-mf125-signoff-release: mf125-views
-	signoff run $(MF125_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/mf125-release
+$(RV125_BUILD)/src.done: $(RV125_BUILD)/src.sig
+	rm -rf $(RV125_SRC) && mkdir -p $(RV125_SRC)
+	cp -r $(LP125_SRC)/. $(RV125_SRC)/
+	for patch in $(RV125_PATCHES); do patch -s -p1 -d $(RV125_SRC) < $$patch || exit 1; done
+	@touch $@
 
-# Every script of release 1.4 runs on 1.5, with the spare check of 1.5's own
-# rules in place of 1.4's.
-MF125_SCRIPTS  := mf125-check-routed mf125-check-spares mf125-check-spare-faults mf125-check-chain-end-fault \
-                  mf125-check-gate-faults mf125-clock-report mf125-scan-flush mf125-xreset mf125-mux mf125-long \
-                  mf125-inside mf125-integration mf125-lef-compare mf125-lef-compare-fault mf125-max-delay \
-                  mf125-max-delay-fault mf125-power-compare mf125-power-compare-fault mf125-decap-tiles mf125-masks \
-                  mf125-masks-fault
+# Any stage of the flow on release 1.6: make rv125-flow-place and so on.
+rv125-%: rv125-src
+	$(RV125_MAKE) $*
 
-.PHONY: mf125-signoff-scripts $(MF125_SCRIPTS)
+.PHONY: rv125-layout
+rv125-layout: rv125-src
+	$(RV125_MAKE) $(RV125_BUILD)/6_final.def
 
-mf125-signoff-scripts:
-	@failed=""; for script in $(MF125_SCRIPTS); do \
+# The level's bench and faults
+rv125-bench: rv125-src
+	signoff run $(RV125_CONFIG) --only lock,design,bench,faults -j 8 --out $(SIGNOFF_OUT)/rv125-bench
+
+.PHONY: rv125-views rv125-handoff rv125-signoff-run rv125-signoff-record rv125-signoff-release
+
+rv125-views: rv125-layout
+	$(RV125_MAKE) views-only route-gds
+	$(MAKE) --no-print-directory $(RV125_VIEWS)/spares.tsv $(RV125_VIEWS)/base_layers.txt
+
+views: rv125-views
+
+rv125-handoff: rv125-views
+	@mkdir -p $(RV125_HANDOFF)
+	cp $(addprefix $(RV125_VIEWS)/,$(G125_FILES) spares.tsv base_layers.txt) $(RV125_HANDOFF)/
+	@cd $(RV125_HANDOFF) && sha256sum $(G125_FILES) spares.tsv base_layers.txt
+
+rv125-signoff-run: $(if $(SIGNOFF_SOURCES_READY),,rv125-src)
+	signoff run $(RV125_CONFIG) -j 5 --out $(SIGNOFF_OUT)/rv125
+
+rv125-signoff-record: rv125-src
+	signoff run $(RV125_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/rv125
+
+rv125-signoff-release: rv125-src
+	signoff run $(RV125_CONFIG) -j 8 --release --out $(SIGNOFF_OUT)/rv125-release
+
+# ----------------------------------------------------------------------------
+# Release 1.6 scripts
+# ----------------------------------------------------------------------------
+
+RV125_SCRIPTS  := rv125-check-routed rv125-check-spares rv125-check-spare-faults rv125-check-chain-end-fault rv125-check-gate-faults \
+                  rv125-clock-report rv125-scan-flush rv125-xreset rv125-mux rv125-long rv125-inside \
+                  rv125-integration rv125-lef-compare rv125-lef-compare-fault rv125-max-delay rv125-max-delay-fault \
+                  rv125-power-compare rv125-power-compare-fault rv125-decap-tiles
+
+.PHONY: rv125-signoff-scripts rv125-check-chain-end-fault $(RV125_SCRIPTS)
+
+rv125-signoff-scripts:
+	@failed=""; for script in $(RV125_SCRIPTS); do \
 	  echo "=== $$script"; $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "1.5 scripts failed:$$failed"; exit 1; fi; echo "1.5 scripts passed"
+	if [ -n "$$failed" ]; then echo "1.6 scripts failed:$$failed"; exit 1; fi; echo "1.6 scripts passed"
 
-mf125-check-routed: mf125-route
-	CHECK_DEF=$(MF125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_CHAIN_ENDS=1 \
+# The floorplan, scan and clock gate check on the routed DEF, with the
+# chain ends judged
+rv125-check-routed: rv125-src
+	$(RV125_MAKE) $(RV125_BUILD)/6_final.def
+	CHECK_DEF=$(RV125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_CHAIN_ENDS=1 \
 	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
-	  | tee $(MF125_BUILD)/check_floorplan_routed.txt
-	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(MF125_BUILD)/check_floorplan_routed.txt
+	  | tee $(RV125_BUILD)/check_floorplan_routed.txt
+	@grep -q '^floorplan: [0-9]* passed, 0 failed' $(RV125_BUILD)/check_floorplan_routed.txt
 
-# The spare check of 1.5: a taken spare drives a load, a free one none and
-# sits on its ties, and the taken ones are those of the change list.
-MF125_SPARE_ENV = CHECK_DEF=$(MF125_BUILD)/6_final.def SPARE_MIX=$(SP125)/spares.txt \
-                  SPARE_TAKEN=$(MF125_BUILD)/metal_spares.txt
+# The level's bench, placement, the floorplan and scan check with the chain
+# ends, the spare check and its faults on the placed DEF, and the
+# equivalence of the placed netlist, for continuous integration. The faults
+# of the bench run in the whole sign-off.
+.PHONY: rv125-ci rv125-bench
+rv125-ci: rv125-src
+	signoff run $(RV125_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/rv125-ci
+	CHECK_CHAIN_ENDS=1 $(RV125_MAKE) flow-check flow-equiv
+	$(MAKE) --no-print-directory rv125-check-spares rv125-check-spare-faults rv125-check-chain-end-fault \
+	  RV125_SPARE_DEF=$(RV125_BUILD)/3_2_detail_place.def RV125_SPARE_STAGE=placed
 
-mf125-check-spares: mf125-route
-	$(MF125_SPARE_ENV) $(FLOW_VIEWER) -exit scripts/check_spare_use.tcl 2>&1 \
-	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(MF125_BUILD)/check_spares.txt
-	@grep -q '^spare use: [0-9]* passed, 0 failed' $(MF125_BUILD)/check_spares.txt
+# The spare check on the routed DEF
+RV125_SPARE_DEF   ?= $(RV125_BUILD)/6_final.def
+RV125_SPARE_STAGE ?= routed
+RV125_SPARE_ENV  = CHECK_DEF=$(RV125_SPARE_DEF) SPARE_MIX=$(RV125)/spares.txt
 
-# The same check must fail on a free spare wired off its tie and on a taken spare
-# whose load is taken away.
-mf125-check-spare-faults: mf125-route
-	@for fault in free_wired:free-spares taken_unloaded:taken-spares; do \
+rv125-check-spares: rv125-src
+	$(RV125_MAKE) $(RV125_SPARE_DEF)
+	$(RV125_SPARE_ENV) $(FLOW_VIEWER) -exit scripts/check_spares.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(RV125_BUILD)/check_spares.txt
+	@grep -q '^spares: [0-9]* passed, 0 failed' $(RV125_BUILD)/check_spares.txt
+
+# The same check must fail on a floating spare input, a resized spare
+# register and a spare gate given a load, each under its own item.
+rv125-check-spare-faults: rv125-src
+	$(RV125_MAKE) $(RV125_SPARE_DEF)
+	@for fault in floating_input:spare-inputs resized_register:spare-registers loaded_output:spare-outputs; do \
 	  move=$${fault%%:*}; item=$${fault#*:}; \
-	  $(MF125_SPARE_ENV) CHECK_MOVE=$$move $(FLOW_VIEWER) -exit scripts/check_spare_use.tcl \
-	    > $(MF125_BUILD)/check_spares_$$move.txt 2>&1; \
-	  grep "^FAIL $$item" $(MF125_BUILD)/check_spares_$$move.txt || exit 1; \
-	  ! grep -q '^spare use: [0-9]* passed, 0 failed' $(MF125_BUILD)/check_spares_$$move.txt || exit 1; \
-	done; echo "spare use check failed on each fault, as it must"
+	  $(RV125_SPARE_ENV) CHECK_MOVE=$$move $(FLOW_VIEWER) -exit scripts/check_spares.tcl \
+	    > $(RV125_BUILD)/check_spares_$$move.txt 2>&1; \
+	  grep "^FAIL $$item" $(RV125_BUILD)/check_spares_$$move.txt || exit 1; \
+	  ! grep -q '^spares: [0-9]* passed, 0 failed' $(RV125_BUILD)/check_spares_$$move.txt || exit 1; \
+	done; echo "spare check failed on each fault, as it must"
 
-mf125-check-chain-end-fault: mf125-route
-	CHECK_DEF=$(MF125_BUILD)/6_final.def CHECK_FLOW=flow CHECK_STAGE=routed CHECK_CHAIN_ENDS=1 CHECK_MOVE=chain_end_sample \
-	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl > $(MF125_BUILD)/check_chain_end_fault.txt 2>&1; \
-	  grep '^FAIL chain-ends' $(MF125_BUILD)/check_chain_end_fault.txt
-	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(MF125_BUILD)/check_chain_end_fault.txt
+# The chain-end check on a chain begun on a sample clock flop must fail.
+rv125-check-chain-end-fault: rv125-src
+	$(RV125_MAKE) $(RV125_SPARE_DEF)
+	CHECK_DEF=$(RV125_SPARE_DEF) CHECK_FLOW=flow CHECK_STAGE=$(RV125_SPARE_STAGE) CHECK_CHAIN_ENDS=1 CHECK_MOVE=chain_end_sample \
+	  $(FLOW_VIEWER) -exit scripts/check_floorplan.tcl > $(RV125_BUILD)/check_chain_end_fault.txt 2>&1; \
+	  grep '^FAIL chain-ends' $(RV125_BUILD)/check_chain_end_fault.txt
+	@! grep -q '^floorplan: [0-9]* passed, 0 failed' $(RV125_BUILD)/check_chain_end_fault.txt
 	@echo "chain-end check failed on a chain begun on a sample clock flop, as it must"
 
-mf125-check-gate-faults: mf125-route
-	$(MAKE) --no-print-directory lp125-check-gate-faults LP125_GATE_DEF=$(MF125_BUILD)/6_final.def LP125_GATE_STAGE=routed
+# The spare table, which sign-off holds to handoff/1.6
+$(RV125_VIEWS)/spares.tsv: $(RV125_BUILD)/6_final.def scripts/spare_table.tcl
+	SPARE_DEF=$< SPARE_TABLE=$@ $(FLOW_VIEWER) -exit scripts/spare_table.tcl > $(RV125_BUILD)/spare_table.log 2>&1 \
+	  || { tail -5 $(RV125_BUILD)/spare_table.log; exit 1; }
 
-mf125-clock-report: mf125-views
-	$(MAKE) --no-print-directory clock-report CLOCK_DB= CLOCK_DEF=$(MF125_BUILD)/6_final.def \
-	  CLOCK_SPEF=$(MF125_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(MF125_BUILD)/clock_routed
+rv125-check-gate-faults: rv125-src
+	$(RV125_MAKE) $(RV125_BUILD)/6_final.def
+	$(MAKE) --no-print-directory lp125-check-gate-faults LP125_GATE_DEF=$(RV125_BUILD)/6_final.def LP125_GATE_STAGE=routed
 
-mf125-scan-flush: mf125-views
-	SCAN_BUILD=$(CURDIR)/$(MF125_BUILD)/scan tests/scan/run.sh $(MF125_VIEWS)/$(FLOW_TOP).v
+rv125-clock-report: rv125-views
+	$(RV125_MAKE) clock-report CLOCK_DB= CLOCK_DEF=$(RV125_BUILD)/6_final.def \
+	  CLOCK_SPEF=$(RV125_VIEWS)/$(FLOW_TOP)_@CORNER@.spef CLOCK_OUT=$(RV125_BUILD)/clock_routed
 
-mf125-xreset: mf125-src
-	XRESET_BUILD=$(CURDIR)/$(MF125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(MF125_SRC)/rtl
+rv125-scan-flush: rv125-views
+	SCAN_BUILD=$(CURDIR)/$(RV125_BUILD)/scan tests/scan/run.sh $(RV125_VIEWS)/$(FLOW_TOP).v
 
-mf125-mux: mf125-src
-	MUX_SOURCE=$(CURDIR)/$(MF125_SRC) MUX_BUILD=$(CURDIR)/$(MF125_BUILD)/tb/mux $(MF125_SRC)/tests/mux/run.sh
+# The source's own tests, each in a folder of the level
+rv125-xreset: rv125-src
+	XRESET_BUILD=$(CURDIR)/$(RV125_BUILD)/tb/xreset tools/fourstate.sh $(CURDIR)/$(RV125_SRC)/rtl
 
-mf125-long: mf125-src
-	LONG_BUILD=$(CURDIR)/$(MF125_BUILD)/tb/long $(MF125_SRC)/tests/long/run.sh
+rv125-mux: rv125-src
+	MUX_SOURCE=$(CURDIR)/$(RV125_SRC) MUX_BUILD=$(CURDIR)/$(RV125_BUILD)/tb/mux $(RV125_SRC)/tests/mux/run.sh
 
-mf125-inside: mf125-src
-	INSIDE_BUILD=$(CURDIR)/$(MF125_BUILD)/tb/inside $(MF125_SRC)/tests/inside/run.sh
+rv125-long: rv125-src
+	LONG_BUILD=$(CURDIR)/$(RV125_BUILD)/tb/long $(RV125_SRC)/tests/long/run.sh
 
-# The trial integration compares with the sign-off's parasitics, which must
-# be there.
-mf125-integration: mf125-views
-	@test -d $(SIGNOFF_OUT)/mf125/parasitics || { echo "integration: no sign-off parasitics in $(SIGNOFF_OUT)/mf125"; exit 1; }
-	INTEGRATION_BUILD=$(CURDIR)/$(MF125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(MF125_BUILD)/6_final.def \
-	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(MF125_VIEWS) $(SIGNOFF_OUT)/mf125/parasitics
+rv125-inside: rv125-src
+	INSIDE_BUILD=$(CURDIR)/$(RV125_BUILD)/tb/inside $(RV125_SRC)/tests/inside/run.sh
 
-mf125-lef-compare: mf125-views
-	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(MF125_VIEWS)/$(FLOW_TOP).lef
+rv125-integration: rv125-views
+	INTEGRATION_BUILD=$(CURDIR)/$(RV125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(RV125_BUILD)/6_final.def \
+	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(RV125_VIEWS) $(SIGNOFF_OUT)/rv125/parasitics
 
-mf125-lef-compare-fault: mf125-views
+rv125-lef-compare: rv125-views
+	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(RV125_VIEWS)/$(FLOW_TOP).lef
+
+rv125-lef-compare-fault: rv125-views
 	perl -pe 'if (!$$moved && $$in_pin && /^\s+RECT\s+[-0-9.]+/) { s/RECT\s+[-0-9.]+/RECT 1.000/; $$moved = 1 } $$in_pin = 1 if /^  PIN /' \
-	  $(MF125_VIEWS)/$(FLOW_TOP).lef > $(MF125_BUILD)/moved_pin.lef
-	@! $(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(MF125_BUILD)/moved_pin.lef > $(MF125_BUILD)/lef_fault.txt
-	@grep '^lef compare' $(MF125_BUILD)/lef_fault.txt
-	@grep -q 'FAIL, 1 lines differ' $(MF125_BUILD)/lef_fault.txt
+	  $(RV125_VIEWS)/$(FLOW_TOP).lef > $(RV125_BUILD)/moved_pin.lef
+	@! $(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(RV125_BUILD)/moved_pin.lef > $(RV125_BUILD)/lef_fault.txt
+	@grep '^lef compare' $(RV125_BUILD)/lef_fault.txt
+	@grep -q 'FAIL, 1 lines differ' $(RV125_BUILD)/lef_fault.txt
 	@echo "abstract comparison failed on the moved pin, as it must"
 
-MF125_MAXDELAY_ENV = MAXDELAY_DB=$(MF125_BUILD)/6_final.odb MAXDELAY_SPEF=$(MF125_VIEWS)/$(FLOW_TOP)_slow.spef
+RV125_MAXDELAY_ENV = MAXDELAY_DB=$(RV125_BUILD)/6_final.odb MAXDELAY_SPEF=$(RV125_VIEWS)/$(FLOW_TOP)_slow.spef
 
-mf125-max-delay: mf125-views
+rv125-max-delay: rv125-views
 	@for mode in func_s func_w; do \
-	  $(MF125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(MF125_BUILD)/max_delay_$$mode.txt \
-	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(MF125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
-	  echo "$$mode"; cat $(MF125_BUILD)/max_delay_$$mode.txt; tail -1 $(MF125_BUILD)/max_delay_$$mode.log; \
+	  $(RV125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_$$mode.txt \
+	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(RV125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
+	  echo "$$mode"; cat $(RV125_BUILD)/max_delay_$$mode.txt; tail -1 $(RV125_BUILD)/max_delay_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-mf125-max-delay-fault: mf125-views
-	@! $(MF125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(MF125_BUILD)/max_delay_fault.txt \
-	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(MF125_BUILD)/max_delay_fault.log 2>&1
-	@grep -q 'max delay report: FAIL' $(MF125_BUILD)/max_delay_fault.log
+rv125-max-delay-fault: rv125-views
+	@! $(RV125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_fault.txt \
+	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(RV125_BUILD)/max_delay_fault.log 2>&1
+	@grep -q 'max delay report: FAIL' $(RV125_BUILD)/max_delay_fault.log
 	@echo "max delay report failed on bounds of 0.5 ns, as it must"
 
-# Power over the steady window, found by 1.5's own bench
-.PHONY: mf125-power-window
-mf125-power-window: mf125-views
-	WINDOW_SOURCE=$(CURDIR)/$(MF125_SRC) WINDOW_BUILD=$(CURDIR)/$(MF125_BUILD)/tb/window tests/window/run.sh \
-	  | tee $(MF125_BUILD)/window.txt; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1
-	from=$$(sed -n 's/^window: first egress sample at \([0-9]*\).*/\1/p' $(MF125_BUILD)/window.txt); \
-	  scripts/power_window.sh $(MF125_CONFIG) $$from $(SIGNOFF_OUT)/mf125-power-window 3 && \
-	  python3 scripts/power_split.py $(SIGNOFF_OUT)/mf125-power-window --output $(MF125_BUILD)/power_split_window.rst
+# Power over the steady window as for release 1.3, the window found by the
+# level's own bench
+.PHONY: rv125-power-window
+rv125-power-window: rv125-views
+	WINDOW_SOURCE=$(CURDIR)/$(RV125_SRC) WINDOW_BUILD=$(CURDIR)/$(RV125_BUILD)/tb/window tests/window/run.sh \
+	  | tee $(RV125_BUILD)/window.txt; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1
+	from=$$(sed -n 's/^window: first egress sample at \([0-9]*\).*/\1/p' $(RV125_BUILD)/window.txt); \
+	  scripts/power_window.sh $(RV125_CONFIG) $$from $(SIGNOFF_OUT)/rv125-power-window 3 && \
+	  python3 scripts/power_split.py $(SIGNOFF_OUT)/rv125-power-window --output $(RV125_BUILD)/power_split_window.rst
 
-mf125-power-compare: $(G125_WINDOW_REPORT) mf125-power-window
+rv125-power-compare: $(G125_WINDOW_REPORT) rv125-power-window
 	python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
-	  $(SIGNOFF_OUT)/mf125-power-window/report.json $(LP125_WINDOW_SHARE)
+	  $(SIGNOFF_OUT)/rv125-power-window/report.json $(LP125_WINDOW_SHARE)
 
-mf125-power-compare-fault:
+rv125-power-compare-fault:
 	@! python3 scripts/power_compare.py $(SIGNOFF_OUT)/g125-power-window/report.json \
-	  $(SIGNOFF_OUT)/mf125-power-window/report.json 0.5 > $(MF125_BUILD)/power_compare_fault.txt
-	@grep -q 'POWER COMPARE FAIL' $(MF125_BUILD)/power_compare_fault.txt
+	  $(SIGNOFF_OUT)/rv125-power-window/report.json 0.5 > $(RV125_BUILD)/power_compare_fault.txt
+	@grep -q 'POWER COMPARE FAIL' $(RV125_BUILD)/power_compare_fault.txt
 	@echo "power comparison failed against half of release 1.2's power, as it must"
 
-mf125-decap-tiles: mf125-views
-	python3 scripts/decap_capacitance.py $(CURDIR)/$(MF125_BUILD)/decap
-	python3 scripts/decap_tiles.py --def $(MF125_BUILD)/6_final.def \
-	  --power $(SIGNOFF_OUT)/mf125-power-window/power/instances.tsv \
-	  --decap $(MF125_BUILD)/decap/decap_capacitance.tsv --out $(MF125_BUILD)/decap_tiles.txt
+rv125-decap-tiles: rv125-views
+	python3 scripts/decap_capacitance.py $(CURDIR)/$(RV125_BUILD)/decap
+	python3 scripts/decap_tiles.py --def $(RV125_BUILD)/6_final.def \
+	  --power $(SIGNOFF_OUT)/rv125-power-window/power/instances.tsv \
+	  --decap $(RV125_BUILD)/decap/decap_capacitance.tsv --out $(RV125_BUILD)/decap_tiles.txt
 
-# The mask list must fail against a 1.4 record whose Activ digest differs.
-mf125-masks-fault: $(MF125_VIEWS)/base_layers.txt
-	sed -E 's/^(layer +1\/0 .* )[0-9a-f]{64}$$/\1'"$$(printf '0%.0s' $$(seq 64))"'/' $(SP125_HANDOFF)/base_layers.txt \
-	  > $(MF125_BUILD)/base_layers_fault.txt
-	@! cmp -s $(SP125_HANDOFF)/base_layers.txt $(MF125_BUILD)/base_layers_fault.txt
-	@! $(ROUTE_PYTHON) scripts/base_compare.py $(MF125_BUILD)/base_layers_fault.txt $(MF125_VIEWS)/base_layers.txt \
-	  > $(MF125_BUILD)/masks_fault.txt
-	@grep 'Activ' $(MF125_BUILD)/masks_fault.txt
-	@grep -q 'base_compare: FAIL' $(MF125_BUILD)/masks_fault.txt
-	@echo "mask list failed on a changed Activ digest, as it must"
+$(RV125_VIEWS)/base_layers.txt: $(RV125_BUILD)/6_final.gds $(RV125_BUILD)/6_final.def scripts/base_record.py
+	@mkdir -p $(@D)
+	$(ROUTE_PYTHON) scripts/base_record.py $(RV125_BUILD)/6_final.gds $(RV125_BUILD)/6_final.def $@
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -1106,14 +1082,12 @@ doc/images/layout_14.png: sp125-src
 	python3 scripts/spare_picture.py $(SP125_BUILD)/6_final.def $(SP125_BUILD)/6_final_die.png $(SP125_BUILD)/6_final_spares.png
 	convert $(SP125_BUILD)/6_final_spares.png -colors 64 $@
 
-# Release 1.5's picture spans the die, with each spare cluster boxed and each
-# spare that the revision takes marked.
-doc/images/layout_15.png: mf125-views
-	PICTURE_DEF=$(MF125_BUILD)/6_final.def PICTURE_PNG=$(MF125_BUILD)/6_final_die.png PICTURE_DIE=1 QT_QPA_PLATFORM=offscreen \
-	  $(FLOW_VIEWER) -exit flow/picture.tcl > $(MF125_BUILD)/6_final_die.log 2>&1
-	python3 scripts/spare_picture.py $(MF125_BUILD)/6_final.def $(MF125_BUILD)/6_final_die.png $(MF125_BUILD)/6_final_spares.png \
-	  $(MF125_VIEWS)/spares.tsv
-	convert $(MF125_BUILD)/6_final_spares.png -colors 64 $@
+# Release 1.6's picture spans the die, with each spare cluster boxed.
+doc/images/layout_16.png: rv125-layout
+	PICTURE_DEF=$(RV125_BUILD)/6_final.def PICTURE_PNG=$(RV125_BUILD)/6_final_die.png PICTURE_DIE=1 QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -exit flow/picture.tcl > $(RV125_BUILD)/6_final_die.log 2>&1
+	python3 scripts/spare_picture.py $(RV125_BUILD)/6_final.def $(RV125_BUILD)/6_final_die.png $(RV125_BUILD)/6_final_spares.png
+	convert $(RV125_BUILD)/6_final_spares.png -colors 64 $@
 
 doc/images/layout_13.png: lp125-src
 	$(LP125_MAKE) $(LP125_BUILD)/6_final_layout.png
