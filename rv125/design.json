@@ -122,7 +122,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "grade125/constraints/func_s.sdc"
+      "rv125/constraints/func_s.sdc"
     ]
   },
   "goal": {
