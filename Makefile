@@ -842,8 +842,9 @@ RV125_PATCHES  := $(sort $(wildcard mf125/*.patch)) $(sort $(wildcard $(RV125)/*
 RV125_CONFIG   := signoff/$(TOP)_125_lp_rv.toml
 RV125_VIEWS    := $(RV125_BUILD)/views
 RV125_HANDOFF  := handoff/1.6
+RV125_SDC_DIR  := $(RV125)/constraints
 RV125_RTL       = $(addprefix $(RV125_SRC)/,$(FLOW_RTL))
-RV125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(RV125_BUILD) FLOW_SDC_DIR=$(G125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
+RV125_MAKE      = $(MAKE) --no-print-directory FLOW_BUILD=$(RV125_BUILD) FLOW_SDC_DIR=$(RV125_SDC_DIR) FLOW_KEEP_PORT_BUFFERS=1 \
                     FLOW_MACRO_LEAF_DRIVE=8 FLOW_CLOCK_GATES=$(LP125)/clock_gates.txt FLOW_DECAP=1 FLOW_ECO_SETUP=0.1 \
                     FLOW_ECO_HOLD=0.02 FLOW_CHECK_GROWTH="placed 1.8" FLOW_SPARES=$(RV125)/spares.txt FLOW_CHAIN_ENDS=1 \
                     FLOW_CLOCK_ROUNDS=8 FLOW_SYNC_DIRECT=1 \
@@ -996,7 +997,7 @@ rv125-inside: rv125-src
 
 rv125-integration: rv125-views
 	INTEGRATION_BUILD=$(CURDIR)/$(RV125_BUILD)/integration INTEGRATION_DEF=$(CURDIR)/$(RV125_BUILD)/6_final.def \
-	  INTEGRATION_SDC_DIR=$(G125_SDC_DIR) tests/integration/run.sh $(RV125_VIEWS) $(SIGNOFF_OUT)/rv125/parasitics
+	  INTEGRATION_SDC_DIR=$(RV125_SDC_DIR) tests/integration/run.sh $(RV125_VIEWS) $(SIGNOFF_OUT)/rv125/parasitics
 
 rv125-lef-compare: rv125-views
 	$(ROUTE_PYTHON) scripts/lef_compare.py $(HANDOFF)/$(FLOW_TOP).lef $(RV125_VIEWS)/$(FLOW_TOP).lef
@@ -1013,14 +1014,14 @@ RV125_MAXDELAY_ENV = MAXDELAY_DB=$(RV125_BUILD)/6_final.odb MAXDELAY_SPEF=$(RV12
 
 rv125-max-delay: rv125-views
 	@for mode in func_s func_w; do \
-	  $(RV125_MAXDELAY_ENV) MAXDELAY_SDC=$(G125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_$$mode.txt \
+	  $(RV125_MAXDELAY_ENV) MAXDELAY_SDC=$(RV125_SDC_DIR)/$$mode.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_$$mode.txt \
 	    $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(RV125_BUILD)/max_delay_$$mode.log 2>&1; status=$$?; \
 	  echo "$$mode"; cat $(RV125_BUILD)/max_delay_$$mode.txt; tail -1 $(RV125_BUILD)/max_delay_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
 rv125-max-delay-fault: rv125-views
-	@! $(RV125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(G125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_fault.txt \
+	@! $(RV125_MAXDELAY_ENV) MAXDELAY_BOUND=0.5 MAXDELAY_SDC=$(RV125_SDC_DIR)/func_s.sdc MAXDELAY_OUT=$(RV125_BUILD)/max_delay_fault.txt \
 	  $(FLOW_PNR) -exit scripts/max_delay_report.tcl > $(RV125_BUILD)/max_delay_fault.log 2>&1
 	@grep -q 'max delay report: FAIL' $(RV125_BUILD)/max_delay_fault.log
 	@echo "max delay report failed on bounds of 0.5 ns, as it must"
