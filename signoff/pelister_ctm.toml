@@ -147,7 +147,7 @@ reason = "line entries are written with their pointer and read only under the sy
 [[crossing]]
 scheme = "static"
 from   = ["u_control.page_code"]
-reason = "the page size changes only by an apply, which is refused unless the ingest is stopped and idle"
+reason = "the page size changes by an apply, which is refused unless the ingest is stopped and idle, or by rst_sys_n alone, after which the port accepts for up to three ing_clk edges under the new size, so the ingest counters can gain or miss a count, a known limit of this release"
 
 [[crossing]]
 scheme = "reset"
