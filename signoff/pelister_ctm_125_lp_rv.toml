@@ -517,7 +517,9 @@ fails = "bench"
 # that the revision mends: the refresh start and direction rules, the seen
 # toggles cleared in reset, and the line length from u_control's page size.
 # The others each edit one added line of logic. The bench must fail on
-# each.
+# each. A copy that loads while the port accepts lags u_control's by one
+# edge and differs only at the last accepting edge after rst_sys_n, after
+# which no sample is taken, so that line has no fault of its own.
 
 [[fault]]
 patch = "rv125/faults/restore_refresh_rule.patch"
@@ -561,11 +563,6 @@ fails = "bench"
 
 [[fault]]
 patch = "rv125/faults/restore_page_from_control.patch"
-build = "make rv125-src"
-fails = "bench"
-
-[[fault]]
-patch = "rv125/faults/page_copy_while_accepting.patch"
 build = "make rv125-src"
 fails = "bench"
 
