@@ -39,8 +39,10 @@ print(f"ratio  {after / before:.4f}, bound {share:.4f} ({share * before:.3f} mW)
 faults = []
 if before_status != "pass" or after_status != "pass":
     faults.append("a power check did not pass")
-if before_ns != after_ns:
-    faults.append("the windows differ in length")
+# A release that changes the scheduler moves the first egress sample, and so
+# the window's start, by a few cycles (release 1.6: 14 cycles in 408,835).
+if abs(before_ns - after_ns) > 0.001 * before_ns:
+    faults.append("the windows differ in length by more than 0.1%")
 if after > share * before:
     faults.append(f"{after:.3f} mW is over {share:.2%} of {before:.3f} mW")
 if faults:
