@@ -803,3 +803,79 @@ added lines that the pins cannot show have none. A read followed by a clear
 still loses the events between the read's capture and the clear edge,
 which the interface states. ID reads the same in every release, and STATUS
 bit 30 reads 1 in release 1.5.
+
+9. Review of the release 1.6 change
+===================================
+
+The cases below were worked through against release 1.5's RTL, the
+grade's constraints and sign-off configurations, and a trial of release
+1.4's layout recipe on a new synthesis, before release 1.6 was laid out.
+Each is a failing case of release 1.5 or of the recipe as it stood, with
+its fix as built and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - TIMING0 0x0D090506, TIMING1 0x02090403, REFRESH 26, wide mode, full
+       rate: a refresh starts at a debt of 4 a few cycles after the
+       ACTIVEs that follow the previous one and blocks the scheduler
+       through t_ras, so PRECHARGE ALL closes both rows unused; the bus
+       stays in the read direction while the read hits wait for t_rcd.
+       The DFI repeats AUTO REFRESH, ACTIVE, ACTIVE, PRECHARGE ALL for
+       good and a stop never drains. In every release.
+     - critical
+     - A refresh at a debt of 4 or 5 waits until no row opened since the
+       last one is unserved, and starts at once at 6. The direction rule
+       counts only hits whose bank is ready. The least refresh_interval at
+       which data keeps moving is given in the interface document.
+     - refresh_drain and the SDRAM model's unserved-row check in every
+       run; faults restore_refresh_rule, unserved_never_set,
+       unserved_all_banks and forced_debt_missing
+   * - R2
+     - Three refused starts, then rst_sys_n alone: STATUS reads
+       command_pending 1 with no command written in the reset, because the
+       sys_clk domain clears its copy of the toggles. In every release.
+     - minor
+     - In reset the copy follows the toggles, cleared only while rst_cfg_n
+       is asserted too, and a flag holds a command written in the reset
+       until it ends.
+     - pending_in_reset in the reset_sys run; faults
+       restore_pending_parity and three on the flag
+   * - R3
+     - rst_sys_n alone with lines arriving: page_code returns to 3 at the
+       edge that clears running, and the port judges its last two or three
+       samples against another line length, so the ingest counters can
+       gain or miss a count. The static crossing's reason was not true.
+     - moderate
+     - The port keeps its own copy of the page size, loaded only while it
+       does not accept; the crossing's reason and the constraints' comment
+       say so. Releases 1.0 to 1.5 keep the fault, and their reasons state
+       it.
+     - page_size_at_reset in the registers run; fault
+       restore_page_from_control; the crossings check of release 1.6
+   * - R4
+     - Release 1.4's spare plan on a new synthesis: cells that global
+       placement left over an ingest FIFO macro are legalised into the
+       46 um channel beside it, where no cluster fits, 333.8 um from the
+       nearest cluster; the hold repair at global route buffers two
+       synchroniser first-stage nets, which fails the scan check.
+     - serious
+     - The plan takes logic over a macro at its nearest edge and each
+       centre where a cluster can stand, within a plan distance of 220
+       um; repair after the tree keeps off synchroniser stage nets. Both
+       only for a level that asks, so release 1.4 rebuilds unchanged.
+     - the spare and floorplan checks on release 1.6's placed and routed
+       layout (run 87), and release 1.4's placement rebuilt with the same
+       DEF
+
+Smaller points were taken into the plan as well. The SDRAM model takes a
+new refresh_interval when the interval in progress ends, as the design
+does. The fault on the port copy's load condition could not be seen at the
+pins and is listed without a fault of its own.

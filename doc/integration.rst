@@ -442,6 +442,19 @@ an extra read beat inside a READ's window      taken as that READ's data, so the
                                                beats per READ (Section 8)
 ingest counters wrap in release 1.1            SAMPLES_DROPPED, LINES_DAMAGED and LINES_CUT count in
                                                ing_clk, and a clear would need a new synchronizer
+READ and WRITE can stop for good at a short    releases 1.0 to 1.5: a refresh at a debt of 4 closes rows
+refresh interval, releases 1.0 to 1.5          opened after the one before it unused. Seen at REFRESH 26
+                                               and 31 with TIMING0 0x0D090506 and TIMING1 0x02090403, where
+                                               a stop never drains. Mended in release 1.6 (Section 16.4)
+command_pending during rst_sys_n, releases     the sys_clk domain clears its copy of the toggles in reset,
+1.0 to 1.5                                     so the bit can read 1 before any command is written in the
+                                               reset. Mended in release 1.6
+page size at the ingest port after rst_sys_n   rst_sys_n alone reloads page_code while the port accepts
+alone, releases 1.0 to 1.5                     for two or three more ing_clk edges, so a sample there can
+                                               be judged against another line length and the ingest
+                                               counters can gain or miss a count. The static crossing's
+                                               reason in these releases' configurations says so. Mended in
+                                               release 1.6
 =============================================  =============================================================
 
 11. Release 1.1
@@ -1045,3 +1058,70 @@ the 1.5 metal masks fit only 1.4 base masks    the base-layer record of 1.4 is t
                                                against; a chip with other base masks takes a release of its
                                                own
 =============================================  =============================================================
+
+16. Release 1.6
+===============
+
+Release 1.6 replaces release 1.5 as the 125 MHz grade. It mends three
+faults of the RTL (specification, Section 12) and is synthesized and laid
+out anew, so it is a drop-in for the chip as release 1.4 was, with base
+masks of its own. It keeps the outline, ports, pins and pin order of
+release 1.0, and the registers of release 1.5.
+
+16.1 What stays
+---------------
+
+- the outline and notch, every pin with its layer and position, and the
+  pin order, with the pin tables of ``handoff/``
+- the TopMetal1 supply pins, the clocks, the port budgets, the resets, the
+  PHY obligations and the scan settings, chain ports included
+- every register and STATUS bit of release 1.5, with STATUS bit 30 at 1,
+  so software cannot tell 1.6 from 1.5
+- spare cell clusters of release 1.4's mix for later metal-only revisions
+
+16.2 What changes
+-----------------
+
+=========================  ==========================================================
+Item                       Release 1.6
+=========================  ==========================================================
+all masks                  a new layout in ``build/rv125``
+timing models, SDCs        ``handoff/1.6/``; the SDCs carry 1.6's reference pins and
+                           the comment on the page-size crossing
+abstract                   ``handoff/1.6/pelister_ctm.lef``
+spare table, base layers   ``handoff/1.6/spares.tsv`` (55 clusters) and
+                           ``handoff/1.6/base_layers.txt``, the base of a later
+                           metal-only revision
+test patterns              generated again from the 1.6 netlist
+=========================  ==========================================================
+
+16.3 Software
+-------------
+
+- REFRESH: data keeps moving at any refresh_interval of at least
+  t_rfc + max(t_rcd + max(t_wr, 4) + t_rp, t_ras + t_rp, t_rc), one more
+  for each of t_rfc and t_rcd below 2 (interface document, Section 5.5).
+- command_pending reads 0 during rst_sys_n until a command is written, then
+  1 until the reset ends; rst_cfg_n within rst_sys_n clears it.
+- Nothing else that software sees changes.
+
+16.4 Timing and power
+---------------------
+
+@FIGURES@
+
+16.5 Known limits of release 1.6
+--------------------------------
+
+The limits of Section 10 hold for release 1.6 but for the three that it
+mends, and the ones below are added.
+
+=============================================  =============================================================
+Limit                                          Reason
+=============================================  =============================================================
+new base masks                                 a chip with the 1.4 or 1.5 masks takes release 1.6 as a new
+                                               layout, not a metal-only change
+software cannot tell 1.6 from 1.5              ID and STATUS read alike. Only the refresh and
+                                               command_pending behaviour differ
+=============================================  =============================================================
+

@@ -576,7 +576,12 @@ TIMING1    [4:0]    t_wr               RW      2         3         write data to
 TIMING1    [12:8]   t_rrd              RW      2         3         ACTIVE to ACTIVE, two banks
 TIMING1    [20:16]  t_rfc              RW      7         9         AUTO REFRESH to any command
 TIMING1    [26:24]  cas_latency        RW      3         3         CL, 2 or 3
-REFRESH    [15:0]   refresh_interval   RW      780       975       mean cycles between refreshes
+REFRESH    [15:0]   refresh_interval   RW      780       975       mean cycles between refreshes.
+                                                                       Release 1.6 keeps moving data from
+                                                                       t_rfc + max(t_rcd + max(t_wr, 4) +
+                                                                       t_rp, t_ras + t_rp, t_rc) up, one
+                                                                       more for each of t_rfc and t_rcd
+                                                                       below 2 (19 at the 1.2 reset values)
 INIT_WAIT  [15:0]   init_wait          RW      20000     25000     cycles from dfi_cke to PRECHARGE ALL,
                                                                        less one
 =========  =======  =================  ======  ========  ========  =========================================
@@ -683,7 +688,8 @@ read and write of one SDRAM location             the write of line l of half ape
                                                  returns the data of h-2
 ingest write and egress read ready in one cycle  the write is enqueued first
 read hits and write hits waiting together        the bus keeps its direction, and write hits get it after
-                                                 48 cycles of waiting, read hits after 192
+                                                 48 cycles of waiting, read hits after 192. In release
+                                                 1.6 a hit waits only once its bank is ready
 two reads or two writes of one SDRAM location    do not occur within one half aperture
 refresh due during a burst                       the burst completes, then every bank is precharged and
                                                  AUTO REFRESH issued. No queued request is lost or
@@ -706,8 +712,13 @@ start or stop while another command is pending   each command has its own toggle
                                                  most, less than an AXI write takes
 start while the SDRAM is being initialised       dropped, start must be written again once sdram_ready is 1.
                                                  Release 1.5 sets start_error
-command written while rst_sys_n is asserted      dropped, command_pending is 1 until that reset ends. No
-                                                 flag is set in any release
+command written while rst_sys_n is asserted      dropped, and no flag is set in any release. In release
+                                                 1.6 command_pending reads 0 in the reset until a
+                                                 command is written, then 1 until the reset ends. In
+                                                 release 1.5 and earlier it reads 1 throughout the reset
+                                                 once a command is written, and before that whenever a
+                                                 command bit has been written 1 an odd number of times
+                                                 since power-up
 command answered at the first or second sys_clk  dropped, because the sys_clk domain loads its copy of the
 edge after rst_sys_n rises                       command toggles at the third edge with every command
                                                  masked. No flag is set in any release. A command

@@ -5,7 +5,7 @@ Pelister-CTM release notes
 Pelister-CTM is one flat block, ``pelister_ctm``, in IHP SG13G2 on an
 L-shaped outline of 2,910 by 1,940 um with eight SRAM macros. Every release
 keeps the outline, ports, pins and pin order of release 1.0. Releases 1.0
-and 1.1 run sys_clk at 10.0 ns, and releases 1.2 to 1.5 are the 125 MHz
+and 1.1 run sys_clk at 10.0 ns, and releases 1.2 to 1.6 are the 125 MHz
 grade at 8.0 ns, each of which replaces the one before. The function is
 given in the Pelister-CTM specification, the ports and registers in the
 Pelister-CTM interface document, and what the chip changes for each
@@ -24,8 +24,9 @@ Release  Configuration                               Made as                 Run
 1.3      ``signoff/pelister_ctm_125_lp.toml``        new layout              run 75 (9d69e99)  run 76
 1.4      ``signoff/pelister_ctm_125_lp_spare.toml``  new layout from 1.3's   run 80 (03e8df4)  run 81
                                                      netlist
-1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    not yet           not yet
-                                                     1.4's layout
+1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    none, replaced    none
+                                                     1.4's layout            by 1.6
+1.6      ``signoff/pelister_ctm_125_lp_rv.toml``     new layout              @R16@             @REL16@
 =======  ==========================================  ======================  ================  ===========
 
 1. Release 1.0
@@ -835,10 +836,10 @@ stage now takes a held level only from a tie that already drives a net.
 
 The run of record of the six releases was started as run 85, ``make -j 2
 signoff`` from a clean clone of commit b5a07c4 with an empty build folder,
-on an idle machine. Release 1.3 had **SIGNOFF PASS** in it and release
-1.5 had passed every check but its faults when this note was written; the
-run ends after the session that started it, so it is not the run of
-record, and the release run of 1.5 has not run.
+on an idle machine. Releases 1.3, 1.5, 1.2, 1.1 and 1.4 had **SIGNOFF
+PASS** in it, with every script of 1.3 and 1.5; the run ended with the
+session that started it, during release 1.0's sign-off, so it is not a
+run of record.
 
 6.6 Open items
 --------------
@@ -846,9 +847,9 @@ record, and the release run of 1.5 has not run.
 The items below are open for 1.5, beyond those of release 1.4 (Section
 5.5).
 
-- No run of record of the six releases has ended (run 85 runs past the
-  session's end), and the release run of 1.5 has not run, so release 1.5
-  is not yet signed off as a release.
+- Release 1.5 has no run of record and no release run. Release 1.6
+  replaced it before either could run, and its make targets left the
+  build (Section 7.4).
 - The stage checks setup and does not repair it; 1.5 met setup by the
   order in which gates take spares and by the smaller function of bit 0.
   The delay-gate, layer-hop and spare-diode repairs were not needed and
@@ -861,3 +862,84 @@ The items below are open for 1.5, beyond those of release 1.4 (Section
 - Moves and kept cones are found on random and justified words; the
   equivalence proof before the layout step, not the words, is what holds
   them.
+
+7. Release 1.6
+==============
+
+Release 1.6 replaces release 1.5 as the 125 MHz grade. It mends three
+faults of release 1.5's RTL and is synthesized and laid out anew with
+release 1.4's recipe (specification, Section 12). Its layout was made from
+commit fab25ce, and its registers are release 1.5's.
+
+7.1 The change
+--------------
+
+- A refresh at a debt of 4 or 5 waits until every row opened since the
+  last one has served a READ or WRITE, and the bus direction counts only
+  hits whose bank is ready. Release 1.5 and earlier stopped READ and WRITE
+  for good at REFRESH 26 with TIMING0 0x0D090506 and TIMING1 0x02090403,
+  and a stop never drained. Data keeps moving at a refresh_interval of at
+  least t_rfc + max(t_rcd + max(t_wr, 4) + t_rp, t_ras + t_rp, t_rc).
+- command_pending reads 0 during rst_sys_n until a command is written, then
+  1 until the reset ends, where release 1.5 and earlier showed whether a
+  command bit had been written an odd number of times since power-up.
+- The ingest port judges line lengths by its own copy of the page size,
+  loaded only while it does not accept, so rst_sys_n alone no longer
+  changes the line length under a line that the port still takes. The
+  static crossing's reason and the constraints' comment say so, in
+  ``signoff/pelister_ctm_125_lp_rv.toml`` and ``rv125/constraints``.
+
+The RTL patch and 11 faults are in ``rv125/``, three of which put back
+release 1.5's rule for one mended fault each. The bench runs a drain
+with a refresh in nearly every row cycle and the page size across
+rst_sys_n alone in the registers run, and command_pending in rst_sys_n in
+the reset_sys run, and its SDRAM model checks in every run that no refresh
+below a debt of 6 closes a row that has served no READ or WRITE
+(specification, Section 12.6). Each fails on release 1.5's RTL.
+
+7.2 Layout
+----------
+
+The layout took two rules of its own after a trial on release 1.5's
+source failed the spare check's far limit in a macro channel and the scan
+check at two synchroniser stages (run 87): the spare plan on legal places
+with a plan distance of 220 um, and repair kept off the nets between
+synchroniser stages. It has 55 spare clusters (1,320 cells) and a
+utilisation of 52.22%. The routed layout is shown below, with each
+cluster boxed.
+
+.. image:: images/layout_16.png
+   :width: 600
+   :alt: Routed release 1.6 with each spare cluster boxed
+
+7.3 Hand-off files
+------------------
+
+``handoff/1.6/`` holds the abstract, the six timing models, the three
+SDCs with 1.6's reference pins, the spare table and the base-layer record,
+all from ``build/rv125`` (``make rv125-handoff``). The pin tables are
+release 1.0's.
+
+7.4 Make targets
+----------------
+
+The make targets of release 1.6 are those of release 1.4 with the prefix
+``rv125-``, with ``rv125-ci`` (the bench, placement, floorplan, scan and
+spare checks and the placed netlist's equivalence) in ``make ci``, and
+``make doc/images/layout_16.png``. ``make signoff`` runs release 1.6 in
+the lane that release 1.5 had. Release 1.5's targets and the metal-only
+trial's are in ``mf125/release.mk``, which no make reads; they run with the
+Makefile of commit fdc3e84, with the scripts of the metal-only stage that
+stay in the tree (``tools/metal.mk``, ``scripts/metal_patch.py``,
+``flow/metal_change.tcl``).
+
+7.5 Sign-off
+------------
+
+@SIGNOFF@
+
+7.6 Open items
+--------------
+
+@OPEN@
+

@@ -576,8 +576,11 @@ and sets apply_error. Start is taken only with config_valid, sdram_ready and
 idle, and not in the cycle of an apply or the two cycles after it, because
 sdram_ready still shows the state before the apply. Stop is taken only while
 running. A command that is not taken is dropped. A command written while the
-sys_clk domain is in reset is dropped when that reset ends, and
-command_pending can read 1 meanwhile. Software must wait for sdram_ready
+sys_clk domain is in reset is dropped when that reset ends. In release 1.6
+command_pending then reads 0 in that reset until a command is written, and
+1 from then until the reset ends or rst_cfg_n clears it. In release 1.5 and
+earlier it can also read 1 in the reset before any command is written
+(interface document, Section 6). Software must wait for sdram_ready
 before it writes start.
 
 4.4 SDRAM initialisation and refresh
@@ -594,7 +597,12 @@ after rst_sys_n and runs on across later applies. A new refresh_interval
 takes effect when the interval in progress ends. Every
 interval that ends adds one to a refresh debt of 0 to 8, and every AUTO
 REFRESH takes one off. A refresh starts when the debt is at least 1 and the
-queue and its input register are empty, or when the debt reaches 4. It is
+queue and its input register are empty, or when the debt reaches 4. In
+release 1.6 a refresh at a debt of 4 or 5 also waits until every row opened
+since the last refresh has served a READ or WRITE, and one at a debt of 6
+starts at once. Without the wait, at a short refresh interval each refresh
+closed the rows opened after the one before it unused, and no data moved
+again. It is
 always a PRECHARGE ALL, once every bank may be precharged, and then the AUTO
 REFRESH, once every bank may be activated. The scheduler's vectors are empty
 from the cycle in which a refresh starts until the cycle after its AUTO
@@ -653,7 +661,9 @@ Precharge is explicit, and READ and WRITE never use auto precharge. A row is
 closed only when a queued entry needs another row of its bank and no entry
 hits the open row. Data commands go before row commands. The bus keeps its
 direction while hits of that direction wait, but a turn counter bounds the
-wait of the other direction: write hits get the bus after 48 cycles of
+wait of the other direction. In release 1.6 a hit counts as waiting only
+once its bank is ready for a READ or WRITE, so hits still in t_rcd never
+hold the bus from ready hits of the other direction. The bounds are: write hits get the bus after 48 cycles of
 waiting and read hits after 192. Writes get the shorter bound because the
 ingest cannot be held up. A READ may follow a WRITE in the next cycle. The
 other spacings of READ and WRITE commands are those of the interface
@@ -2001,7 +2011,10 @@ spare cells of Section 10.1, so that a chip with the base masks of release
 ``pelister_ctm_125_lp-mf``. Its patches of the RTL, reference model,
 testbench and project tests are in ``mf125/`` and are applied to a copy of
 release 1.3's source in ``build/mf125``. All that this section does not
-change is as in release 1.4.
+change is as in release 1.4. Release 1.6 is laid out anew and needs neither
+the metal-only stage nor this layout, so the make targets of this section
+are in ``mf125/release.mk``, which runs with the Makefile of commit
+fdc3e84.
 
 11.1 Counter clears and command flags
 -------------------------------------
@@ -2238,3 +2251,148 @@ whose beats the PHY model places at chosen edges. The reference model and
 the bench's counter model clear at one edge, and the reference model
 carries the two-edge clear of release 1.1 and a silent flag as faults that
 its own check finds.
+
+12. Release 1.6: the grade's revision, laid out anew
+====================================================
+
+Release 1.6 replaces release 1.5 as the 125 MHz grade. It mends three
+faults of release 1.5's RTL, two of which are in every release, and is
+synthesized and laid out anew as release 1.4 was, with spare clusters and
+chain ends, on the floorplan, pins and outline of release 1.0. The level
+is ``pelister_ctm_125_lp-rv``. Its RTL patch, faults, constraints and spare
+mix are in ``rv125/`` and are applied to a copy of release 1.5's source in
+``build/rv125``. All that this section does not change is as in release
+1.5, registers, STATUS bits 29 to 31 and the one-edge counter clears
+included, so software cannot tell release 1.6 from release 1.5.
+
+12.1 Refresh and bus direction
+------------------------------
+
+Each bank timer marks a row that an ACTIVE opens as unserved until a READ,
+WRITE or PRECHARGE reaches that bank. A refresh at a debt of 4 or 5 with
+requests waiting starts only when no row is unserved and no row command is
+picked in the same cycle, since that command's ACTIVE is marked one edge
+later. At a debt of 6 it starts at once, which leaves two intervals below
+the limit of 8 for the sequence. The direction rule of Section 4.5 counts a
+hit as waiting only once its bank is ready for a READ or WRITE.
+
+Release 1.5 started a refresh at a debt of 4 whatever rows were open, and
+held the bus for read hits still in t_rcd. With TIMING0 = 0x0D090506,
+TIMING1 = 0x02090403 and REFRESH = 26 in wide mode, each refresh then
+closed the rows opened after the one before it unused. Each refresh paid
+for one interval, the debt stayed at 3 to 4, and no READ or WRITE was
+issued again, so a stop never drained. A row cycle with one data command is
+t_rfc + max(t_rcd + max(t_wr, 4) + t_rp, t_ras + t_rp, t_rc) cycles long
+(24 at that timing, 19 at the default timing), one more for each of t_rfc
+and t_rcd below 2. At a refresh_interval of at least that, the row opened
+after each refresh serves before the next refresh closes it, so data keeps
+moving. Below a refresh's own length no controller keeps the debt within 8.
+The workload's figure is 2.000 cycles per sample in both releases.
+
+12.2 command_pending during rst_sys_n
+-------------------------------------
+
+While the sys_clk domain is in reset, its copy of the command toggles
+follows the register file's, and a flag (command_dropped) is set by a
+command written in the reset and cleared when the reset ends.
+command_pending is the toggles differing or that flag, so it reads 0 in
+the reset until a command is written and 1 from then until the reset ends.
+While rst_cfg_n is asserted as well, as at power-up, the copy is cleared
+and the flag held at 0, because the register file's toggles are then
+loaded from the copy, so rst_cfg_n within rst_sys_n also clears
+command_pending. The commands are still dropped and no flag is set.
+Release 1.5 cleared the copy in the reset, so the bit showed whether any
+command bit had been written an odd number of times since power-up.
+
+12.3 Page size at the ingest port
+---------------------------------
+
+The ingest port judges line lengths by its own copy of the page size
+(``u_ingest_port.page_code_port``, ing_clk), which loads u_control's
+page_code only while the port does not accept. The page size changes only
+by an apply, taken while idle and at least 3 sys_clk cycles before a start
+can set running, or by rst_sys_n at the edge that clears running. The copy
+is therefore settled before the port accepts and never changes while it
+does, which is the reason of the static crossing in the configuration.
+In release 1.5 rst_sys_n alone reloaded page_code at the edge that cleared
+running, while the port went on accepting for two or three ing_clk edges
+until running had crossed its synchronizer, so a sample there was judged
+against a line of 512 << page_code with the new code and the ingest
+counters could gain or miss a count.
+
+12.4 Layout
+-----------
+
+The level runs the flow of release 1.4 from its own synthesis, with two
+rules that release 1.4's layout does not use. The spare mix
+``rv125/spares.txt`` gives a plan distance of 220 um: the plan takes logic
+that global placement left over a macro at the macro's nearest edge, takes
+each cluster centre where a cluster can stand, and adds centres until
+every point lies within 220 um of one. A trial on release 1.5's source with
+1.4's plan left five cells in the 46 um channel between the ingest FIFO
+macros up to 333.8 um from a cluster, where legalisation had moved them
+and no cluster fits. ``FLOW_SYNC_DIRECT=1`` keeps every repair after the
+clock tree off the nets between synchroniser stages, where the trial's
+hold repair at global route had put two buffers and the scan check failed.
+Release 1.4's placement rebuilt with the changed scripts is unchanged.
+
+12.5 Sign-off and views
+-----------------------
+
+The configuration ``signoff/pelister_ctm_125_lp_rv.toml`` (level
+``pelister_ctm_125_lp-rv``) includes
+``signoff/pelister_ctm_125_lp.limits.toml`` and runs FUNC_S, FUNC_W and
+SHIFT at the three corners with the constraints of ``rv125/constraints``,
+which are the grade's with the crossing comment made true of the port's
+copy. It runs the bench on the patched source, gatesim, coverage and
+mutants, the grade's 40 faults and release 1.5's 19 on release 1.6's
+source, and 10 faults of its own: three that put back release 1.5's rule
+for each mended fault, and one on each other added line of logic that the
+pins can show. A copy at the port that loads while the port accepts lags
+u_control's page size by one edge and differs only at the last accepting
+edge after rst_sys_n, after which no sample is taken, so the load
+condition has no fault of its own. The reset value of the unserved mark (the first PRECHARGE
+ALL of the initialisation clears it) and the rst_cfg_n term of the seen
+copy (the two copies agree within two cycles in two-state simulation) have
+no fault of their own, and the unserved clear by READ or WRITE, the
+picked row command and the ready term of the direction rule show only in
+the timing of DFI commands. Its frozen table keeps the ports, pins, pin order and
+outline of release 1.0's layout. The pin tables are held to 1.0's files,
+and the abstract, Liberty, SDCs, spare table and base-layer record to
+``handoff/1.6``. Every project script of release 1.4 runs on release 1.6.
+
+12.6 Bench
+----------
+
+The sign-off keeps the twelve runs, and each new case runs inside one of
+them, as listed below. The SDRAM model also checks, in every run, that no
+refresh at a debt below 6 closes a row that has served no READ or WRITE
+(with one interval of slack, since the model's intervals start 16 cycles
+after the controller's), and it takes a new refresh_interval when the
+interval in progress ends.
+
+===================  ======================  ==========================================================
+Case                 Inside sign-off run     Content
+===================  ======================  ==========================================================
+refresh_drain        registers               TIMING0 0x0D090506, TIMING1 0x02090403, REFRESH 26, wide
+                                             mode: a one-line frame, the next with the egress stalled,
+                                             and a stop. No READ or WRITE waits more than 2,048 cycles
+                                             and ten intervals while tiles are owed, and the drain
+                                             ends within its bound
+page_size_at_reset   registers               rst_sys_n alone so that the page size changes between
+                                             samples 511 and 512 of a line dropped whole, with the
+                                             ingest counters checked
+pending_in_reset     reset_sys               after three and after two refused starts, command_pending
+                                             in rst_sys_n before and after a start written there, the
+                                             second with rst_cfg_n inside the reset
+===================  ======================  ==========================================================
+
+On release 1.5's RTL the drain fails ("no READ or WRITE for 2309 cycles,
+7183 WRITEs issued"), the page case counts 513 samples dropped for one
+line, the pending case reads command_pending 1 before any command in the
+reset, and the model's row check fails the workload and eight other runs.
+On release 1.6 the drain ends after 529,253 cycles with a longest wait of
+79. The drain takes the place of the registers run's six-line restart in
+FUNC_W at the quick timing, and the bench takes about 0.4 s more in all
+(29.75 s against 29.37 s, one load of the machine).
+
