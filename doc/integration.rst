@@ -1108,7 +1108,20 @@ test patterns              generated again from the 1.6 netlist
 16.4 Timing and power
 ---------------------
 
-@FIGURES@
+The timing models of ``handoff/1.6/`` replace 1.5's. The figures below
+are the sign-off's (run 88) and the steady-window comparison's on release
+1.6's layout, in FUNC_S at the typical corner with extracted wires for
+power.
+
+======================================  ==================  ==================
+Figure                                  Release 1.5         Release 1.6
+======================================  ==================  ==================
+whole run (power_mw of the sign-off)    45.70 mW (run 84)   45.74 mW (run 88)
+steady window                           48.74 mW (run 84)   48.77 mW (run 88)
+setup, FUNC_S and FUNC_W, slow          +0.248 ns           +0.249 ns
+hold, every mode, fast                  +0.057 ns           +0.084 ns
+setup, SHIFT, slow                      +16.588 ns          +15.578 ns
+======================================  ==================  ==================
 
 16.5 Known limits of release 1.6
 --------------------------------

@@ -26,7 +26,7 @@ Release  Configuration                               Made as                 Run
                                                      netlist
 1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    none, replaced    none
                                                      1.4's layout            by 1.6
-1.6      ``signoff/pelister_ctm_125_lp_rv.toml``     new layout              @R16@             @REL16@
+1.6      ``signoff/pelister_ctm_125_lp_rv.toml``     new layout              not yet             not yet
 =======  ==========================================  ======================  ================  ===========
 
 1. Release 1.0
@@ -936,10 +936,42 @@ stay in the tree (``tools/metal.mk``, ``scripts/metal_patch.py``,
 7.5 Sign-off
 ------------
 
-@SIGNOFF@
+Release 1.6's sign-off (run 88, ``signoff run`` with ``--record`` on the
+layout of commit fab25ce and the bench of commit 6135a28) gave **SIGNOFF
+PASS** with 32 checks in 4,945 s and wrote its 15 figures to
+``runs/signoff.csv``. The checks include the bench, gatesim, coverage
+(99.3% of lines, 98.5% of branches) and mutants (27 of 30, 20 of 20) on
+the patched RTL, the 69 faults, DRC and LVS, the frozen ports, pins, pin
+order and outline against 1.0's DEF, and the rebuilt pin tables, abstract,
+models, SDCs, spare table and base-layer record. Setup is +0.249 ns, hold
++0.084 ns and SHIFT setup +15.578 ns; the power is 45.74 mW over the whole
+run and the static IR drop 0.138%. Every project script of release 1.4
+passed on the 1.6 layout (run 88): the floorplan and scan check, the spare
+check and its faults, the chain-end and gate faults, the clock report (no
+miss), the scan flush, the four-state run, the mux, long and inside tests,
+the abstract comparison and its fault, the max-delay report and its
+fault, the steady window at 48.77 mW (0.7564 of release 1.2's) and its
+fault, the decap tiles, and the trial integration with the sign-off's
+parasitics. An earlier attempt in run 88 passed every check but its
+faults, where a fault patch taken out of the tree during the run could not
+be applied; the other 69 faults failed the bench as they must.
 
 7.6 Open items
 --------------
 
-@OPEN@
+- Release 1.6 has no run of record and no release run: ``make signoff``
+  with the releases in service has not run since this change.
+- The port copy's load condition has no fault of its own: a copy that
+  loads while the port accepts lags by one edge and shows only at the
+  last accepting edge, after which no sample is taken. Three more added
+  lines show only in the timing of DFI commands, and two have no effect
+  that a two-state simulation shows (specification, Section 12.5).
+- The farthest logic cell lies 296.0 um from a spare cluster, against the
+  spare check's limit of 300 um: a repair buffer on a long net where no
+  logic lay at global placement.
+- The power comparison now accepts windows within 0.1% of each other's
+  length, since 1.6's first egress sample comes 14 cycles later than
+  1.2's.
+- Release 1.6 has 55 spare clusters against 1.4's 48, and 4,770 um2 more
+  cell area; utilisation is 52.22%.
 

@@ -10,7 +10,8 @@ corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
 of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
 8 ns, runs 71 to 76 of release 1.3, the grade at lower power, runs 77 to
 81 of release 1.4, the grade with spare cells, and runs 82 and later of
-release 1.5, its first metal-only revision. Run 82's timing is the
+release 1.5, its first metal-only revision, and runs 87 and 88 of release
+1.6, the grade laid out anew with three mends. Run 82's timing is the
 metal-only stage's own extraction.
 
 .. table:: Runs
@@ -63,4 +64,8 @@ metal-only stage's own extraction.
    82   b8f9327   1.5 layout        +0.154     0.00      +0.049    n/a        0      cells_added 0
    83   82ffad4   1.5 sign-off      n/a        n/a       n/a       n/a        0      cells_added 2
    84   9f616b3   1.5 sign-off      +0.248     0.00      +0.057    n/a        0      817,316 um2
+   85   b5a07c4   five of six PASS  +0.248     0.00      +0.057    n/a        0      817,316 um2
+   86   b164e1a   simulator steps   n/a        n/a       n/a       n/a        n/a    n/a
+   87   fab25ce   1.6 layout        +0.249     0.00      +0.084    1          0      822,086 um2
+   88   6135a28   1.6 sign-off      +0.249     0.00      +0.084    n/a        0      822,086 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============

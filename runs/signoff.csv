@@ -72,6 +72,21 @@ pelister_ctm_125_lp-mf,setup_slack_ns,0.248176
 pelister_ctm_125_lp-mf,synth_cells,26378
 pelister_ctm_125_lp-mf,timed_endpoints,49800
 pelister_ctm_125_lp-mf,wire_length_um,2.52964e+06
+pelister_ctm_125_lp-rv,bench_cycles_per_sample,2
+pelister_ctm_125_lp-rv,cell_area_um2,822086
+pelister_ctm_125_lp-rv,core_area_um2,5.5378e+06
+pelister_ctm_125_lp-rv,die_area_um2,5.6454e+06
+pelister_ctm_125_lp-rv,excepted_endpoints,1256
+pelister_ctm_125_lp-rv,exceptions,31
+pelister_ctm_125_lp-rv,hold_slack_ns,0.084337
+pelister_ctm_125_lp-rv,max_delays_ns,8
+pelister_ctm_125_lp-rv,multicycles,3
+pelister_ctm_125_lp-rv,period_ns,8
+pelister_ctm_125_lp-rv,power_mw,45.7363
+pelister_ctm_125_lp-rv,setup_slack_ns,0.248541
+pelister_ctm_125_lp-rv,synth_cells,26331
+pelister_ctm_125_lp-rv,timed_endpoints,49893
+pelister_ctm_125_lp-rv,wire_length_um,2.50964e+06
 pelister_ctm_125_lp-spare,bench_cycles_per_sample,2
 pelister_ctm_125_lp-spare,cell_area_um2,817316
 pelister_ctm_125_lp-spare,core_area_um2,5.5378e+06
