@@ -445,7 +445,7 @@ ingest counters wrap in release 1.1            SAMPLES_DROPPED, LINES_DAMAGED an
 READ and WRITE can stop for good at a short    releases 1.0 to 1.5: a refresh at a debt of 4 closes rows
 refresh interval, releases 1.0 to 1.5          opened after the one before it unused. Seen at REFRESH 26
                                                and 31 with TIMING0 0x0D090506 and TIMING1 0x02090403, where
-                                               a stop never drains. Mended in release 1.6 (Section 16.4)
+                                               a stop never drains. Mended in release 1.6 (Section 16.3)
 command_pending during rst_sys_n, releases     the sys_clk domain clears its copy of the toggles in reset,
 1.0 to 1.5                                     so the bit can read 1 before any command is written in the
                                                reset. Mended in release 1.6
