@@ -448,7 +448,7 @@ refresh interval, releases 1.0 to 1.5          opened after the one before it un
                                                a stop never drains. Mended in release 1.6 (Section 16.3)
 command_pending during rst_sys_n, releases     the sys_clk domain clears its copy of the toggles in reset,
 1.0 to 1.5                                     so the bit can read 1 before any command is written in the
-                                               reset. Mended in release 1.6
+                                               reset, and 0 after one. Mended in release 1.6
 page size at the ingest port after rst_sys_n   rst_sys_n alone reloads page_code while the port accepts
 alone, releases 1.0 to 1.5                     for two or three more ing_clk edges, so a sample there can
                                                be judged against another line length and the ingest

@@ -714,11 +714,13 @@ start while the SDRAM is being initialised       dropped, start must be written 
                                                  Release 1.5 sets start_error
 command written while rst_sys_n is asserted      dropped, and no flag is set in any release. In release
                                                  1.6 command_pending reads 0 in the reset until a
-                                                 command is written, then 1 until the reset ends. In
-                                                 release 1.5 and earlier it reads 1 throughout the reset
-                                                 once a command is written, and before that whenever a
-                                                 command bit has been written 1 an odd number of times
-                                                 since power-up
+                                                 command is written, then 1 until the reset ends or
+                                                 rst_cfg_n is asserted. In release 1.5 and earlier it
+                                                 shows throughout the reset whether any command bit has
+                                                 been written 1 an odd number of times since power-up
+                                                 or since rst_cfg_n was last asserted within rst_sys_n,
+                                                 so it can read 1 before any command is written and 0
+                                                 after one
 command answered at the first or second sys_clk  dropped, because the sys_clk domain loads its copy of the
 edge after rst_sys_n rises                       command toggles at the third edge with every command
                                                  masked. No flag is set in any release. A command

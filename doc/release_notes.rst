@@ -881,8 +881,9 @@ commit fab25ce, and its registers are release 1.5's.
   and a stop never drained. Data keeps moving at a refresh_interval of at
   least t_rfc + max(t_rcd + max(t_wr, 4) + t_rp, t_ras + t_rp, t_rc).
 - command_pending reads 0 during rst_sys_n until a command is written, then
-  1 until the reset ends, where release 1.5 and earlier showed whether a
-  command bit had been written an odd number of times since power-up.
+  1 until the reset ends or rst_cfg_n is asserted, where release 1.5 and
+  earlier showed a parity of the command writes (interface document,
+  Section 6).
 - The ingest port judges line lengths by its own copy of the page size,
   loaded only while it does not accept, so rst_sys_n alone no longer
   changes the line length under a line that the port still takes. The

@@ -579,9 +579,9 @@ running. A command that is not taken is dropped. A command written while the
 sys_clk domain is in reset is dropped when that reset ends. In release 1.6
 command_pending then reads 0 in that reset until a command is written, and
 1 from then until the reset ends or rst_cfg_n clears it. In release 1.5 and
-earlier it can also read 1 in the reset before any command is written
-(interface document, Section 6). Software must wait for sdram_ready
-before it writes start.
+earlier it can also read 1 in the reset before any command is written,
+and 0 after one (interface document, Section 6). Software must wait for
+sdram_ready before it writes start.
 
 4.4 SDRAM initialisation and refresh
 ------------------------------------
@@ -2301,8 +2301,8 @@ While rst_cfg_n is asserted as well, as at power-up, the copy is cleared
 and the flag held at 0, because the register file's toggles are then
 loaded from the copy, so rst_cfg_n within rst_sys_n also clears
 command_pending. The commands are still dropped and no flag is set.
-Release 1.5 cleared the copy in the reset, so the bit showed whether any
-command bit had been written an odd number of times since power-up.
+Release 1.5 cleared the copy in the reset, so the bit showed a parity of
+the command writes instead (interface document, Section 6).
 
 12.3 Page size at the ingest port
 ---------------------------------
