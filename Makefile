@@ -73,7 +73,7 @@ signoff_target    = $(if $(filter full,$(1)),signoff-$(2),$(1)-signoff-$(2))
 signoff: route views
 	@status=0; rm -rf $(SIGNOFF_STATUS); \
 	$(MAKE) --no-print-directory rv125-src sp125-src lp125-src g125-src eco-src || status=1; \
-	$(MAKE) -k -j 4 SIGNOFF_SOURCES_READY=1 signoff-all || status=1; \
+	$(MAKE) -k -j 10 SIGNOFF_SOURCES_READY=1 signoff-all || status=1; \
 	for release in $(SIGNOFF_RELEASES); do for step in run scripts; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$release.$$step 2>/dev/null || echo missing); \
 	  echo "$$release $$step: $$code"; [ "$$code" = 0 ] || status=1; \
@@ -93,13 +93,17 @@ signoff-run-eco:   | signoff-run-g125
 signoff-run-sp125: | signoff-run-rv125
 signoff-run-full:  | signoff-run-sp125
 
-# One release's scripts run at a time, under a lock, so that the lanes never
-# wait for a slot and the memory stays that of two sign-offs and one set of
-# scripts.
+# One release's scripts run at a time, under a lock, so that the memory stays
+# that of two sign-offs and one set of scripts, and each set runs one script
+# at a time (-j 1). A set that waits for the lock holds a job slot, so
+# signoff-all has a slot for each lane, the window report and each release's
+# scripts (ten), and a lane never waits for a slot. At -j 4, in run 89,
+# release 1.0's sign-off started 3.6 minutes after release 1.4's had ended,
+# while two sets of scripts waited for the lock.
 $(addprefix signoff-scripts-,$(SIGNOFF_RELEASES)): signoff-scripts-%: signoff-run-%
 	@mkdir -p $(SIGNOFF_STATUS); flock $(SIGNOFF_STATUS)/scripts.lock sh -c '\
 	  echo "$* scripts start $$(date -u +%FT%TZ)"; \
-	  code=0; $(MAKE) --no-print-directory $(call signoff_target,$*,scripts) || code=$$?; \
+	  code=0; $(MAKE) -j 1 --no-print-directory $(call signoff_target,$*,scripts) || code=$$?; \
 	  echo $$code > $(SIGNOFF_STATUS)/$*.scripts; echo "$* scripts end $$(date -u +%FT%TZ), status $$code"'
 
 # The comparisons of 1.3, 1.4 and 1.6 read release 1.2's window report.
