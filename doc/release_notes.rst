@@ -26,7 +26,7 @@ Release  Configuration                               Made as                 Run
                                                      netlist
 1.5      ``signoff/pelister_ctm_125_lp_mf.toml``     metal-only change on    none, replaced    none
                                                      1.4's layout            by 1.6
-1.6      ``signoff/pelister_ctm_125_lp_rv.toml``     new layout              not yet             not yet
+1.6      ``signoff/pelister_ctm_125_lp_rv.toml``     new layout              run 89 (7f7c6a5)  run 90
 =======  ==========================================  ======================  ================  ===========
 
 1. Release 1.0
@@ -721,13 +721,14 @@ The items below are open for 1.4, beyond those of release 1.3 (Section
   steady-window comparison stopped when 1.4's comparison measured release
   1.2's window in the same folder at the same time. It passed when run
   alone on the same build, and the make rules now measure that window once
-  (commit 811dc56), but no whole ``make signoff`` has run with the fix.
+  (commit 811dc56). In run 89, the first whole ``make signoff`` to end
+  with the fix, every comparison passed on the one window report.
 - In run 80 ``make signoff`` started 1.0's and 1.3's sign-offs first and
   1.4's last, against the plan of 1.4 and 1.3 first, because the sources of
   1.4 were still being made when the first slots opened and make filled
   them with later runs. ``make signoff`` now makes every source ready
   before the sign-off runs, which then start in the order given (commit
-  db273fe), untried in a whole run.
+  db273fe); in run 89 1.3's and 1.6's started first, as planned.
 
 6. Release 1.5
 ==============
@@ -957,11 +958,22 @@ parasitics. An earlier attempt in run 88 passed every check but its
 faults, where a fault patch taken out of the tree during the run could not
 be applied; the other 69 faults failed the bench as they must.
 
+The run of record (run 89, ``make -j 2 signoff`` from a clean clone of
+commit 7f7c6a5 with an empty build folder) gave **SIGNOFF PASS** for the
+six releases in service, 1.0 to 1.4 and 1.6, with every recorded figure
+equal, and every project script of each passed, status 0 after 294
+minutes. Release 1.6's layout built there is the DEF of run 87, byte for
+byte. The sign-offs' lock check was not applicable in that clone, which
+had no locked limits beside it. The release run on that build (run 90,
+``make rv125-signoff-release``) gave **SIGNOFF PASS** with 33 checks,
+lock included, in 2,566 s, with nothing open.
+
 7.6 Open items
 --------------
 
-- Release 1.6 has no run of record and no release run: ``make signoff``
-  with the releases in service has not run since this change.
+- ``make signoff`` now gives its lanes and script sets ten job slots,
+  since in run 89 release 1.0's sign-off waited 3.6 minutes for a slot
+  held by script sets waiting for their lock; no whole run has tried it.
 - The port copy's load condition has no fault of its own: a copy that
   loads while the port accepts lags by one edge and shows only at the
   last accepting edge, after which no sample is taken. Three more added

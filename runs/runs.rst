@@ -10,8 +10,9 @@ corner; the sign-off runs give the sign-off command's. Runs 60 to 64 are
 of release 1.1, runs 65 to 70 of release 1.2, the 125 MHz grade, timed at
 8 ns, runs 71 to 76 of release 1.3, the grade at lower power, runs 77 to
 81 of release 1.4, the grade with spare cells, and runs 82 and later of
-release 1.5, its first metal-only revision, and runs 87 and 88 of release
-1.6, the grade laid out anew with three mends. Run 82's timing is the
+release 1.5, its first metal-only revision, and runs 87 to 90 of release
+1.6, the grade laid out anew with three mends. Run 89 is the run of record
+of the six releases in service, and its row gives release 1.6's figures. Run 82's timing is the
 metal-only stage's own extraction.
 
 .. table:: Runs
@@ -68,4 +69,6 @@ metal-only stage's own extraction.
    86   b164e1a   simulator steps   n/a        n/a       n/a       n/a        n/a    n/a
    87   fab25ce   1.6 layout        +0.249     0.00      +0.084    1          0      822,086 um2
    88   6135a28   1.6 sign-off      +0.249     0.00      +0.084    n/a        0      822,086 um2
+   89   7f7c6a5   run of record     +0.249     0.00      +0.084    n/a        0      822,086 um2
+   90   7f7c6a5   1.6 release PASS  +0.249     0.00      +0.084    n/a        0      822,086 um2
    ===  ========  ================  =========  ========  ========  =========  =====  ============
